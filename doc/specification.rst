@@ -1,0 +1,412 @@
+==========================================================
+cid: Two-Dimensional Intertrack Channel Identifier
+==========================================================
+
+1 Design
+========
+
+The block identifies the two-dimensional channel of one read channel of a
+shingled-recording SoC. It runs recursive least squares (RLS) with
+exponential forgetting and fits a joint 36-tap kernel to the readback of two
+readers: 12 taps on the main track and 12 on each adjacent track. Both
+readers share one inverse covariance P (36 x 36). Each reader has its own
+weight vector of 36 taps, so the kernel holds 72 weights. The result is each
+reader's two-dimensional pulse response together with its intertrack
+interference terms.
+
+The block is one level, ``cid``, placed flat on ASAP7. It runs from
+``clk_core`` at 1.35 GHz (740.7 ps) and from the APB clock ``pclk`` at
+250 MHz, which is asynchronous to ``clk_core``. It contains about 82,000
+standard cells and 13 SRAM macros: twelve 64 x 64 register files that hold P
+and one 64 x 256 RAM that queues regressor windows.
+
+The data flow is shown below as a list of units, in the order in which data
+passes through them.
+
+==================  ==========  ==================================================
+Unit                Clock       Function
+==================  ==========  ==================================================
+``cid_capture``     clk_core    sample registers, reader skew lines, decimation,
+                                window assembly
+``cid_queue``       clk_core    64-window regressor queue on one single-port RAM
+``cid_sequencer``   clk_core    init, prime and update passes, bank addresses
+``cid_broadcast``   clk_core    current and next window, u and g storage, column
+                                broadcast to the lanes
+``cid_lane``        clk_core    P update, forgetting, u accumulation, own gains
+``cid_scalar``      clk_core    x^T u, lambda add, alpha clamp, reciprocal
+``cid_weights``     clk_core    errors, weight update, kernel snapshot and stream
+``cid_regs``        pclk        APB4 slave, configuration and status registers
+``cid_cdc``         both        configuration and status handshakes
+==================  ==========  ==================================================
+
+The number of lanes is the parameter ``LANES``. It is 6 in this design, and
+the RTL accepts 3, 4, 6 and 12. The banks stay at twelve for every value.
+
+2 Function
+==========
+
+2.1 Recursion
+-------------
+
+Window n holds the regressor x(n) (36 decisions) and the two targets
+d_0(n) and d_1(n). The recursion for update n is listed below. The vector
+u(n) is formed in the pass of update n - 1, so one pass over P both updates
+P and prepares the next window.
+
+====  =========================================================  ==============
+Step  Operation                                                  Unit
+====  =========================================================  ==============
+1     alpha(n) = lambda(n) + x(n)^T u(n), clamped                scalar
+2     r(n) = 1/alpha(n), 24-bit mantissa                         scalar
+3     g(n) = r(n) u(n)                                           lanes,
+                                                                 broadcast
+4     e_k(n) = d_k(n) - w_k^T x(n), for reader k = 0, 1          weights
+5     w_k = w_k + g(n) e_k(n)                                    weights
+6     P' = P - sym(g(n) u(n)^T), then P = P' + rne(P' >> m)      lanes
+7     u(n+1) = P x(n+1), from the P written back in step 6       lanes
+====  =========================================================  ==============
+
+Step 7 uses the P after forgetting. This is the exponentially weighted RLS
+recursion: with P(n) = (P(n-1) - g u^T)/lambda and u(n+1) = P(n) x(n+1),
+the gain of the next update is P(n) x/(lambda + x^T P(n) x) as the
+algorithm requires. A vector u formed before forgetting would give
+P x/(1 + x^T P x) instead. The factor 1/lambda is applied as 1 + 2^-m,
+which is the first-order expansion of 1/(1 - 2^-m).
+
+Step 6 forms the product for the entries (i, j) and (j, i) from the same
+operands, g of the lower index times u of the higher:
+
+    sym(g u^T)(i, j) = g_min(i,j) u_max(i,j)
+
+The subtracted matrix is then exactly symmetric, and so is P after every
+update, because forgetting acts on each entry alone and the init pass
+writes a symmetric P. Without this, the rounding of g makes g_i u_j and
+g_j u_i differ by up to one LSB. Subtraction of a symmetric term never
+reduces the antisymmetric part of P, and forgetting multiplies it by
+1 + 2^-m at every update, so an error of one LSB grows to 2^-4 in about 890
+updates at m = 6.
+
+Lambda is 1 - 2^-m, with m from 6 to 12. The value of m is taken once per
+update, at the lambda add of step 1, and the forgetting of the same update
+uses that value.
+
+2.2 Number formats
+------------------
+
+Every quantity is two's complement unless the table says otherwise. Qa.b
+means a integer bits, the sign included, and b fractional bits.
+
+==========================  ======  ========  ==================================
+Quantity                    Bits    Format    Range and note
+==========================  ======  ========  ==================================
+decision x                  6       Q1.5      -1 to 31/32
+target d                    8       Q1.7      -1 to 127/128
+P entry                     32      Q8.24     -128 to 128 - 2^-24
+delta (P init)              32      Q8.24     positive
+u                           18      Q1.17     -1 to 1 - 2^-17
+g                           18      Q1.17     -1 to 1 - 2^-17
+alpha                       28      UQ6.22    unsigned after the clamp,
+                                              0.5 to 37
+reciprocal mantissa r_m     24      UQ1.23    2^22 <= r_m <= 2^23
+error e                     18      Q3.15     -4 to 4 - 2^-15
+weight w                    20      Q4.16     -8 to 8 - 2^-16
+==========================  ======  ========  ==================================
+
+The formats follow from the data. P starts at delta I with delta at most 1,
+and in steady state holds about 2^-m R^-1, where R is the correlation of
+the decisions, so its entries lie far inside the Q8.24 range. With the
+decisions below 1 in magnitude, u = P x lies below delta at the start and
+below 2^-m times a small factor later, so Q1.17 keeps 11 bits of u at m = 6.
+The clamp keeps alpha at 0.5 or more, so |g| is at most 2|u|. The products
+of section 2.3 are exact, and each result is rounded once.
+
+2.3 Arithmetic
+--------------
+
+All arithmetic is on integers that carry the stated number of fractional
+bits. Two operations narrow a result:
+
+- ``rne(v, k)`` drops the k lowest bits of the integer v and rounds to
+  nearest, ties to even: with q = floor(v/2^k) and t = v - q 2^k, the result
+  is q + 1 if t > 2^(k-1), or if t = 2^(k-1) and q is odd, and q otherwise.
+  Floor rounds toward minus infinity, so the rule treats negative values
+  like positive ones.
+- ``sat(v, W)`` clamps v to the W-bit two's complement range, -2^(W-1) to
+  2^(W-1) - 1, and sets the saturation flag of its class when it clamps.
+
+Every step is listed below with its exact integers. Capitals are the
+integers behind the quantities of section 2.2 (U = u 2^17, P = p 2^24 and
+so on), and the sums run over the 36 taps c.
+
+=============  =================================================================  ========
+Result         Integer operation                                                  Flag
+=============  =================================================================  ========
+alpha          A = L + sum X_c U_c, with L = 2^22 - 2^(22-m) the lambda of       alpha
+               this update at 22 fractional bits (X U carries 22); if
+               A < 2^21 then A = 2^21 (alpha = 0.5)
+reciprocal     R_m = (floor(2^(24+p) / A) + 1) >> 1, with p the position of
+               the leading one of A (21 <= p <= 27)
+gain           G_i = sat(rne(U_i R_m, p + 1), 18)                                 g
+error          E_k = sat(rne(D_k 2^14 - sum W_k,c X_c, 6), 18)                    e
+weight         W_k,c = sat(W_k,c + rne(G_c E_k, 16), 20)                          w
+P update       P'_ij = sat(rne(P_ij 2^10 - G_lo U_hi, 10), 32), with lo and hi    P
+               the lower and higher of i and j
+forgetting     P_ij = sat(P'_ij + rne(P'_ij, m), 32)                              P
+u              U_i = sat(rne(sum P_ij X_j, 12), 18)                               u
+=============  =================================================================  ========
+
+The error uses the weights before update n (a priori error), and the weight
+update uses g(n) of the same update. The two readers are updated with the
+same gains.
+
+2.4 Reciprocal
+--------------
+
+The reciprocal is a 24-bit mantissa R_m and the position p of the leading
+one of A. R_m is the nearest integer to 2^(23+p)/A, formed from the
+quotient to one more bit:
+
+    R_m = (floor(2^(24+p) / A) + 1) >> 1
+
+A tie would need A to divide 2^(24+p) with an odd quotient, which no A in
+range gives (A = 2^p divides it with an even quotient). Rounding half up is
+therefore the same as rounding to nearest even here, and the result lies in
+[2^22, 2^23]. The gain scales by p + 1 bits, as the table of section 2.3
+shows, because g = u/alpha = U 2^22/A and 1/A is about R_m 2^-(23+p).
+
+2.5 Passes
+----------
+
+P lives in the twelve banks. Bank b holds rows 3b to 3b + 2, each row as 18
+words of two entries: row i, columns 2j and 2j + 1 are word 18 (i - 3b) + j,
+with column 2j in bits 31 to 0. Words 54 to 63 are not used. Lane l owns the
+36/LANES rows starting at row 36 l/LANES and the 12/LANES banks that hold
+them.
+
+A pass visits every entry of P once. In each cycle each lane reads one word
+of one of its rows, with rows in ascending order and words in ascending
+order within a row. All lanes work on the same column pair in the same
+cycle, so a pass takes 648/LANES cycles (108 at six lanes), and the column
+pair, its two u values, two g values and two x values are broadcast to all
+lanes. The word is written back to the same address after the lane's
+pipeline. Every word is read once a pass, so a read never meets a write to
+the same word within a pass.
+
+The sequencer runs four kinds of pass:
+
+==========  ==========================================================
+Pass        Action
+==========  ==========================================================
+init        writes P = delta I, clears both weight vectors
+prime       reads P and forms u(1) = P x(1) from the values as read;
+            nothing is written and forgetting is not applied
+update n    steps 3 to 7 for window n, with x(n+1) as the broadcast x
+(idle)      none; the banks' clocks are stopped
+==========  ==========================================================
+
+The prime pass runs once after init, as soon as window 1 is held. Update
+pass n starts when window n and window n + 1 are both held and r(n) is
+known. Window n is retired at the end of its pass, so the newest window
+waits for its successor before it is applied (a lag of one window).
+
+2.6 Update interval
+-------------------
+
+The interval between two update passes is the pass length plus two
+latencies. D runs from the last g u product of a pass to the last u leaving
+its lane. R runs from that u, through x^T u, the reciprocal and the gain, to
+the first g u product of the next pass. The requirement is an interval of at
+most 648/LANES + 42 cycles, with R at most 24. The depths of the RTL are
+given in the table below.
+
+==========================================  ======  ==========================================  ======
+Recursion stage (R)                         Cycles  Lane stage (D)                              Cycles
+==========================================  ======  ==========================================  ======
+u from lane to scalar unit                  1       g u product                                 2
+last x u products and sum                   3       round, subtract, saturate                   1
+lambda add, clamp, leading one              2       forgetting add, saturate                    2
+reciprocal                                  12      P x product and accumulate                  2
+reciprocal broadcast                        1       u round and saturate                        1
+gain product and round                      3       u out of lane                               1
+g into the lane's multiplier                1
+total                                       23      total                                       9
+==========================================  ======  ==========================================  ======
+
+The update interval is the figure ``update_cycles`` of the sustained
+workload of the testbench, and the README gives its measured value.
+
+3 Windows
+=========
+
+3.1 Sample stream
+-----------------
+
+Each valid cycle of ``smp_valid`` carries four consecutive samples. Every
+sample holds the soft decisions of the main track and of both adjacent
+tracks and one sample of each reader. Section 2 of the interface
+specification gives the bit layout. The ADC delivers exactly four samples a
+cycle, so a cycle without ``smp_valid`` is missing signal, not a stall. It
+breaks the sample sequence.
+
+3.2 Window assembly
+-------------------
+
+A window taken at sample t contains the decisions and targets below, where
+main, adjacent A and adjacent B are the three decision tracks and y_k is
+reader k:
+
+===========  ==========================
+Entry        Value
+===========  ==========================
+x_c          main(t - c), c = 0 to 11
+x_(12+c)     A(t - c), c = 0 to 11
+x_(24+c)     B(t - c), c = 0 to 11
+d_k          y_k(t - s_k), k = 0, 1
+===========  ==========================
+
+The skews s_0 and s_1 run from 0 to 63 samples, and the decimation N runs
+from 64 to 65,532 samples in steps of four.
+
+Capture counts the contiguous valid samples since the last break, the
+current cycle's four included. A window is taken at the last sample of a
+valid cycle when the count is F + kN for some k >= 0, where F is
+12 + max(s_0, s_1) rounded up to a multiple of four. F is the number of
+samples that fills the 12 taps and the longer skew line, so no window holds
+a sample from before a break. The count restarts at zero on each of these
+events:
+
+- a cycle with ``smp_valid`` low,
+- a change of either skew or of the decimation reaching the core,
+- an init command, which also drops the window held in the assembly
+  register,
+- the end of a core reset.
+
+Capture writes windows only while P is valid. Decisions and targets are
+taken as they arrive, and the window order is the sample order.
+
+3.3 Queue
+---------
+
+The queue holds up to 64 windows, one a word of the 64 x 256 RAM, in the
+layout that section 2 of the interface specification gives for a window.
+The RAM has one port, which serves one access a cycle. The sequencer's
+reads take precedence, and a window waits in the assembly register until
+the port is free. Windows arrive at most once in 16 cycles and reads occur
+at most twice an update, so the wait is at most one cycle. A window that
+meets a full queue is dropped and counted in ``DROPS``.
+
+4 Weights and Kernel Stream
+===========================
+
+The weight unit holds 72 weights of 20 bits in registers. It forms e_0(n)
+and e_1(n) before update pass n reaches it, and updates each weight once
+when that column's gain is broadcast. The set for update n is complete when
+the last of the 72 weights has been written. That point is the update
+boundary: it sets the newer-weights flag and increments ``UPDATES``.
+
+A kernel snapshot copies the 72 weights into the stream buffer. It is taken
+in the first cycle in which the stream is idle, the newer-weights flag is
+set, and no weight update or clear is in progress. A stream that becomes
+idle in mid-update therefore waits for the next boundary, and a kernel
+never mixes two updates. The snapshot clears the flag. The stream then sends
+18 beats of four weights, beat 0 first. A consumer that stalls receives the
+newest complete kernel as soon as it accepts the last beat of the previous
+one, and the engine never waits for the stream.
+
+5 Configuration and Commands
+============================
+
+The APB registers hold the master copy of the configuration (m, decimation,
+skews, delta). A write to any of them sends the whole configuration to the
+core, and each command (init, clear) travels with the configuration that
+was current when it was written. The core applies the values as below.
+
+=============  ==================================================================
+Item           Point of effect in the core
+=============  ==================================================================
+m              at the next lambda add (step 1), so the first update that uses
+               it is the one whose alpha is formed after its arrival
+skew, decim    at once in capture, as a break (section 3.2)
+delta          read only by the next init pass
+init           at the next update boundary, after the last write-back and the
+               last u of a pass in flight; it drops the queued windows, the
+               held windows and the window in assembly, restarts capture
+               with the configuration that came with it, writes P = delta I
+               and clears the weights and the newer-weights flag
+clear          at once: counters and sticky flags to zero
+=============  ==================================================================
+
+A kernel already in the stream when init acts is sent to its last beat.
+
+6 Clocks, Resets and Modes
+==========================
+
+6.1 Clocks
+----------
+
+The clocks are listed below with their limits.
+
+========  ==================  ============  =================  ================
+Clock     Functional period   Shift period  Setup uncertainty  Hold uncertainty
+========  ==================  ============  =================  ================
+clk_core  740.7 ps            10 ns         22 ps              8 ps
+pclk      4.0 ns              10 ns         120 ps             8 ps
+========  ==================  ============  =================  ================
+
+Clock gates stop each lane, the window registers, the weight registers and
+each bank's read and write clocks. A gate's enable is its functional
+enable, or its domain's synchronous reset, or any valid stage still in the
+pipeline behind it. A reset therefore always reaches the gated registers,
+and a pass drains before its lane's clock stops.
+
+6.2 Resets
+----------
+
+Each reset port (``rst_core_n``, ``presetn``) is active low and
+asynchronous at the port. A reset synchronizer in its own domain drives the
+synchronous reset of every register of that domain, so the clock must run
+while reset is asserted. Each reset must be asserted for at least 16 cycles
+of pclk (64 ns), which both domains detect.
+
+A core reset alone empties the queue, stops the engine, clears the weights
+and marks P invalid. The APB side stays accessible. After the reset the
+core requests the whole configuration and accepts no command until it holds
+it. P stays invalid until the next init.
+
+An APB reset alone returns the registers to their reset values and leaves
+the engine running on its own copy of the configuration. It sends nothing
+to the core.
+
+No port accepts a transfer while the logic behind it is in reset. Capture
+ignores ``smp_valid``, ``krn_valid`` is low, and ``apb_pready`` is low until
+the slave's own synchronized reset has ended, so a transfer that starts in
+the first pclk cycle after ``presetn`` rises is stretched and then completes.
+
+6.3 Crossings
+-------------
+
+Configuration moves to the core, and status to the APB side, by four-phase
+level handshakes. Each request and acknowledge is a level that is idle at
+its register's reset value and passes through a two-flop synchronizer. The
+data are held stable from the request's rise to the acknowledge's fall.
+
+Each domain also receives the other's reset state through a synchronizer.
+A sender withdraws its request while the receiver is in reset, waits for
+the acknowledge to fall, and raises the request again once the receiver's
+reset has ended. A receiver acts only on a request that rises after its own
+reset has ended. A reset of either side thus never leaves a handshake
+half-done.
+
+An APB command (init, clear) written while the APB side sees the core in
+reset, or while the previous command is still in flight, completes with
+``PSLVERR`` and has no effect.
+
+6.4 Modes
+---------
+
+The block has two modes: ``func`` and ``shift``. In ``shift``, ``scan_en``
+is high and both clocks run at 100 MHz from their own ports. Every register
+is a scan register with a synchronous reset. The 16 chains are split by
+clock: chains 0 to 14 hold the clk_core registers and chain 15 the pclk
+registers, so no chain mixes clocks. No chain ends on the first stage of a
+synchronizer. Each clock gate's test enable is ``scan_en``.
