@@ -1,0 +1,41 @@
+{
+  "top": "cid",
+  "files": [
+    "rtl/cid_sync.sv",
+    "rtl/cid_clock_gate.sv",
+    "rtl/cid_bank.sv",
+    "rtl/cid_queue_ram.sv",
+    "rtl/cid_capture.sv",
+    "rtl/cid_queue.sv",
+    "rtl/cid_regs.sv",
+    "rtl/cid_cdc.sv",
+    "rtl/cid_sequencer.sv",
+    "rtl/cid_broadcast.sv",
+    "rtl/cid_lane.sv",
+    "rtl/cid_scalar.sv",
+    "rtl/cid_weights.sv",
+    "rtl/cid.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 0.7407, "target_ns": 0.7407},
+    {"port": "pclk", "period_ns": 4.0, "target_ns": 4.0}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "bench": {
+    "top": "cid_tb",
+    "files": ["tb/cid_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/cid_model.py",
+  "macros": ["fakeregfile_64x64", "fakeram7_64x256"],
+  "platform": "asap7",
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "update_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
