@@ -1,0 +1,98 @@
+# ==========================================================================
+# checks.mk : the project's own checks of layout, scan and reset
+# ==========================================================================
+
+CHECKS_BUILD ?= build/checks
+CHECK_FLOW   ?= build/flow
+
+CHECK_FLOORPLAN_DEF ?= $(CHECK_FLOW)/floorplan.def
+CHECK_PLACED_DEF    ?= $(CHECK_FLOW)/place.def
+CHECK_ROUTED_DEF    ?= $(CHECK_FLOW)/route.def
+CHECK_FINAL_DEF     ?= $(CHECK_FLOW)/final/cid.def
+CHECK_FINAL_NETLIST ?= $(CHECK_FLOW)/final/cid.v
+CHECK_SYNTH_NETLIST ?= $(CHECK_FLOW)/synth/cid.v
+CHECK_SCAN_CHAINS   ?= $(CHECK_FLOW)/scan_chains.tsv
+CHECK_SLICE_SITES   ?= $(CHECK_FLOW)/slices.tsv
+CHECK_SETTINGS      ?= flow/settings.tcl
+CHECK_RTL           ?= $(sort $(wildcard rtl/*.sv))
+CHECK_MACRO_MODELS  ?= sim/fakeregfile_64x64.v sim/fakeram7_64x256.v
+
+CHECK_TIMEOUT     ?= 1800
+CHECK_SIM_TIMEOUT ?= 1500
+CHECK_ENV          = PYTHONDONTWRITEBYTECODE=1 $(if $(PLATFORM_DIR),PLATFORM_DIR=$(PLATFORM_DIR))
+CHECK_LAYOUT       = $(CHECK_ENV) timeout $(CHECK_TIMEOUT) openroad -threads 2 -no_splash -exit -python
+CHECK_PYTHON       = $(CHECK_ENV) timeout $(CHECK_TIMEOUT) python3
+
+.PHONY: checks check-floorplan-placed check-floorplan-routed check-slices check-cells check-scan-shift check-xprop
+
+checks: check-floorplan-placed check-floorplan-routed check-slices check-cells check-scan-shift check-xprop
+
+# --------------------------------------------------------------------------
+# Verdict
+# --------------------------------------------------------------------------
+# Runs a check into its own log, shows its findings, and ends with exactly
+# one PASS or FAIL line. A check that prints no verdict, or exits non-zero
+# after a PASS line, fails.
+define run_check
+	@mkdir -p $(CHECKS_BUILD)/$(1)
+	@{ $(2); } > $(CHECKS_BUILD)/$(1)/check.log 2>&1; status=$$?; \
+	 log=$(CHECKS_BUILD)/$(1)/check.log; \
+	 grep -E '^([a-z_]+: |  - )' $$log; \
+	 if [ $$status -eq 0 ] && grep -q '^PASS ' $$log && ! grep -q '^FAIL ' $$log; then \
+	   grep '^PASS ' $$log | tail -n 1; \
+	 elif grep -q '^FAIL ' $$log; then \
+	   grep '^FAIL ' $$log | head -n 1; exit 1; \
+	 else \
+	   echo "FAIL $(1): exit status $$status and no verdict, see $$log"; exit 1; \
+	 fi
+endef
+
+# --------------------------------------------------------------------------
+# Floorplan and scan targets
+# --------------------------------------------------------------------------
+check-floorplan-placed:
+	$(call run_check,floorplan_placed,$(CHECK_LAYOUT) checks/floorplan.py --stage placed \
+	  --settings $(CHECK_SETTINGS) --floorplan $(CHECK_FLOORPLAN_DEF) --def $(CHECK_PLACED_DEF) \
+	  --chains $(CHECK_SCAN_CHAINS))
+
+check-floorplan-routed:
+	$(call run_check,floorplan_routed,$(CHECK_LAYOUT) checks/floorplan.py --stage routed \
+	  --settings $(CHECK_SETTINGS) --floorplan $(CHECK_FLOORPLAN_DEF) --def $(CHECK_ROUTED_DEF) \
+	  --chains $(CHECK_SCAN_CHAINS))
+
+# --------------------------------------------------------------------------
+# Bit-slice placement
+# --------------------------------------------------------------------------
+check-slices:
+	$(call run_check,slices,$(CHECK_LAYOUT) checks/slices.py --sites $(CHECK_SLICE_SITES) --def $(CHECK_FINAL_DEF))
+
+# --------------------------------------------------------------------------
+# SLVT share and cell count
+# --------------------------------------------------------------------------
+check-cells:
+	$(call run_check,cells,$(CHECK_PYTHON) checks/cells.py --synthesized $(CHECK_SYNTH_NETLIST) --final $(CHECK_FINAL_DEF))
+
+# --------------------------------------------------------------------------
+# Scan shift simulation
+# --------------------------------------------------------------------------
+# SIM_NETLIST comes from the tools' make include: $(call SIM_NETLIST,TOP,FILE_LIST).
+SCAN_SHIFT_BUILD = $(CHECKS_BUILD)/scan_shift
+
+check-scan-shift:
+	$(call run_check,scan_shift,$(CHECK_PYTHON) checks/scan_shift.py --netlist $(CHECK_FINAL_NETLIST) \
+	  --chains $(CHECK_SCAN_CHAINS) --macro-models $(CHECK_MACRO_MODELS) --bench checks/scan_shift_tb.sv \
+	  --out $(SCAN_SHIFT_BUILD) && \
+	 $(CHECK_PYTHON) checks/simulate.py --check scan_shift --log $(SCAN_SHIFT_BUILD)/sim.log --timeout $(CHECK_SIM_TIMEOUT) \
+	  -- $(call SIM_NETLIST,cid_scan_tb,$(SCAN_SHIFT_BUILD)/scan_shift.f))
+
+# --------------------------------------------------------------------------
+# Four-state reset simulation
+# --------------------------------------------------------------------------
+# SIM_FOURSTATE comes from the tools' make include: $(call SIM_FOURSTATE,TOP,FILE_LIST).
+XPROP_BUILD = $(CHECKS_BUILD)/xprop
+
+check-xprop:
+	$(call run_check,xprop,$(CHECK_PYTHON) checks/filelist.py --out $(XPROP_BUILD)/xprop.f --models $(XPROP_BUILD)/models \
+	  $(CHECK_RTL) $(CHECK_MACRO_MODELS) checks/xprop_tb.sv && \
+	 $(CHECK_PYTHON) checks/simulate.py --check xprop --log $(XPROP_BUILD)/sim.log --timeout $(CHECK_SIM_TIMEOUT) \
+	  -- $(call SIM_FOURSTATE,cid_xprop_tb,$(XPROP_BUILD)/xprop.f))
