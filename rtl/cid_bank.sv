@@ -1,0 +1,47 @@
+// ==========================================================================
+// cid_bank.sv : one P bank, a 64 x 64 register file
+// ==========================================================================
+
+module cid_bank (
+    input  logic        clk,
+    input  logic        scan_en,
+    input  logic        ren,
+    input  logic [5:0]  raddr,
+    output logic [63:0] rdata,
+    input  logic        wen,
+    input  logic [5:0]  waddr,
+    input  logic [63:0] wdata
+);
+
+    logic read_clk;
+    logic write_clk;
+
+    // Clock gates
+    cid_clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      (ren),
+        .test_enable (scan_en),
+        .gclk        (read_clk)
+    );
+
+    cid_clock_gate u_write_gate (
+        .clk         (clk),
+        .enable      (wen),
+        .test_enable (scan_en),
+        .gclk        (write_clk)
+    );
+
+    // Register file, whole words written
+    fakeregfile_64x64 u_ram (
+        .rclk      (read_clk),
+        .ren_in    (ren),
+        .raddr_in  (raddr),
+        .rdata_out (rdata),
+        .wclk      (write_clk),
+        .wen_in    (wen),
+        .waddr_in  (waddr),
+        .wdata_in  (wdata),
+        .wmask_in  ({64{1'b1}})
+    );
+
+endmodule

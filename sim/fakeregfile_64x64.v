@@ -1,0 +1,36 @@
+// ==========================================================================
+// fakeregfile_64x64.v : simulation model of the 64 x 64 register file
+// ==========================================================================
+
+// A read with ren_in high loads rdata_out on the rising edge of rclk, and
+// rdata_out holds its value until the next such read. A write with wen_in
+// high updates the bits whose wmask_in bit is high on the rising edge of
+// wclk. A read and a write of one word on the same edge return the old word.
+
+module fakeregfile_64x64 (
+    input  wire        rclk,
+    input  wire        ren_in,
+    input  wire [5:0]  raddr_in,
+    output reg  [63:0] rdata_out,
+    input  wire        wclk,
+    input  wire        wen_in,
+    input  wire [5:0]  waddr_in,
+    input  wire [63:0] wdata_in,
+    input  wire [63:0] wmask_in
+);
+
+    reg [63:0] memory [0:63];
+
+    always @(posedge rclk) begin
+        if (ren_in) begin
+            rdata_out <= memory[raddr_in];
+        end
+    end
+
+    always @(posedge wclk) begin
+        if (wen_in) begin
+            memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+        end
+    end
+
+endmodule
