@@ -9,6 +9,9 @@
     "rtl/cid_queue.sv",
     "rtl/cid_regs.sv",
     "rtl/cid_cdc.sv",
+    "rtl/cid_booth.sv",
+    "rtl/cid_compress.sv",
+    "rtl/cid_reciprocal.sv",
     "rtl/cid_sequencer.sv",
     "rtl/cid_broadcast.sv",
     "rtl/cid_lane.sv",
