@@ -120,7 +120,7 @@ Bits   Name         Meaning
 =====  ===========  =============================================================
 
 STATUS bits 0, 1, 13:8 and 22:16 and the three counters are a copy that the
-core sends over the status handshake. The copy is renewed about every 20
+core sends over the status handshake. The copy is renewed every 18
 pclk cycles, and a read returns the newest copy. After a core reset the
 copy reads zero until the first transfer completes. The sticky flags and
 ``UPDATES`` are cleared by init, and the sticky flags and all counters by
@@ -139,8 +139,8 @@ offset above 0x024, or ``apb_paddr[1:0]``      any
 not zero
 write to a read-only register                  ID, STATUS, counters
 m outside 6 to 12                              LAMBDA
-value below 64, above 65,532 or not a          DECIM
-multiple of 4
+value below 64, above 65,532, not a           DECIM
+multiple of 4, or any of bits 31:16 set
 zero or negative value                         DELTA
 a command while CORE_READY is low or CMD_PEND  CTRL
 is high
@@ -167,13 +167,14 @@ m written during a pass                   takes effect at the next lambda add; t
                                           flight keeps its m
 skew or decimation written while          the core applies it as a break; the window in assembly
 streaming                                 is lost
-init written during a pass                acts at the next update boundary; the update in flight
-                                          completes and its kernel is sent
+init written during a pass                acts once the pass in flight has drained; the update
+                                          in flight completes, and its kernel is sent only if a
+                                          snapshot took it before init acted
 init written with the engine idle         acts at once
 kernel snapshot against an update         waits for the update boundary; never mixes two updates
 consumer stalls across updates            receives the newest complete kernel after it accepts
                                           the last beat of the previous one; older ones are skipped
-two commands in one CTRL write            both act, init first
+two commands in one CTRL write            both act in the same core cycle
 core reset alone                          queue emptied, engine stopped, weights cleared, P
                                           invalid, krn_valid low; APB stays accessible and
                                           commands get PSLVERR until CORE_READY is high again

@@ -30,9 +30,9 @@ Unit                Clock       Function
                                 window assembly
 ``cid_queue``       clk_core    64-window regressor queue on one single-port RAM
 ``cid_sequencer``   clk_core    init, prime and update passes, bank addresses
-``cid_broadcast``   clk_core    current and next window, u and g storage, column
+``cid_broadcast``   clk_core    window register, u storage, gain products, column
                                 broadcast to the lanes
-``cid_lane``        clk_core    P update, forgetting, u accumulation, own gains
+``cid_lane``        clk_core    P update, forgetting, u accumulation
 ``cid_scalar``      clk_core    x^T u, lambda add, alpha clamp, reciprocal
 ``cid_weights``     clk_core    errors, weight update, kernel snapshot and stream
 ``cid_regs``        pclk        APB4 slave, configuration and status registers
@@ -58,8 +58,7 @@ Step  Operation                                                  Unit
 ====  =========================================================  ==============
 1     alpha(n) = lambda(n) + x(n)^T u(n), clamped                scalar
 2     r(n) = 1/alpha(n), 24-bit mantissa                         scalar
-3     g(n) = r(n) u(n)                                           lanes,
-                                                                 broadcast
+3     g(n) = r(n) u(n)                                           broadcast
 4     e_k(n) = d_k(n) - w_k^T x(n), for reader k = 0, 1          weights
 5     w_k = w_k + g(n) e_k(n)                                    weights
 6     P' = P - sym(g(n) u(n)^T), then P = P' + rne(P' >> m)      lanes
@@ -213,27 +212,43 @@ waits for its successor before it is applied (a lag of one window).
 -------------------
 
 The interval between two update passes is the pass length plus two
-latencies. D runs from the last g u product of a pass to the last u leaving
-its lane. R runs from that u, through x^T u, the reciprocal and the gain, to
-the first g u product of the next pass. The requirement is an interval of at
-most 648/LANES + 42 cycles, with R at most 24. The depths of the RTL are
+latencies. D runs from the cycle after the last g u product of a pass to
+the last u leaving its lane. R runs from that u, through x^T u, the
+reciprocal and the gain, to the first g u product of the next pass, so the
+interval is 648/LANES - 1 + D + R cycles. The requirement is an interval of
+at most 648/LANES + 42 cycles, with R at most 24. The depths of the RTL are
 given in the table below.
 
 ==========================================  ======  ==========================================  ======
 Recursion stage (R)                         Cycles  Lane stage (D)                              Cycles
 ==========================================  ======  ==========================================  ======
-u from lane to scalar unit                  1       g u product                                 2
-last x u products and sum                   3       round, subtract, saturate                   1
-lambda add, clamp, leading one              2       forgetting add, saturate                    2
-reciprocal                                  12      P x product and accumulate                  2
-reciprocal broadcast                        1       u round and saturate                        1
-gain product and round                      3       u out of lane                               1
-g into the lane's multiplier                1
-total                                       23      total                                       9
+u into the scalar unit's register           1       g u product, P and rounding constant in     1
+                                                    carry-save form
+x u products, carry-save accumulate         1       adder, tie fix, saturate (update_q)         1
+lambda add and clamp                        1       forgetting adder, saturate (write_q)        1
+leading one, normalize, three times the     1       P x product and accumulate                  1
+divisor
+two radix-4 digits a cycle                  6       u adder, tie fix, saturate; u leaves the    1
+                                                    lane
+round and scale the reciprocal              1
+sequencer starts the pass                   1
+column pair's u selected                    1
+gain product                                1
+gain round and saturate                     1
+gain into the lane's register               1
+total                                       16      total                                       5
 ==========================================  ======  ==========================================  ======
 
-The update interval is the figure ``update_cycles`` of the sustained
-workload of the testbench, and the README gives its measured value.
+The interval is 128 cycles at six lanes, against the requirement's 150. It
+is 236 cycles at three lanes, 182 at four and 74 at twelve. The figure
+``update_cycles`` of the sustained workload of the testbench measures it,
+and the README gives its value.
+
+The gains are formed in the broadcast unit, two a cycle, as their column
+pair is broadcast, and each lane takes the gain of its own row as that
+row's column pair passes. The broadcast unit holds one window register.
+The errors of update n are formed from the broadcast x during the first
+row of pass n - 1, so the one-window lag seen at the ports is unchanged.
 
 3 Windows
 =========
@@ -268,7 +283,8 @@ The skews s_0 and s_1 run from 0 to 63 samples, and the decimation N runs
 from 64 to 65,532 samples in steps of four.
 
 Capture counts the contiguous valid samples since the last break, the
-current cycle's four included. A window is taken at the last sample of a
+current cycle's four included. The samples of a valid cycle in which a
+break takes effect are not counted. A window is taken at the last sample of a
 valid cycle when the count is F + kN for some k >= 0, where F is
 12 + max(s_0, s_1) rounded up to a multiple of four. F is the number of
 samples that fills the 12 taps and the longer skew line, so no window holds
@@ -328,15 +344,20 @@ m              at the next lambda add (step 1), so the first update that uses
                it is the one whose alpha is formed after its arrival
 skew, decim    at once in capture, as a break (section 3.2)
 delta          read only by the next init pass
-init           at the next update boundary, after the last write-back and the
-               last u of a pass in flight; it drops the queued windows, the
-               held windows and the window in assembly, restarts capture
-               with the configuration that came with it, writes P = delta I
-               and clears the weights and the newer-weights flag
+init           once the pass in flight has drained (after its last write-back
+               and its last u), or at once when no pass runs; it drops the
+               queued windows, the held window and the window in assembly,
+               restarts capture with the configuration that came with it,
+               writes P = delta I and clears the weights and the
+               newer-weights flag. P_VALID and the capture enable rise in
+               the cycle in which init acts, so capture runs during the
+               init pass, and the queue holds its windows until it ends
 clear          at once: counters and sticky flags to zero
 =============  ==================================================================
 
 A kernel already in the stream when init acts is sent to its last beat.
+Init clears the newer-weights flag, so a weight set completed before init
+and not yet taken by a snapshot is not sent.
 
 6 Clocks, Resets and Modes
 ==========================
@@ -390,12 +411,17 @@ level handshakes. Each request and acknowledge is a level that is idle at
 its register's reset value and passes through a two-flop synchronizer. The
 data are held stable from the request's rise to the acknowledge's fall.
 
-Each domain also receives the other's reset state through a synchronizer.
-A sender withdraws its request while the receiver is in reset, waits for
-the acknowledge to fall, and raises the request again once the receiver's
-reset has ended. A receiver acts only on a request that rises after its own
-reset has ended. A reset of either side thus never leaves a handshake
-half-done.
+A receiver is armed once it has seen the request low after its own reset
+has ended, and the armed level, not the raw reset, is what crosses back to
+the sender. A sender withdraws its request while the receiver is not armed,
+waits for the acknowledge to fall, and raises the request again once the
+receiver is armed. The request and acknowledge synchronizers reset high, so
+neither side acts on a level that it has not seen low. The core's own "not
+configured" state is itself a request for the whole configuration, so a
+core reset, an APB reset, or both overlapping in either order, never leave
+a handshake half-done. A command in flight at a core reset is sent again
+after it, which is harmless because init and clear can repeat. A command
+written but not yet sent when an APB reset arrives is dropped.
 
 An APB command (init, clear) written while the APB side sees the core in
 reset, or while the previous command is still in flight, completes with
@@ -406,7 +432,10 @@ reset, or while the previous command is still in flight, completes with
 
 The block has two modes: ``func`` and ``shift``. In ``shift``, ``scan_en``
 is high and both clocks run at 100 MHz from their own ports. Every register
-is a scan register with a synchronous reset. The 16 chains are split by
+is a scan register. Every control register, and every register that reaches
+an output, has a synchronous reset. The reset synchronizers, the sample port
+registers (the input budget leaves no room for a gate ahead of them) and
+data registers that are always loaded before use have none. The 16 chains are split by
 clock: chains 0 to 14 hold the clk_core registers and chain 15 the pclk
 registers, so no chain mixes clocks. No chain ends on the first stage of a
 synchronizer. Each clock gate's test enable is ``scan_en``.
