@@ -1,0 +1,162 @@
+#!/usr/bin/env python3
+# ============================================================================
+# selftest.py: hand-worked checks of the reference model
+# ============================================================================
+
+import sys
+from fractions import Fraction
+from pathlib import Path
+
+import numpy as np
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import cid_model as model
+
+failures = []
+
+
+def check(name, got, expected):
+    if not np.array_equal(np.asarray(got), np.asarray(expected)):
+        failures.append(f"{name}: got {got}, expected {expected}")
+
+
+# ----------------------------------------------------------------------------
+# Rounding to nearest even
+# ----------------------------------------------------------------------------
+check("rne 2.5", model.rne(5, 1), 2)
+check("rne 3.5", model.rne(7, 1), 4)
+check("rne -2.5", model.rne(-5, 1), -2)
+check("rne -3.5", model.rne(-7, 1), -4)
+check("rne 1.5", model.rne(6, 2), 2)
+check("rne 2.5 by 4", model.rne(10, 2), 2)
+check("rne 2.75", model.rne(11, 2), 3)
+check("rne 2.25", model.rne(9, 2), 2)
+check("rne -2.75", model.rne(-11, 2), -3)
+check("rne array", model.rne(np.array([5, 7, -5, -7, 3, -3]), 1), [2, 4, -2, -4, 2, -2])
+
+# P = 2 LSB less g u = 1.5 LSB leaves 0.5 LSB, which rounds to 0, not 1
+check("P update tie", model.rne((2 << 10) - 1536, 10), 0)
+
+counter = model.Counter()
+model.rne(np.array([512, 1536, 513, -512]), 10, counter, "P")
+check("tie count", counter.ties["P"], 3)
+
+# ----------------------------------------------------------------------------
+# Saturation
+# ----------------------------------------------------------------------------
+counter = model.Counter()
+check("sat high", model.sat(131072, 18, counter, "u"), 131071)
+check("sat flag", counter.flags, 1 << model.FLAG_BITS["u"])
+counter = model.Counter()
+check("sat low", model.sat(-131073, 18, counter, "g"), -131072)
+check("sat edge", model.sat(np.array([-131072, 131071]), 18), [-131072, 131071])
+check("sat flag g", counter.flags, 1 << model.FLAG_BITS["g"])
+counter = model.Counter()
+model.sat(np.array([-(1 << 31), (1 << 31) - 1]), 32, counter, "P")
+check("no flag in range", counter.flags, 0)
+
+# ----------------------------------------------------------------------------
+# Reciprocal
+# ----------------------------------------------------------------------------
+check("alpha 1", model.reciprocal(1 << 22), (1 << 23, 22))
+check("alpha 0.5", model.reciprocal(1 << 21), (1 << 23, 21))
+check("alpha 1.5", model.reciprocal(3 << 21), (5592405, 22))
+check("alpha below 1", model.reciprocal((1 << 22) - 1), (4194305, 21))
+check("alpha 37", model.reciprocal(37 << 22)[1], 27)
+
+rng = np.random.default_rng(7)
+for alpha in list(rng.integers(1 << 21, 37 << 22, 4000)) + [(1 << p) - 1 for p in range(22, 29)]:
+    alpha = int(alpha)
+    mantissa, position = model.reciprocal(alpha)
+    exact = Fraction(1 << (23 + position), alpha)
+    if abs(mantissa - exact) >= Fraction(1, 2) or not (1 << 22) <= mantissa <= (1 << 23):
+        failures.append(f"reciprocal of {alpha:#x}: {mantissa} against {float(exact)}")
+        break
+
+# ----------------------------------------------------------------------------
+# One update worked by hand
+# ----------------------------------------------------------------------------
+# delta = 1.0, x = 0.5 on tap 0, d_0 = 0.5, m = 6:
+# u = 0.5 (65536), alpha = 1 - 2^-6 + 0.25 (5177344), R_m = 6795834 at p = 22,
+# g = 65536 R_m / 2^23 = 53092.45 (53092), e_0 = 0.5 (16384),
+# w = 53092 x 16384 / 2^16 = 13273, P' = 2^24 - 53092 x 64 = 13379328,
+# P = P' + P'/64 = 13588380, and an idle diagonal entry grows to 17039360.
+engine = model.Engine(1 << 24)
+x = [16] + [0] * 35
+engine.prime(x)
+check("prime u", engine.U[0], 65536)
+weights = engine.update(x, [64, 0], x, 6)
+check("alpha", engine.alpha, 5177344)
+check("mantissa", (engine.mantissa, engine.position), (6795834, 22))
+check("gain", engine.G[0], 53092)
+check("error", engine.E, [16384, 0])
+check("weight", weights[0, 0], 13273)
+check("other weights", np.count_nonzero(weights), 1)
+check("P diagonal", engine.P[0, 0], 13588380)
+check("idle diagonal", engine.P[1, 1], 17039360)
+
+# prime pass reads P0 without forgetting
+engine = model.Engine(0x00400000)
+engine.prime([31] * 36)
+check("prime without forgetting", engine.U, [31 << 10] * 36)
+
+# ----------------------------------------------------------------------------
+# Window assembly
+# ----------------------------------------------------------------------------
+check("fill 0", model.fill_length(0, 0), 12)
+check("fill 5", model.fill_length(5, 2), 20)
+check("fill 63", model.fill_length(0, 63), 76)
+
+samples = [model.Sample(index % 32, -(index % 32), 3, index % 128, -(index % 128)) for index in range(400)]
+cycles = [model.pack_cycle(True, samples[4 * index:4 * index + 4]) for index in range(100)]
+windows = model.capture(cycles, 2, 7, 64)
+check("first window cycle", windows[0][0], 4)
+check("window step", [window[0] for window in windows[:3]], [4, 20, 36])
+check("taps", windows[0][1][:3], [19, 18, 17])
+check("targets", windows[0][2], [17, -12])
+gapped = list(cycles)
+gapped[10] = model.pack_cycle(False, samples[40:44])
+check("gap restarts count", [window[0] for window in model.capture(gapped, 2, 7, 64)][:3], [4, 15, 31])
+check("restart", [window[0] for window in model.capture(cycles, 2, 7, 64, restarts=[30])][:4], [4, 20, 34, 50])
+check("pack round trip", model.pack_cycle(*model.unpack_cycle(cycles[7])), cycles[7])
+
+# ----------------------------------------------------------------------------
+# Symmetry of P over a long run
+# ----------------------------------------------------------------------------
+rng = np.random.default_rng(11)
+engine = model.Engine(0x00400000)
+x_next = rng.integers(-32, 32, 36)
+engine.prime(x_next)
+for index in range(1500):
+    x, x_next = x_next, rng.integers(-32, 32, 36)
+    engine.update(x, rng.integers(-128, 128, 2), x_next, 6 + index % 7)
+    if not engine.symmetric():
+        failures.append(f"P lost symmetry at update {index + 1}")
+        break
+check("long run flags", engine.flags, 0)
+check("long run ties seen", min(engine.counter.ties[name] for name in ("P", "forget")) > 0, True)
+
+# ----------------------------------------------------------------------------
+# Inputs that must be rejected
+# ----------------------------------------------------------------------------
+def rejected(action):
+    try:
+        action()
+    except (ValueError, RuntimeError):
+        return True
+    return False
+
+
+check("m 13 rejected", rejected(lambda: model.Engine(1 << 22).update([0] * 36, [0, 0], [0] * 36, 13)), True)
+check("delta 0 rejected", rejected(lambda: model.Engine(0)), True)
+check("decimation 62 rejected", rejected(lambda: model.capture(cycles, 0, 0, 62)), True)
+
+# The symmetry check itself must see one flipped LSB.
+engine.P[3, 5] += 1
+check("asymmetric P caught", engine.symmetric(), False)
+
+if failures:
+    print("\n".join(failures))
+    print(f"model self-test: {len(failures)} failed")
+    sys.exit(1)
+print("model self-test: all checks passed")

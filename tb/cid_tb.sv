@@ -1,0 +1,1414 @@
+// ============================================================================
+// cid_tb.sv: self-checking top-level testbench of the identifier
+// ============================================================================
+`timescale 1ns / 1ps
+
+module cid_tb;
+
+  // --------------------------------------------------------------------------
+  // Registers, fields and limits
+  // --------------------------------------------------------------------------
+  localparam logic [11:0] A_ID      = 12'h000;
+  localparam logic [11:0] A_CTRL    = 12'h004;
+  localparam logic [11:0] A_LAMBDA  = 12'h008;
+  localparam logic [11:0] A_DECIM   = 12'h00C;
+  localparam logic [11:0] A_SKEW    = 12'h010;
+  localparam logic [11:0] A_DELTA   = 12'h014;
+  localparam logic [11:0] A_STATUS  = 12'h018;
+  localparam logic [11:0] A_UPDATES = 12'h01C;
+  localparam logic [11:0] A_WINDOWS = 12'h020;
+  localparam logic [11:0] A_DROPS   = 12'h024;
+
+  localparam int S_P_VALID    = 0;
+  localparam int S_BUSY       = 1;
+  localparam int S_CORE_READY = 2;
+  localparam int S_CMD_PEND   = 3;
+  localparam int S_CFG_PEND   = 4;
+
+  localparam int F_LAMBDA  = 0;
+  localparam int F_DECIM   = 1;
+  localparam int F_SKEW    = 2;
+  localparam int F_DELTA   = 3;
+  localparam int F_FIRST   = 4;
+  localparam int F_CYCLES  = 5;
+  localparam int F_SEQ     = 6;
+  localparam int F_SEQS    = 7;
+  localparam int F_WINDOWS = 8;
+  localparam int F_AFTER   = 9;
+  localparam int F_OFFSET  = 10;
+  localparam int F_VALUE   = 11;
+  localparam int F_VALUE2  = 12;
+  localparam int F_UPDATES = 13;
+  localparam int F_FLAGS   = 14;
+  localparam int F_MINIMUM = 15;
+
+  localparam int PLAN_WORDS    = 4096;
+  localparam int STREAM_CYCLES = 65536;
+  localparam int KERNEL_LINES  = 18432;
+  localparam int GOT_LIMIT     = 1024;
+  localparam int BEATS         = 18;
+
+  localparam int READY_HIGH   = 0;
+  localparam int READY_LOW    = 1;
+  localparam int READY_RANDOM = 2;
+  localparam int READY_HOLD   = 3;
+
+  // --------------------------------------------------------------------------
+  // Ports
+  // --------------------------------------------------------------------------
+  logic         clk_core    = 1'b0;
+  logic         rst_core_n  = 1'b0;
+  logic         pclk        = 1'b0;
+  logic         presetn     = 1'b0;
+  logic         smp_valid   = 1'b0;
+  logic [135:0] smp_data    = '0;
+  logic         krn_valid;
+  logic [79:0]  krn_data;
+  logic [4:0]   krn_beat;
+  logic         krn_ready   = 1'b0;
+  logic         apb_psel    = 1'b0;
+  logic         apb_penable = 1'b0;
+  logic         apb_pwrite  = 1'b0;
+  logic [11:0]  apb_paddr   = '0;
+  logic [31:0]  apb_pwdata  = '0;
+  logic [3:0]   apb_pstrb   = '0;
+  logic [2:0]   apb_pprot   = '0;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic         scan_en     = 1'b0;
+  logic [15:0]  scan_in     = '0;
+  logic [15:0]  scan_out;
+
+  cid dut (
+    .clk_core    (clk_core),
+    .rst_core_n  (rst_core_n),
+    .smp_valid   (smp_valid),
+    .smp_data    (smp_data),
+    .krn_valid   (krn_valid),
+    .krn_data    (krn_data),
+    .krn_beat    (krn_beat),
+    .krn_ready   (krn_ready),
+    .pclk        (pclk),
+    .presetn     (presetn),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_pstrb   (apb_pstrb),
+    .apb_pprot   (apb_pprot),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // --------------------------------------------------------------------------
+  // Vectors
+  // --------------------------------------------------------------------------
+  logic [31:0]  plan   [0:PLAN_WORDS-1];
+  logic [139:0] stream [0:STREAM_CYCLES-1];
+  logic [79:0]  kmem   [0:KERNEL_LINES-1];
+
+  string test = "workload";
+  int    errors = 0;
+  int    lanes = 0;
+  real   period_ns = 0.7407;
+  real   watchdog_ns = 200000.0;
+
+  function automatic int field(int experiment, int index);
+    return int'(plan[12'h010 + 16 * experiment + index]);
+  endfunction
+
+  function automatic int seq_first(int series);
+    return int'(plan[12'h800 + 4 * series]);
+  endfunction
+
+  function automatic int seq_count(int series);
+    return int'(plan[12'h800 + 4 * series + 1]);
+  endfunction
+
+  function automatic int seq_flags(int series);
+    return int'(plan[12'h800 + 4 * series + 2]);
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Verdict
+  // --------------------------------------------------------------------------
+  longint cycle = 0;
+
+  task automatic error(input string message);
+    errors++;
+    $display("ERROR %s: %s (%0.3f ns, clk_core cycle %0d)", test, message, $realtime, cycle);
+    if (errors >= 25) begin
+      $display("BENCH FAIL: %s stopped after %0d errors", test, errors);
+      $finish;
+    end
+  endtask
+
+  task automatic fatal(input string message);
+    errors++;
+    $display("ERROR %s: %s (%0.3f ns, clk_core cycle %0d)", test, message, $realtime, cycle);
+    $display("BENCH FAIL: %s, %0d errors", test, errors);
+    $finish;
+  endtask
+
+  task automatic finish_run();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %s, %0d errors", test, errors);
+    end
+    $finish;
+  endtask
+
+  task automatic note(input string message);
+    $display("NOTE %s: %s (%0.3f ns)", test, message, $realtime);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Clocks
+  // --------------------------------------------------------------------------
+  // pclk starts 1.37 ns late, and 4.0 ns against 0.7407 ns has no short
+  // common multiple, so the crossings see every phase.
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    forever #(period_ns / 2.0) clk_core = ~clk_core;
+  end
+
+  initial begin
+    #1.37;
+    forever #2.0 pclk = ~pclk;
+  end
+
+  initial begin
+    forever begin
+      #1000.0;
+      if ($realtime > watchdog_ns) fatal($sformatf("watchdog at %0.0f ns", watchdog_ns));
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Pseudo-random source
+  // --------------------------------------------------------------------------
+  // The bench keeps its own generator so that every seed gives the same run.
+  logic [63:0] noise_state = 64'h9E37_79B9_7F4A_7C15;
+
+  function automatic logic [63:0] next_noise();
+    noise_state ^= noise_state << 13;
+    noise_state ^= noise_state >> 7;
+    noise_state ^= noise_state << 17;
+    return noise_state;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Sample stream driver
+  // --------------------------------------------------------------------------
+  int play_first = 0;
+  int play_count = 0;
+  int play_index = -1;
+  bit play_active = 1'b0;
+  bit junk_valid = 1'b0;
+
+  always @(negedge clk_core) begin
+    if (play_active && play_index + 1 < play_count) begin
+      play_index <= play_index + 1;
+      smp_valid  <= stream[play_first + play_index + 1][136];
+      smp_data   <= stream[play_first + play_index + 1][135:0];
+    end else begin
+      play_active <= 1'b0;
+      smp_valid   <= junk_valid;
+      smp_data    <= {next_noise(), next_noise(), next_noise()};
+    end
+  end
+
+  task automatic play(input int experiment);
+    play_first  = field(experiment, F_FIRST);
+    play_count  = field(experiment, F_CYCLES);
+    play_index  = -1;
+    play_active = 1'b1;
+    wait (!play_active);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Kernel stream consumer
+  // --------------------------------------------------------------------------
+  int ready_mode = READY_HIGH;
+  int hold_target = 0;
+  int hold_count = 0;
+  int hold_step = 0;
+  int stall_left = 0;
+
+  always @(negedge clk_core) begin
+    case (ready_mode)
+      READY_LOW: krn_ready <= 1'b0;
+      READY_RANDOM: begin
+        if (stall_left > 0) begin
+          stall_left <= stall_left - 1;
+          krn_ready  <= 1'b0;
+        end else begin
+          logic [63:0] draw;
+          draw = next_noise();
+          if (draw[7:0] < 8'd6) stall_left <= 60 + int'(draw[15:8]);
+          krn_ready <= draw[20:18] > 3'd2;
+        end
+      end
+      READY_HOLD: begin
+        // the last beat of each kernel waits hold_target cycles
+        if (krn_valid === 1'b1 && krn_beat == 5'd17 && hold_count < hold_target) begin
+          hold_count <= hold_count + 1;
+          krn_ready  <= 1'b0;
+        end else begin
+          if (hold_count >= hold_target && krn_valid === 1'b1 && krn_beat == 5'd17) begin
+            hold_step   <= hold_step + 1;
+            hold_target <= 20 + 23 * ((hold_step + 1) % 12);
+          end
+          if (!(krn_valid === 1'b1 && krn_beat == 5'd17)) hold_count <= 0;
+          krn_ready <= 1'b1;
+        end
+      end
+      default: krn_ready <= 1'b1;
+    endcase
+  end
+
+  // --------------------------------------------------------------------------
+  // Kernel stream monitor
+  // --------------------------------------------------------------------------
+  logic [1439:0] got       [0:GOT_LIMIT-1];
+  longint        got_first [0:GOT_LIMIT-1];
+  int            got_count = 0;
+  int            starts = 0;
+  longint        start_cycle = 0;
+  logic [1439:0] assembling = '0;
+  int            next_beat = 0;
+  bit            monitor_on = 1'b0;
+  int            core_low = 0;
+  logic          last_valid = 1'b0;
+  logic          last_ready = 1'b0;
+  logic [79:0]   last_data = '0;
+  logic [4:0]    last_beat = '0;
+
+  always @(posedge clk_core) begin
+    cycle++;
+    if (!rst_core_n) begin
+      if (core_low < 1000) core_low++;
+    end else begin
+      core_low = 0;
+    end
+    if (monitor_on) watch_kernels();
+  end
+
+  task automatic watch_kernels();
+    if (!rst_core_n || core_low > 0) begin
+      // a kernel in flight is lost with the core's reset
+      next_beat  = 0;
+      last_valid = 1'b0;
+      if (core_low > 6 && krn_valid !== 1'b0) error("krn_valid is not low during a core reset");
+      return;
+    end
+    if ($isunknown(krn_valid)) begin
+      error("krn_valid is unknown");
+      return;
+    end
+    if (last_valid && !last_ready) begin
+      if (krn_valid !== 1'b1) error($sformatf("krn_valid fell before beat %0d transferred", last_beat));
+      else if (krn_data !== last_data || krn_beat !== last_beat)
+        error($sformatf("krn_data or krn_beat changed during a stall at beat %0d", last_beat));
+    end
+    if (krn_valid) begin
+      if ($isunknown(krn_data) || $isunknown(krn_beat)) error("krn_data or krn_beat unknown while krn_valid");
+      else if (int'(krn_beat) != next_beat) error($sformatf("krn_beat %0d where beat %0d was due", krn_beat, next_beat));
+      if (krn_ready === 1'b1) begin
+        assembling[80 * next_beat +: 80] = krn_data;
+        if (next_beat == 0) begin
+          starts++;
+          start_cycle = cycle;
+        end
+        next_beat++;
+        if (next_beat == BEATS) begin
+          if (got_count < GOT_LIMIT) begin
+            got[got_count]       = assembling;
+            got_first[got_count] = start_cycle;
+          end
+          got_count++;
+          next_beat = 0;
+        end
+      end
+    end
+    last_valid = krn_valid;
+    last_ready = krn_ready;
+    last_data  = krn_data;
+    last_beat  = krn_beat;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Kernel comparison
+  // --------------------------------------------------------------------------
+  function automatic bit same_kernel(int index, int kernel);
+    for (int beat = 0; beat < BEATS; beat++)
+      if (got[index][80 * beat +: 80] !== kmem[BEATS * kernel + beat]) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic string weight_text(logic [19:0] weight);
+    return $sformatf("%0d", $signed(weight));
+  endfunction
+
+  task automatic show_mismatch(int index, int kernel, string what);
+    for (int weight = 0; weight < 72; weight++) begin
+      logic [19:0] seen, wanted;
+      seen   = got[index][20 * weight +: 20];
+      wanted = kmem[BEATS * kernel + weight / 4][20 * (weight % 4) +: 20];
+      if (seen !== wanted) begin
+        error($sformatf("%s: kernel received %0d (first beat at cycle %0d) differs from the model at krn_data weight %0d (reader %0d tap %0d, beat %0d): %s against %s",
+                        what, index, got_first[index], weight, weight / 36, weight % 36, weight / 4,
+                        weight_text(seen), weight_text(wanted)));
+        return;
+      end
+    end
+  endtask
+
+  // got[from ...] must be exactly the sequence, and nothing more
+  task automatic expect_sequence(int from, int series, string what);
+    int count = seq_count(series);
+    if (got_count - from != count) error($sformatf("%s: %0d kernels received, the model has %0d", what, got_count - from, count));
+    for (int index = 0; index < count && from + index < got_count; index++)
+      if (!same_kernel(from + index, seq_first(series) + index)) begin
+        show_mismatch(from + index, seq_first(series) + index, $sformatf("%s update %0d", what, index + 1));
+        return;
+      end
+  endtask
+
+  // number of leading kernels from got[from] that equal the sequence's
+  function automatic int prefix_length(int from, int series, int limit);
+    int length = 0;
+    while (length < seq_count(series) && from + length < limit && same_kernel(from + length, seq_first(series) + length))
+      length++;
+    return length;
+  endfunction
+
+  // every kernel from got[from] is a complete kernel of the model, in
+  // increasing update order, and the last one is the model's final kernel
+  task automatic expect_subsequence(int from, int series, string what);
+    int next = 0;
+    int count = seq_count(series);
+    if (got_count == from) begin
+      error($sformatf("%s: no kernel received", what));
+      return;
+    end
+    for (int index = from; index < got_count; index++) begin
+      int found = -1;
+      for (int update = next; update < count && found < 0; update++)
+        if (same_kernel(index, seq_first(series) + update)) found = update;
+      if (found < 0) begin
+        error($sformatf("%s: kernel received %0d (first beat at cycle %0d) is no complete kernel of the model after update %0d",
+                        what, index, got_first[index], next));
+        return;
+      end
+      next = found + 1;
+    end
+    if (next != count) error($sformatf("%s: the last kernel received is that of update %0d, the model ends at %0d", what, next, count));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // APB master
+  // --------------------------------------------------------------------------
+  bit apb_lock = 1'b0;
+  int apb_waits = 0;
+  bit apb_aborted = 1'b0;
+  logic [2:0] prot_count = '0;
+
+  task automatic apb(input bit write, input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                     output logic [31:0] rdata, output logic slverr, input bit may_wait = 1'b0, input bit hold = 1'b0);
+    int waits = 0;
+    while (apb_lock) @(negedge pclk);
+    apb_lock = 1'b1;
+    apb_aborted = 1'b0;
+    @(negedge pclk);
+    apb_psel    <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite  <= write;
+    apb_paddr   <= address;
+    apb_pwdata  <= write ? data : next_noise();
+    apb_pstrb   <= write ? strobe : 4'b0000;
+    apb_pprot   <= prot_count++;
+    @(negedge pclk);
+    apb_penable <= 1'b1;
+    forever begin
+      @(posedge pclk);
+      if (!presetn) begin
+        apb_aborted = 1'b1;
+        break;
+      end
+      if (apb_pready === 1'b1) break;
+      if (apb_pready !== 1'b0) error($sformatf("apb_pready unknown in a transfer to %03h", address));
+      waits++;
+      if (waits > 400) fatal($sformatf("apb_pready stayed low for 400 pclk cycles at %03h", address));
+    end
+    rdata = apb_prdata;
+    slverr = apb_pslverr;
+    apb_waits = waits;
+    if (!apb_aborted) begin
+      if ($isunknown(apb_pslverr)) error($sformatf("apb_pslverr unknown at %03h", address));
+      if (!write && apb_pslverr === 1'b0 && $isunknown(apb_prdata)) error($sformatf("apb_prdata unknown at %03h", address));
+      if (waits > 0 && !may_wait) error($sformatf("%0d wait states at %03h outside reset", waits, address));
+    end
+    if (!hold || apb_aborted) begin
+      @(negedge pclk);
+      apb_psel    <= 1'b0;
+      apb_penable <= 1'b0;
+    end
+    apb_lock = 1'b0;
+  endtask
+
+  task automatic write_reg(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe = 4'hF,
+                           input bit expect_error = 1'b0, input bit may_wait = 1'b0, input bit hold = 1'b0);
+    logic [31:0] unused;
+    logic slverr;
+    apb(1'b1, address, data, strobe, unused, slverr, may_wait, hold);
+    if (!apb_aborted && slverr !== expect_error)
+      error($sformatf("write of %08h to %03h (strobes %b): PSLVERR %b, expected %b", data, address, strobe, slverr, expect_error));
+  endtask
+
+  task automatic read_reg(input logic [11:0] address, output logic [31:0] data, input bit expect_error = 1'b0,
+                          input bit may_wait = 1'b0);
+    logic slverr;
+    apb(1'b0, address, 32'h0, 4'h0, data, slverr, may_wait);
+    if (!apb_aborted && slverr !== expect_error)
+      error($sformatf("read of %03h: PSLVERR %b, expected %b", address, slverr, expect_error));
+  endtask
+
+  task automatic expect_reg(input logic [11:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    read_reg(address, value);
+    if (value !== expected) error($sformatf("%s: register %03h reads %08h, expected %08h", what, address, value, expected));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Configuration shadow
+  // --------------------------------------------------------------------------
+  logic [31:0] shadow_lambda = 32'd8;
+  logic [31:0] shadow_decim  = 32'd1024;
+  logic [31:0] shadow_skew   = 32'd0;
+  logic [31:0] shadow_delta  = 32'h0040_0000;
+
+  task automatic reset_shadow();
+    shadow_lambda = 32'd8;
+    shadow_decim  = 32'd1024;
+    shadow_skew   = 32'd0;
+    shadow_delta  = 32'h0040_0000;
+  endtask
+
+  task automatic set_lambda(input logic [31:0] value);
+    write_reg(A_LAMBDA, value);
+    shadow_lambda = value;
+  endtask
+
+  task automatic set_decim(input logic [31:0] value);
+    write_reg(A_DECIM, value);
+    shadow_decim = value;
+  endtask
+
+  task automatic set_skew(input logic [31:0] value);
+    write_reg(A_SKEW, value);
+    shadow_skew = value;
+  endtask
+
+  task automatic set_delta(input logic [31:0] value);
+    write_reg(A_DELTA, value);
+    shadow_delta = value;
+  endtask
+
+  // writes only what differs from the registers
+  task automatic configure(input int experiment);
+    if (shadow_lambda != field(experiment, F_LAMBDA)) set_lambda(field(experiment, F_LAMBDA));
+    if (shadow_decim != field(experiment, F_DECIM)) set_decim(field(experiment, F_DECIM));
+    if (shadow_skew != field(experiment, F_SKEW)) set_skew(field(experiment, F_SKEW));
+    if (shadow_delta != field(experiment, F_DELTA)) set_delta(field(experiment, F_DELTA));
+  endtask
+
+  task automatic expect_configured(input int experiment);
+    if (shadow_lambda != field(experiment, F_LAMBDA) || shadow_decim != field(experiment, F_DECIM)
+        || shadow_skew != field(experiment, F_SKEW) || shadow_delta != field(experiment, F_DELTA))
+      fatal($sformatf("the bench's configuration does not match experiment %0d of the vectors", experiment));
+    expect_reg(A_LAMBDA, shadow_lambda, "configuration");
+    expect_reg(A_DECIM, shadow_decim, "configuration");
+    expect_reg(A_SKEW, shadow_skew, "configuration");
+    expect_reg(A_DELTA, shadow_delta, "configuration");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Status
+  // --------------------------------------------------------------------------
+  logic [31:0] status = '0;
+
+  task automatic read_status();
+    read_reg(A_STATUS, status);
+    if (status[22:16] > 7'd64) error($sformatf("STATUS LEVEL %0d above 64", status[22:16]));
+  endtask
+
+  task automatic wait_status(input int bit_index, input bit value, input int limit, input string what);
+    int polls = 0;
+    read_status();
+    while (status[bit_index] !== value) begin
+      polls++;
+      if (polls > limit) fatal($sformatf("%s: STATUS bit %0d stayed %b (STATUS %08h)", what, bit_index, status[bit_index], status));
+      read_status();
+    end
+  endtask
+
+  // Commands and configuration acknowledged, then a fresh status copy
+  // without BUSY. The copy is renewed every 18 pclk cycles, so the wait of
+  // 64 cycles skips any copy taken before the acknowledge.
+  task automatic settle(input bit valid, input string what);
+    wait_status(S_CMD_PEND, 1'b0, 400, {what, ": command"});
+    wait_status(S_CFG_PEND, 1'b0, 400, {what, ": configuration"});
+    repeat (64) @(posedge pclk);
+    wait_status(S_BUSY, 1'b0, 2000, {what, ": BUSY"});
+    if (status[S_P_VALID] !== valid) begin
+      wait_status(S_P_VALID, valid, 400, {what, ": P_VALID"});
+      wait_status(S_BUSY, 1'b0, 2000, {what, ": BUSY"});
+    end
+  endtask
+
+  task automatic init_engine(input string what);
+    write_reg(A_CTRL, 32'h1);
+    settle(1'b1, what);
+  endtask
+
+  task automatic cycles(input int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  // waits for a kernel count, then for quiet on the stream
+  task automatic drain(input int target, input int limit, input string what);
+    int waited = 0;
+    while (got_count < target) begin
+      cycles(1);
+      waited++;
+      if (waited > limit) begin
+        error($sformatf("%s: %0d kernels after %0d cycles, %0d expected", what, got_count, limit, target));
+        return;
+      end
+    end
+    cycles(400);
+  endtask
+
+  // waits until no kernel has started for quiet cycles
+  task automatic quiet(input int quiet_cycles, input int limit, input string what);
+    int last = starts;
+    int still = 0;
+    int waited = 0;
+    while (still < quiet_cycles) begin
+      cycles(1);
+      waited++;
+      if (starts != last || next_beat != 0) begin
+        last  = starts;
+        still = 0;
+      end else begin
+        still++;
+      end
+      if (waited > limit) fatal($sformatf("%s: the kernel stream never went quiet", what));
+    end
+  endtask
+
+  task automatic check_counters(input int updates, input int windows, input int windows_before, input int drops,
+                                input int flags, input string what);
+    logic [31:0] value;
+    settle(1'b1, what);
+    if (status[13:8] !== flags[5:0]) error($sformatf("%s: STATUS sticky flags %06b, the model has %06b", what, status[13:8], flags[5:0]));
+    if (status[22:16] > 7'd1) error($sformatf("%s: STATUS LEVEL %0d after the stream drained", what, status[22:16]));
+    read_reg(A_UPDATES, value);
+    if (value != updates) error($sformatf("%s: UPDATES %0d, expected %0d", what, value, updates));
+    read_reg(A_WINDOWS, value);
+    if (value - windows_before != windows) error($sformatf("%s: WINDOWS rose by %0d, expected %0d", what, value - windows_before, windows));
+    read_reg(A_DROPS, value);
+    if (value != drops) error($sformatf("%s: DROPS %0d, expected %0d", what, value, drops));
+  endtask
+
+  function automatic int bound_cycles();
+    return 648 / lanes + 42;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Resets
+  // --------------------------------------------------------------------------
+  task automatic check_id(input bit may_wait);
+    logic [31:0] value;
+    read_reg(A_ID, value, 1'b0, may_wait);
+    if (value[31:8] !== 24'hC1D0_01) error($sformatf("ID reads %08h", value));
+    lanes = int'(value[7:0]);
+    if (!(lanes inside {3, 4, 6, 12})) fatal($sformatf("ID gives %0d lanes", lanes));
+    $display("FIGURE lanes %0d", lanes);
+  endtask
+
+  task automatic power_up();
+    rst_core_n = 1'b0;
+    presetn = 1'b0;
+    #100.3;
+    rst_core_n = 1'b1;
+    #30.0;
+    presetn = 1'b1;
+    @(posedge clk_core);
+    monitor_on = 1'b1;
+    repeat (8) @(posedge pclk);
+    check_id(1'b0);
+    wait_status(S_CORE_READY, 1'b1, 400, "power-up");
+  endtask
+
+  task automatic core_reset(input real hold_ns);
+    rst_core_n = 1'b0;
+    #(hold_ns);
+    rst_core_n = 1'b1;
+  endtask
+
+  task automatic expect_reset_values(input string what);
+    expect_reg(A_CTRL, 32'h0, what);
+    expect_reg(A_LAMBDA, 32'd8, what);
+    expect_reg(A_DECIM, 32'd1024, what);
+    expect_reg(A_SKEW, 32'h0, what);
+    expect_reg(A_DELTA, 32'h0040_0000, what);
+    read_status();
+    if (status[S_CMD_PEND] !== 1'b0 || status[S_CFG_PEND] !== 1'b0) error($sformatf("%s: STATUS %08h has a pending transfer after the APB reset", what, status));
+    reset_shadow();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run building blocks
+  // --------------------------------------------------------------------------
+  task automatic simple(input int experiment, input string what);
+    logic [31:0] windows_before;
+    int from;
+    configure(experiment);
+    expect_configured(experiment);
+    init_engine(what);
+    read_reg(A_WINDOWS, windows_before);
+    from = got_count;
+    play(experiment);
+    drain(from + field(experiment, F_UPDATES), 40000, what);
+    check_counters(field(experiment, F_UPDATES), field(experiment, F_WINDOWS), windows_before, 0,
+                   field(experiment, F_FLAGS), what);
+    expect_sequence(from, field(experiment, F_SEQ), what);
+  endtask
+
+  // exactly one candidate sequence equals everything received since from
+  task automatic expect_one_candidate(input int from, input int experiment, output int chosen, input string what);
+    int hits = 0;
+    chosen = -1;
+    for (int candidate = 0; candidate < field(experiment, F_SEQS); candidate++) begin
+      int series = field(experiment, F_SEQ) + candidate;
+      if (got_count - from == seq_count(series) && prefix_length(from, series, got_count) == seq_count(series)) begin
+        hits++;
+        chosen = candidate;
+      end
+    end
+    if (hits != 1) begin
+      error($sformatf("%s: %0d candidate sequences of the model match the %0d kernels received, exactly one must", what, hits, got_count - from));
+      show_mismatch(from + prefix_length(from, field(experiment, F_SEQ), got_count), seq_first(field(experiment, F_SEQ))
+                    + prefix_length(from, field(experiment, F_SEQ), got_count), {what, " against the first candidate"});
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Status poller
+  // --------------------------------------------------------------------------
+  bit poll_on = 1'b0;
+  bit poll_done = 1'b1;
+  int level_max = 0;
+  int busy_reads = 0;
+  logic [31:0] updates_seen = '0;
+  logic [31:0] windows_seen = '0;
+
+  task automatic poller(input bit expect_no_drops);
+    logic [31:0] value;
+    int earlier;
+    poll_done = 1'b0;
+    updates_seen = '0;
+    windows_seen = '0;
+    level_max = 0;
+    busy_reads = 0;
+    while (poll_on) begin
+      read_status();
+      if (int'(status[22:16]) > level_max) level_max = int'(status[22:16]);
+      if (status[S_BUSY] === 1'b1) busy_reads++;
+      if (status[S_P_VALID] !== 1'b1 || status[S_CORE_READY] !== 1'b1 || status[S_CMD_PEND] !== 1'b0 || status[S_CFG_PEND] !== 1'b0)
+        error($sformatf("STATUS %08h while streaming, P_VALID and CORE_READY high and nothing pending expected", status));
+      earlier = starts;
+      read_reg(A_UPDATES, value);
+      if (value < updates_seen) error($sformatf("UPDATES fell from %0d to %0d", updates_seen, value));
+      if (int'(value) > starts + 1) error($sformatf("UPDATES reads %0d with %0d kernels started", value, starts));
+      if (int'(value) + 4 < earlier) error($sformatf("UPDATES reads %0d with %0d kernels started before the read", value, earlier));
+      updates_seen = value;
+      read_reg(A_WINDOWS, value);
+      if (value < windows_seen) error($sformatf("WINDOWS fell from %0d to %0d", windows_seen, value));
+      windows_seen = value;
+      if (expect_no_drops) begin
+        read_reg(A_DROPS, value);
+        if (value != 0) error($sformatf("DROPS reads %0d in a run without overflow", value));
+      end
+      repeat (6) @(negedge pclk);
+    end
+    poll_done = 1'b1;
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  // --------------------------------------------------------------------------
+  // Sustained workload and update interval
+  // --------------------------------------------------------------------------
+  task automatic run_workload();
+    logic [31:0] windows_before;
+    int from, worst, count;
+    configure(0);
+    expect_configured(0);
+    init_engine("workload");
+    read_reg(A_WINDOWS, windows_before);
+    from = got_count;
+    count = field(0, F_UPDATES);
+    poll_on = 1'b1;
+    fork
+      poller(1'b1);
+      begin
+        play(0);
+        drain(from + count, 20000, "workload");
+        poll_on = 1'b0;
+      end
+    join
+    expect_sequence(from, field(0, F_SEQ), "workload");
+
+    // steady state from the third update on, with krn_ready high throughout
+    worst = 0;
+    for (int index = from + 2; index + 1 < from + count && index + 1 < got_count; index++)
+      if (got_first[index + 1] - got_first[index] > worst) worst = int'(got_first[index + 1] - got_first[index]);
+    $display("FIGURE update_cycles %0d", worst);
+    note($sformatf("longest update interval %0d cycles, bound %0d at %0d lanes", worst, bound_cycles(), lanes));
+    if (windows_seen != field(0, F_WINDOWS)) error($sformatf("WINDOWS read %0d during the run, %0d windows sent", windows_seen, field(0, F_WINDOWS)));
+    if (busy_reads == 0) error("BUSY never read high while the engine ran");
+    check_counters(count, field(0, F_WINDOWS), windows_before, 0, field(0, F_FLAGS), "workload");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Init, prime and the first updates at m = 6 and m = 12
+  // --------------------------------------------------------------------------
+  task automatic run_init_prime();
+    logic [31:0] value;
+    read_status();
+    if (status[S_P_VALID] !== 1'b0) error("P_VALID set before the first init");
+    simple(0, "init and prime at m = 6");
+    simple(1, "init and prime at m = 12");
+    read_reg(A_UPDATES, value);
+    init_engine("second init");
+    read_reg(A_UPDATES, value);
+    if (value != 0) error($sformatf("UPDATES %0d after init", value));
+    cycles(300);
+    if (starts != seq_count(field(0, F_SEQ)) + seq_count(field(1, F_SEQ))) error("a kernel appeared after an init without windows");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // m written at offsets within a pass
+  // --------------------------------------------------------------------------
+  task automatic run_lambda();
+    for (int experiment = 0; experiment < plan[0]; experiment++) begin
+      logic [31:0] windows_before;
+      int from, base, chosen;
+      string what = $sformatf("m %0d to %0d written %0d cycles after kernel %0d",
+                              field(experiment, F_LAMBDA), field(experiment, F_VALUE), field(experiment, F_OFFSET), field(experiment, F_AFTER));
+      configure(experiment);
+      expect_configured(experiment);
+      init_engine(what);
+      read_reg(A_WINDOWS, windows_before);
+      from = got_count;
+      base = starts;
+      fork
+        play(experiment);
+        begin
+          wait (starts >= base + field(experiment, F_AFTER));
+          cycles(field(experiment, F_OFFSET));
+          set_lambda(field(experiment, F_VALUE));
+        end
+      join
+      drain(from + field(experiment, F_UPDATES), 20000, what);
+      expect_one_candidate(from, experiment, chosen, what);
+      if (chosen >= 0) begin
+        note($sformatf("%s: the new m applied from update %0d", what, field(experiment, F_AFTER) + 1 + chosen));
+        check_counters(field(experiment, F_UPDATES), field(experiment, F_WINDOWS), windows_before, 0,
+                       seq_flags(field(experiment, F_SEQ) + chosen), what);
+      end
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Skews, decimation and gaps in smp_valid
+  // --------------------------------------------------------------------------
+  task automatic run_windows();
+    simple(0, "skews 0 and 63, decimation 64, gaps");
+    simple(1, "skews 63 and 0, decimation 65532");
+    simple(2, "skews 5 and 2, decimation 68, gaps");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Queue overflow
+  // --------------------------------------------------------------------------
+  task automatic run_overflow();
+    logic [31:0] windows, drops, updates, windows_before;
+    int from, length, worst;
+    configure(0);
+    expect_configured(0);
+    init_engine("overflow");
+    read_reg(A_WINDOWS, windows_before);
+    from = got_count;
+    poll_on = 1'b1;
+    fork
+      poller(1'b0);
+      begin
+        play(0);
+        poll_on = 1'b0;
+      end
+    join
+    quiet(600, 40000, "overflow");
+    settle(1'b1, "overflow");
+    read_reg(A_UPDATES, updates);
+    read_reg(A_WINDOWS, windows);
+    read_reg(A_DROPS, drops);
+    windows = windows - windows_before;
+    note($sformatf("windows %0d, drops %0d, updates %0d, highest level read %0d", windows, drops, updates, level_max));
+    if (windows + drops != field(0, F_WINDOWS)) error($sformatf("WINDOWS %0d and DROPS %0d do not add up to the %0d windows sent", windows, drops, field(0, F_WINDOWS)));
+    if (drops == 0) error("no window was dropped");
+    if (level_max != 64) error($sformatf("the highest queue LEVEL read was %0d, not 64", level_max));
+    if (busy_reads == 0) error("BUSY never read high while the engine ran");
+    if (updates + 1 != windows) error($sformatf("UPDATES %0d after %0d windows", updates, windows));
+    if (got_count - from != int'(updates)) error($sformatf("%0d kernels received for %0d updates", got_count - from, updates));
+    if (int'(updates) < field(0, F_MINIMUM)) error($sformatf("only %0d updates, fewer than the queue holds", updates));
+    length = prefix_length(from, field(0, F_SEQ), got_count);
+    if (length != got_count - from) show_mismatch(from + length, seq_first(field(0, F_SEQ)) + length, $sformatf("overflow update %0d", length + 1));
+    if (status[13:8] !== seq_flags(field(0, F_SEQ))) error($sformatf("overflow: STATUS sticky flags %06b", status[13:8]));
+
+    // the engine keeps its rate while windows are dropped
+    worst = 0;
+    for (int index = from + 2; index + 1 < got_count; index++)
+      if (got_first[index + 1] - got_first[index] > worst) worst = int'(got_first[index + 1] - got_first[index]);
+    note($sformatf("longest update interval during overflow %0d cycles", worst));
+    if (worst > bound_cycles()) error($sformatf("update interval %0d cycles during overflow, bound %0d", worst, bound_cycles()));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Kernel back-pressure
+  // --------------------------------------------------------------------------
+  task automatic stalled_run(input int experiment, input int mode, input string what);
+    logic [31:0] value, windows_before;
+    int from;
+    configure(experiment);
+    expect_configured(experiment);
+    init_engine(what);
+    read_reg(A_WINDOWS, windows_before);
+    from = got_count;
+    ready_mode = mode;
+    hold_target = 20;
+    play(experiment);
+
+    // every update completes while the consumer stalls
+    for (int polls = 0; polls < 4000; polls++) begin
+      read_reg(A_UPDATES, value);
+      if (value == field(experiment, F_UPDATES)) break;
+    end
+    settle(1'b1, what);
+    read_reg(A_UPDATES, value);
+    if (value != field(experiment, F_UPDATES)) error($sformatf("%s: UPDATES %0d, expected %0d", what, value, field(experiment, F_UPDATES)));
+    if (mode == READY_LOW) begin
+      if (krn_valid !== 1'b1 || krn_beat !== 5'd0) error($sformatf("%s: no kernel offered while krn_ready is low", what));
+      if (got_count != from || starts != from) error($sformatf("%s: a beat transferred with krn_ready low", what));
+    end
+    ready_mode = READY_HIGH;
+    quiet(400, 4000, what);
+    if (mode == READY_LOW) begin
+      if (got_count - from != 2) error($sformatf("%s: %0d kernels after the stall, expected the first and the last", what, got_count - from));
+      else begin
+        if (!same_kernel(from, seq_first(field(experiment, F_SEQ))))
+          show_mismatch(from, seq_first(field(experiment, F_SEQ)), {what, " first kernel"});
+        if (!same_kernel(from + 1, seq_first(field(experiment, F_SEQ)) + seq_count(field(experiment, F_SEQ)) - 1))
+          show_mismatch(from + 1, seq_first(field(experiment, F_SEQ)) + seq_count(field(experiment, F_SEQ)) - 1, {what, " final kernel"});
+      end
+    end else begin
+      expect_subsequence(from, field(experiment, F_SEQ), what);
+      note($sformatf("%s: %0d of %0d kernels received", what, got_count - from, field(experiment, F_UPDATES)));
+    end
+    check_counters(field(experiment, F_UPDATES), field(experiment, F_WINDOWS), windows_before, 0, field(experiment, F_FLAGS), what);
+  endtask
+
+  task automatic run_backpressure();
+    stalled_run(0, READY_LOW, "krn_ready low across the last update");
+    stalled_run(1, READY_RANDOM, "random stalls");
+    stalled_run(2, READY_HOLD, "last beat accepted in mid-pass");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Core reset alone
+  // --------------------------------------------------------------------------
+  // Commands fail until CORE_READY. A command that completes OKAY must be
+  // followed by a STATUS that shows CORE_READY.
+  task automatic recover_core(output bit init_done, input string what);
+    logic slverr;
+    logic [31:0] unused;
+    init_done = 1'b0;
+    for (int polls = 0; polls < 400; polls++) begin
+      read_status();
+      if (status[S_CORE_READY] === 1'b1) break;
+      apb(1'b1, A_CTRL, 32'h1, 4'hF, unused, slverr);
+      if (slverr === 1'b0) begin
+        read_status();
+        if (status[S_CORE_READY] !== 1'b1) error($sformatf("%s: init accepted while CORE_READY is low", what));
+        init_done = 1'b1;
+        break;
+      end
+    end
+    wait_status(S_CORE_READY, 1'b1, 400, what);
+  endtask
+
+  task automatic expect_core_cleared(input string what);
+    logic [31:0] value;
+    repeat (64) @(posedge pclk);
+    read_status();
+    if (status[S_P_VALID] !== 1'b0) error($sformatf("%s: P_VALID set after a core reset", what));
+    if (status[13:8] !== 6'b0) error($sformatf("%s: sticky flags %06b after a core reset", what, status[13:8]));
+    if (status[22:16] !== 7'd0) error($sformatf("%s: LEVEL %0d after a core reset", what, status[22:16]));
+    read_reg(A_UPDATES, value);
+    if (value != 0) error($sformatf("%s: UPDATES %0d after a core reset", what, value));
+    read_reg(A_WINDOWS, value);
+    if (value != 0) error($sformatf("%s: WINDOWS %0d after a core reset", what, value));
+    read_reg(A_DROPS, value);
+    if (value != 0) error($sformatf("%s: DROPS %0d after a core reset", what, value));
+  endtask
+
+  task automatic ignored_samples(input string what);
+    logic [31:0] value;
+    int earlier = starts;
+    junk_valid = 1'b1;
+    cycles(300);
+    junk_valid = 1'b0;
+    cycles(100);
+    read_reg(A_WINDOWS, value);
+    if (value != 0) error($sformatf("%s: %0d windows taken while P is not valid", what, value));
+    if (starts != earlier) error($sformatf("%s: a kernel was sent while P is not valid", what));
+  endtask
+
+  task automatic run_core_reset();
+    int from, length;
+    bit init_done;
+
+    // five configuration writes, then a reset in mid-pass
+    configure(0);
+    set_lambda(field(0, F_LAMBDA));
+    expect_configured(0);
+    init_engine("core reset in mid-pass");
+    from = got_count;
+    fork
+      play(0);
+      begin
+        wait (starts >= from + field(0, F_AFTER));
+        cycles(field(0, F_OFFSET));
+        #0.1;
+        fork
+          core_reset(150.0);
+          begin
+            // a configuration write in the first 20 ns of the reset
+            #3.0;
+            set_lambda(field(0, F_VALUE));
+          end
+          begin
+            #70.0;
+            write_reg(A_CTRL, 32'h1, 4'hF, 1'b1);
+            write_reg(A_CTRL, 32'h2, 4'hF, 1'b1);
+            expect_reg(A_LAMBDA, field(0, F_VALUE), "APB during core reset");
+            check_id(1'b0);
+            read_status();
+            if (status[S_CORE_READY] !== 1'b0) error("CORE_READY high during a core reset");
+            if (status[S_CFG_PEND] !== 1'b1) error("CFG_PEND low with a write waiting for the core");
+          end
+        join
+      end
+    join
+    length = prefix_length(from, field(0, F_SEQ), got_count);
+    if (length != got_count - from) show_mismatch(from + length, seq_first(field(0, F_SEQ)) + length, "kernels before the core reset");
+    if (got_count - from < field(0, F_AFTER) || got_count - from > field(0, F_AFTER) + 1)
+      error($sformatf("%0d kernels before a reset %0d cycles after kernel %0d started", got_count - from, field(0, F_OFFSET), field(0, F_AFTER)));
+    recover_core(init_done, "after the core reset in mid-pass");
+    if (!init_done) begin
+      expect_core_cleared("after the core reset in mid-pass");
+      ignored_samples("after the core reset in mid-pass");
+    end
+    simple(1, "run after the reset in mid-pass");
+
+    // two more writes, then a reset while idle
+    set_skew(field(2, F_SKEW));
+    set_delta(field(2, F_DELTA));
+    settle(1'b1, "before the idle core reset");
+    #0.37;
+    core_reset(120.0);
+    recover_core(init_done, "after the idle core reset");
+    if (!init_done) expect_core_cleared("after the idle core reset");
+    read_status();
+    if (status[S_CFG_PEND] !== 1'b0) error("CFG_PEND high after the core took the configuration");
+    simple(2, "run after the idle reset");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // APB reset alone
+  // --------------------------------------------------------------------------
+  task automatic apb_reset_pulse(input string what);
+    @(posedge pclk);
+    #0.5;
+    presetn = 1'b0;
+    #100.0;
+    presetn = 1'b1;
+    repeat (8) @(posedge pclk);
+    expect_reset_values(what);
+  endtask
+
+  task automatic run_apb_reset();
+    logic [31:0] windows_before, value;
+    int from;
+    configure(0);
+    expect_configured(0);
+    init_engine("APB reset");
+    read_reg(A_WINDOWS, windows_before);
+    from = got_count;
+    fork
+      play(0);
+      begin
+        // reset while a DELTA write is crossing to the core
+        wait (starts >= from + field(0, F_AFTER));
+        cycles(field(0, F_OFFSET));
+        write_reg(A_DELTA, field(0, F_VALUE));
+        apb_reset_pulse("APB reset during a configuration transfer");
+
+        // reset in the access phase of a STATUS read
+        wait (starts >= from + field(0, F_VALUE2));
+        fork
+          read_reg(A_STATUS, value);
+          begin
+            @(posedge apb_penable);
+            #1.0;
+            presetn = 1'b0;
+          end
+        join
+        if (!apb_aborted) error("the STATUS read completed during the APB reset");
+        #100.0;
+        presetn = 1'b1;
+        repeat (8) @(posedge pclk);
+        expect_reset_values("APB reset in an access phase");
+        wait_status(S_P_VALID, 1'b1, 400, "status copy after the APB reset");
+        wait_status(S_CORE_READY, 1'b1, 400, "CORE_READY after the APB reset");
+      end
+    join
+    drain(from + field(0, F_UPDATES), 20000, "APB reset");
+    expect_sequence(from, field(0, F_SEQ), "engine through two APB resets");
+    check_counters(field(0, F_UPDATES), field(0, F_WINDOWS), windows_before, 0, field(0, F_FLAGS), "APB reset");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // First cycle after each reset, and power-up orders
+  // --------------------------------------------------------------------------
+  task automatic run_reset_edges();
+    logic [31:0] value;
+
+    // core first, APB 1 us later, then a read in the first pclk cycle
+    #100.3;
+    rst_core_n = 1'b1;
+    @(posedge clk_core);
+    monitor_on = 1'b1;
+    #1000.0;
+    @(posedge pclk);
+    #0.3;
+    presetn = 1'b1;
+    read_reg(A_LAMBDA, value, 1'b0, 1'b1);
+    if (apb_waits == 0) error("the read in the first pclk cycle after presetn rose was not stretched");
+    if (value !== 32'd8) error($sformatf("the read in the first pclk cycle returned %08h, not the reset value 8", value));
+    check_id(1'b0);
+    wait_status(S_CORE_READY, 1'b1, 500, "core before APB");
+    simple(0, "core before APB");
+
+    // both down, then APB first with a write in its first pclk cycle, and
+    // the core 1 us later with samples in its first clk_core cycle
+    rst_core_n = 1'b0;
+    presetn = 1'b0;
+    #200.0;
+    reset_shadow();
+    @(posedge pclk);
+    #0.3;
+    presetn = 1'b1;
+    write_reg(A_LAMBDA, field(1, F_LAMBDA), 4'hF, 1'b0, 1'b1);
+    shadow_lambda = field(1, F_LAMBDA);
+    if (apb_waits == 0) error("the write in the first pclk cycle after presetn rose was not stretched");
+    configure(1);
+    expect_configured(1);
+    read_status();
+    if (status[S_CORE_READY] !== 1'b0) error("CORE_READY high while the core is in reset");
+    if (status[S_CFG_PEND] !== 1'b1) error("CFG_PEND low while the core is in reset");
+    #1000.0;
+    @(posedge clk_core);
+    #0.1;
+    rst_core_n = 1'b1;
+    junk_valid = 1'b1;
+    cycles(200);
+    junk_valid = 1'b0;
+    wait_status(S_CORE_READY, 1'b1, 500, "APB before core");
+    wait_status(S_CFG_PEND, 1'b0, 500, "APB before core");
+    expect_core_cleared("APB before core");
+    simple(1, "APB before core");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // APB errors and byte strobes
+  // --------------------------------------------------------------------------
+  task automatic rejected(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe, input string what);
+    write_reg(address, data, strobe, 1'b1);
+    expect_reg(A_LAMBDA, shadow_lambda, what);
+    expect_reg(A_DECIM, shadow_decim, what);
+    expect_reg(A_SKEW, shadow_skew, what);
+    expect_reg(A_DELTA, shadow_delta, what);
+  endtask
+
+  task automatic run_apb_errors();
+    logic [31:0] value, id, windows_before;
+    logic [31:0] bad_lambda [5] = '{32'd5, 32'd13, 32'd0, 32'd15, 32'h0000_00F5};
+    logic [31:0] bad_decim [7] = '{32'd60, 32'd0, 32'd66, 32'd65533, 32'd65536, 32'h0001_0040, 32'hFFFF_FFFC};
+    int from;
+    read_reg(A_ID, id);
+
+    // addresses
+    read_reg(12'h028, value, 1'b1);
+    read_reg(12'hFFC, value, 1'b1);
+    read_reg(12'h009, value, 1'b1);
+    read_reg(12'h001, value, 1'b1);
+    read_reg(12'h416, value, 1'b1);
+    rejected(12'h028, 32'd6, 4'hF, "write above 0x024");
+    rejected(12'h808, 32'd6, 4'hF, "write above 0x024");
+    rejected(12'h00A, 32'd6, 4'hF, "unaligned write");
+    rejected(12'h00D, 32'd64, 4'hF, "unaligned write");
+    rejected(12'h017, 32'd1, 4'hF, "unaligned write");
+
+    // read-only registers
+    rejected(A_ID, 32'h0, 4'hF, "write to ID");
+    rejected(A_STATUS, 32'hFFFF_FFFF, 4'hF, "write to STATUS");
+    rejected(A_UPDATES, 32'h5, 4'hF, "write to UPDATES");
+    rejected(A_WINDOWS, 32'h5, 4'hF, "write to WINDOWS");
+    rejected(A_DROPS, 32'h5, 4'hF, "write to DROPS");
+    expect_reg(A_ID, id, "ID after writes");
+
+    // values
+    foreach (bad_lambda[index]) rejected(A_LAMBDA, bad_lambda[index], 4'hF, "m outside 6 to 12");
+    set_lambda(32'hFFFF_FFF9);
+    shadow_lambda = 32'd9;
+    expect_reg(A_LAMBDA, 32'd9, "reserved LAMBDA bits");
+    set_lambda(32'd6);
+    set_lambda(32'd12);
+    foreach (bad_decim[index]) rejected(A_DECIM, bad_decim[index], 4'hF, "decimation out of range");
+    set_decim(32'd64);
+    set_decim(32'd65532);
+    rejected(A_DELTA, 32'h0, 4'hF, "zero delta");
+    rejected(A_DELTA, 32'h8000_0000, 4'hF, "negative delta");
+    rejected(A_DELTA, 32'hFFFF_FFFF, 4'hF, "negative delta");
+    set_delta(32'h0000_0001);
+    set_delta(32'h7FFF_FFFF);
+    set_skew(32'hFFFF_FFFF);
+    shadow_skew = 32'h0000_3F3F;
+    expect_reg(A_SKEW, 32'h0000_3F3F, "reserved SKEW bits");
+    set_skew(32'h0000_C0C0);
+    shadow_skew = 32'h0;
+    expect_reg(A_SKEW, 32'h0, "reserved SKEW bits");
+    expect_reg(A_CTRL, 32'h0, "CTRL reads as 0");
+    write_reg(A_CTRL, 32'h0);
+
+    // byte strobes, each merged word checked as a whole
+    set_delta(32'h0040_0000);
+    write_reg(A_DELTA, 32'h1234_5678, 4'b0001);
+    shadow_delta = 32'h0040_0078;
+    expect_reg(A_DELTA, shadow_delta, "DELTA byte 0");
+    write_reg(A_DELTA, 32'hAABB_CCDD, 4'b0010);
+    shadow_delta = 32'h0040_CC78;
+    expect_reg(A_DELTA, shadow_delta, "DELTA byte 1");
+    rejected(A_DELTA, 32'h8000_0000, 4'b1000, "strobed byte makes delta negative");
+    set_delta(32'h0040_0000);
+    rejected(A_DELTA, 32'h0000_0000, 4'b0100, "strobed byte makes delta zero");
+    write_reg(A_DELTA, 32'hFFFF_FFFF, 4'b0000);
+    expect_reg(A_DELTA, shadow_delta, "no strobes");
+    set_decim(32'd1024);
+    rejected(A_DECIM, 32'h0000_0001, 4'b0001, "strobed byte makes decimation odd");
+    rejected(A_DECIM, 32'h0000_0000, 4'b0010, "strobed byte makes decimation zero");
+    write_reg(A_DECIM, 32'h0000_0044, 4'b0001);
+    shadow_decim = 32'h0000_0444;
+    expect_reg(A_DECIM, shadow_decim, "DECIM byte 0");
+    write_reg(A_DECIM, 32'h0000_0100, 4'b0010);
+    shadow_decim = 32'h0000_0144;
+    write_reg(A_LAMBDA, 32'h0000_000A, 4'b0001);
+    shadow_lambda = 32'd10;
+    rejected(A_LAMBDA, 32'h0000_0003, 4'b0001, "strobed m below 6");
+    write_reg(A_LAMBDA, 32'hFFFF_FF00, 4'b1110);
+    expect_reg(A_LAMBDA, 32'd10, "LAMBDA upper bytes");
+    write_reg(A_SKEW, 32'h0000_002D, 4'b0001);
+    write_reg(A_SKEW, 32'h0000_0300, 4'b0010);
+    shadow_skew = 32'h0000_032D;
+    write_reg(A_DELTA, 32'h0034_0000, 4'b0100);
+    write_reg(A_DELTA, 32'h0000_5678, 4'b0011);
+    shadow_delta = 32'h0034_5678;
+
+    // the configuration built from strobes reaches the core
+    simple(0, "configuration written by byte strobes");
+
+    // a command while the previous one is pending fails and does nothing
+    read_reg(A_WINDOWS, windows_before);
+    write_reg(A_CTRL, 32'h1, 4'hF, 1'b0, 1'b0, 1'b1);
+    write_reg(A_CTRL, 32'h2, 4'hF, 1'b1);
+    settle(1'b1, "init then a clear back to back");
+    read_reg(A_WINDOWS, value);
+    if (value != windows_before || value == 0) error($sformatf("WINDOWS %0d after a refused CLEAR, %0d before", value, windows_before));
+    read_reg(A_UPDATES, value);
+    if (value != 0) error($sformatf("UPDATES %0d after init", value));
+
+    // init and clear in one write both act
+    write_reg(A_CTRL, 32'h3);
+    settle(1'b1, "init and clear in one write");
+    read_reg(A_WINDOWS, value);
+    if (value != 0) error($sformatf("WINDOWS %0d after CLEAR", value));
+    read_status();
+    if (status[13:8] !== 6'b0) error("sticky flags after CLEAR");
+    from = got_count;
+    cycles(300);
+    if (got_count != from) error("a kernel after init and clear without windows");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Rounding ties and saturation
+  // --------------------------------------------------------------------------
+  task automatic run_rounding();
+    for (int experiment = 0; experiment < plan[0]; experiment++)
+      simple(experiment, $sformatf("rounding experiment %0d", experiment));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Init during a pass, and init with a new skew
+  // --------------------------------------------------------------------------
+  task automatic run_init_restart();
+    logic [31:0] value;
+    int from, base, length, chosen, after;
+
+    for (int experiment = 0; experiment < 6; experiment += 2) begin
+      string what = $sformatf("init %0d cycles after kernel %0d", field(experiment, F_OFFSET), field(experiment, F_AFTER));
+      configure(experiment);
+      expect_configured(experiment);
+      init_engine(what);
+      from = got_count;
+      base = starts;
+      fork
+        play(experiment);
+        begin
+          wait (starts >= base + field(experiment, F_AFTER));
+          cycles(field(experiment, F_OFFSET));
+          write_reg(A_CTRL, 32'h1);
+        end
+      join
+      settle(1'b1, what);
+      quiet(600, 20000, what);
+      length = prefix_length(from, field(experiment, F_SEQ), got_count);
+      if (length != got_count - from) show_mismatch(from + length, seq_first(field(experiment, F_SEQ)) + length, what);
+      if (length < field(experiment, F_MINIMUM) || length > field(experiment, F_AFTER) + 2)
+        error($sformatf("%s: %0d kernels before init acted", what, length));
+      note($sformatf("%s: init acted after update %0d", what, length));
+      read_reg(A_UPDATES, value);
+      if (value != 0) error($sformatf("%s: UPDATES %0d after init", what, value));
+      read_status();
+      if (status[22:16] !== 7'd0) error($sformatf("%s: LEVEL %0d, the queued windows were not discarded", what, status[22:16]));
+      simple(experiment + 1, {what, ", then a new stream"});
+    end
+
+    // a new skew and decimation written with init in mid-assembly
+    begin
+      int experiment = 6;
+      string what = "init with a new skew during assembly";
+      configure(experiment);
+      expect_configured(experiment);
+      init_engine(what);
+      from = got_count;
+      fork
+        play(experiment);
+        begin
+          wait (play_index >= field(experiment, F_OFFSET));
+          set_skew(field(experiment, F_VALUE));
+          set_decim(field(experiment, F_VALUE2));
+          write_reg(A_CTRL, 32'h1);
+        end
+      join
+      settle(1'b1, what);
+      quiet(600, 40000, what);
+      after = prefix_length(from, field(experiment, F_SEQ), got_count);
+      if (after < field(experiment, F_AFTER))
+        show_mismatch(from + after, seq_first(field(experiment, F_SEQ)) + after, {what, ", before init"});
+      note($sformatf("%s: %0d kernels before init, %0d after", what, after, got_count - from - after));
+      if (got_count - from - after < field(experiment, F_MINIMUM))
+        error($sformatf("%s: %0d kernels after init, at least %0d expected", what, got_count - from - after, field(experiment, F_MINIMUM)));
+      chosen = -1;
+      for (int phase = 1; phase < field(experiment, F_SEQS); phase++) begin
+        int series = field(experiment, F_SEQ) + phase;
+        if (prefix_length(from + after, series, got_count) == got_count - from - after) begin
+          if (chosen >= 0) error($sformatf("%s: two restart phases match", what));
+          chosen = phase - 1;
+        end
+      end
+      if (chosen < 0) begin
+        error($sformatf("%s: the kernels after init match no restart of capture with the new skew", what));
+        show_mismatch(from + after, seq_first(field(experiment, F_SEQ) + 1), {what, ", first restart phase"});
+      end else begin
+        note($sformatf("%s: capture restarted in phase %0d of 16", what, chosen));
+      end
+      read_reg(A_UPDATES, value);
+      if (value != got_count - from - after) error($sformatf("%s: UPDATES %0d with %0d kernels after init", what, value, got_count - from - after));
+    end
+  endtask
+
+  // ==========================================================================
+  // Test selection
+  // ==========================================================================
+  initial begin
+    string folder;
+    #0.01;
+    folder = {"tests/cases/", test, "/"};
+
+    // missing or short files leave these fills, which no vector can hold
+    foreach (plan[index]) plan[index] = '0;
+    foreach (stream[index]) stream[index] = '1;
+    foreach (kmem[index]) kmem[index] = '1;
+    $readmemh({folder, "plan.hex"}, plan);
+    $readmemh({folder, "stream.hex"}, stream);
+    $readmemh({folder, "kernels.hex"}, kmem);
+    if (plan[0] == 0 || plan[1] == 0 || plan[1] > STREAM_CYCLES || BEATS * plan[2] > KERNEL_LINES)
+      fatal({"no usable header in ", folder, "plan.hex"});
+    if (stream[plan[1] - 1][139:137] != 3'b000 || stream[0][139:137] != 3'b000) fatal({"stream.hex of ", test, " is short"});
+    if (plan[2] > 0 && kmem[BEATS * plan[2] - 1] == '1) fatal({"kernels.hex of ", test, " is short"});
+    note($sformatf("%0d experiments, %0d stream cycles, %0d kernels", plan[0], plan[1], plan[2]));
+
+    if (test != "reset_edges") power_up();
+    case (test)
+      "workload":     run_workload();
+      "init_prime":   run_init_prime();
+      "lambda":       run_lambda();
+      "windows":      run_windows();
+      "overflow":     run_overflow();
+      "backpressure": run_backpressure();
+      "core_reset":   run_core_reset();
+      "apb_reset":    run_apb_reset();
+      "reset_edges":  run_reset_edges();
+      "apb_errors":   run_apb_errors();
+      "rounding":     run_rounding();
+      "init_restart": run_init_restart();
+      default:        fatal({"unknown test ", test});
+    endcase
+    finish_run();
+  end
+
+endmodule
