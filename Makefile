@@ -1,0 +1,250 @@
+# ==========================================================================
+# Makefile : cid from RTL to GDS and hand-off views
+# ==========================================================================
+
+include tools/tools.mk
+
+LANES        ?= 6
+FLOW_THREADS ?= 8
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+SIGNOFF_SDC_DIR := /opt/signoff
+
+BUILD     := build
+FLOW      := $(BUILD)/flow
+SYNTH_DIR := $(FLOW)/synth
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan place cts groute route finish gds views images ci equiv clean-flow FORCE
+
+comma := ,
+
+all: finish views
+
+# --------------------------------------------------------------------------
+# Libraries
+# --------------------------------------------------------------------------
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+SLOW_CELL_LIBS := $(foreach vt,LVT SLVT, \
+                    $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+                    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+                    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+MACRO_LIBS := $(LIB_DIR)/fakeregfile_64x64.lib $(LIB_DIR)/fakeram7_64x256.lib
+
+# --------------------------------------------------------------------------
+# Content stamps
+# --------------------------------------------------------------------------
+# A stage runs again only when the bytes of its inputs or its settings
+# change. Each stamp holds one hash of them and is rewritten only then.
+define stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+LAYOUT_ENV = FLOW_BUILD_DIR=$(abspath $(FLOW)) \
+             PLATFORM_DIR=$(PLATFORM_DIR) \
+             FLOW_THREADS=$(FLOW_THREADS) \
+             FLOW_NETLIST=$(abspath $(SYNTH_DIR)/cid.v) \
+             FLOW_SDC=$(abspath constraints/func.sdc)
+
+# Runs one stage script, times it, and holds its log to the log check.
+define run_stage
+	@mkdir -p $(FLOW)/logs
+	@echo "stage $(1)"
+	@start=$$(date +%s); \
+	 $(LAYOUT_ENV) $(2) $(LAYOUT_RUN) flow/$(1).tcl > $(FLOW)/logs/$(1).log 2>&1; status=$$?; \
+	 echo "$(1) $$(( $$(date +%s) - start )) s" >> $(FLOW)/logs/times.txt; \
+	 if [ $$status -ne 0 ]; then tail -n 20 $(FLOW)/logs/$(1).log; exit $$status; fi
+	@$(LOG_CHECK) $(FLOW)/logs/$(1).log
+endef
+
+LAYOUT_COMMON := flow/settings.tcl constraints/func.sdc
+
+# --------------------------------------------------------------------------
+# Synthesis
+# --------------------------------------------------------------------------
+synth: $(SYNTH_DIR)/cid.v
+
+$(FLOW)/stamps/synth.sha: $(RTL_FILES) FORCE
+	$(call stamp,$(RTL_FILES) tools/synth.tcl constraints/func.sdc $(SIGNOFF_SDC_DIR)/sdc.tcl,\
+	  $(SYNTH_VERSION) $(LANES) $(FLOW_THREADS) $(SYNTH_EFFORT) $(SYNTH_FIGURES) $(SYNTH_DONT_USE))
+
+$(SYNTH_DIR)/cid.v: $(FLOW)/stamps/synth.sha
+	@mkdir -p $(FLOW)/logs $(SYNTH_DIR)
+	@echo "stage synth"
+	@start=$$(date +%s); $(SYNTH_RUN) > $(FLOW)/logs/synth.log 2>&1; status=$$?; \
+	 echo "synth $$(( $$(date +%s) - start )) s" >> $(FLOW)/logs/times.txt; \
+	 if [ $$status -ne 0 ]; then tail -n 20 $(FLOW)/logs/synth.log; exit $$status; fi
+	@$(LOG_CHECK) $(FLOW)/logs/synth.log
+
+# --------------------------------------------------------------------------
+# Floorplan, scan swap and power grid
+# --------------------------------------------------------------------------
+floorplan: $(FLOW)/floorplan.odb
+
+$(FLOW)/stamps/floorplan.sha: $(SYNTH_DIR)/cid.v FORCE
+	$(call stamp,$< $(LAYOUT_COMMON) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl,$(LAYOUT_VERSION) $(FLOW_THREADS))
+
+$(FLOW)/floorplan.odb: $(FLOW)/stamps/floorplan.sha
+	$(call run_stage,floorplan)
+
+# --------------------------------------------------------------------------
+# Placement, bit slices and scan chains
+# --------------------------------------------------------------------------
+place: $(FLOW)/place.odb
+
+$(FLOW)/stamps/place.sha: $(FLOW)/floorplan.odb FORCE
+	$(call stamp,$< $(LAYOUT_COMMON) flow/place.tcl flow/slices.tcl flow/scan_stitch.tcl,$(LAYOUT_VERSION) $(FLOW_THREADS))
+
+$(FLOW)/place.odb: $(FLOW)/stamps/place.sha
+	$(call run_stage,place)
+
+# --------------------------------------------------------------------------
+# Clock tree
+# --------------------------------------------------------------------------
+cts: $(FLOW)/cts.odb
+
+$(FLOW)/stamps/cts.sha: $(FLOW)/place.odb FORCE
+	$(call stamp,$< $(LAYOUT_COMMON) flow/cts.tcl,$(LAYOUT_VERSION) $(FLOW_THREADS))
+
+$(FLOW)/cts.odb: $(FLOW)/stamps/cts.sha
+	$(call run_stage,cts)
+
+# --------------------------------------------------------------------------
+# Global route
+# --------------------------------------------------------------------------
+groute: $(FLOW)/groute.odb
+
+$(FLOW)/stamps/groute.sha: $(FLOW)/cts.odb FORCE
+	$(call stamp,$< $(LAYOUT_COMMON) flow/groute.tcl,$(LAYOUT_VERSION) $(FLOW_THREADS))
+
+$(FLOW)/groute.odb: $(FLOW)/stamps/groute.sha
+	$(call run_stage,groute)
+
+# --------------------------------------------------------------------------
+# Detailed route
+# --------------------------------------------------------------------------
+route: $(FLOW)/route.odb
+
+$(FLOW)/stamps/route.sha: $(FLOW)/groute.odb FORCE
+	$(call stamp,$< $(LAYOUT_COMMON) flow/droute.tcl,$(LAYOUT_VERSION) $(FLOW_THREADS))
+
+$(FLOW)/route.odb: $(FLOW)/stamps/route.sha
+	$(call run_stage,droute)
+
+# --------------------------------------------------------------------------
+# Finish: fill, parasitics, netlist and GDS
+# --------------------------------------------------------------------------
+FINAL := $(FLOW)/final
+
+finish: $(FINAL)/cid.gds
+
+$(FLOW)/stamps/finish.sha: $(FLOW)/route.odb FORCE
+	$(call stamp,$< $(LAYOUT_COMMON) flow/finish.tcl,$(LAYOUT_VERSION) $(FLOW_THREADS))
+
+$(FINAL)/cid.odb: $(FLOW)/stamps/finish.sha
+	$(call run_stage,finish)
+
+GDS_LEFS  := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+             $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+             $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+             $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
+             $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+GDS_CELLS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+             $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+# The kit has no layout for its SRAM macros, so they stay empty cells.
+$(FINAL)/cid.gds: $(FINAL)/cid.odb flow/gds_merge.py
+	@echo "stage gds"
+	@klayout -zz -r flow/gds_merge.py \
+	   -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(GDS_LEFS)" \
+	   -rd def_file=$(FINAL)/cid.def -rd top=cid -rd cells="$(GDS_CELLS)" \
+	   -rd allow_empty='fake(regfile|ram).*' -rd out=$@ > $(FLOW)/logs/gds.log 2>&1 \
+	   || { tail -n 20 $(FLOW)/logs/gds.log; exit 1; }
+
+gds: $(FINAL)/cid.gds
+
+# --------------------------------------------------------------------------
+# Hand-off views
+# --------------------------------------------------------------------------
+VIEWS := $(FLOW)/views
+VIEW_FILES := $(VIEWS)/cid_SS.lib $(VIEWS)/cid_TT.lib $(VIEWS)/cid_FF.lib $(VIEWS)/cid.lef \
+              $(VIEWS)/cid.v $(VIEWS)/cid.spef $(VIEWS)/cid.gds $(VIEWS)/func.sdc $(VIEWS)/shift.sdc \
+              $(VIEWS)/scan_chains.tsv
+
+views: $(VIEW_FILES)
+
+# Timing models come from constraints without the driving cell, which the
+# model would otherwise count into every arc.
+$(VIEWS)/func_views.sdc: constraints/func.sdc
+	@mkdir -p $(VIEWS)
+	@grep -v '^set_driving_cell' $< > $@
+
+$(VIEWS)/cid_%.lib: $(FINAL)/cid.odb $(VIEWS)/func_views.sdc flow/views.tcl flow/settings.tcl
+	$(call run_stage,views,VIEW_CORNER=$* VIEW_SDC=$(abspath $(VIEWS)/func_views.sdc))
+	@mv $(FLOW)/logs/views.log $(FLOW)/logs/views_$*.log
+
+$(VIEWS)/cid.lef: $(VIEWS)/cid_SS.lib
+
+$(VIEWS)/cid.v: $(FINAL)/cid.odb
+	@cp $(FINAL)/cid.v $@
+
+$(VIEWS)/cid.spef: $(FINAL)/cid.odb
+	@cp $(FINAL)/cid.spef $@
+
+$(VIEWS)/cid.gds: $(FINAL)/cid.gds
+	@cp $< $@
+
+$(VIEWS)/scan_chains.tsv: $(FLOW)/place.odb
+	@cp $(FLOW)/scan_chains.tsv $@
+
+$(VIEWS)/%.sdc: constraints/%.sdc
+	@mkdir -p $(VIEWS)
+	@cp $< $@
+
+# --------------------------------------------------------------------------
+# Pictures
+# --------------------------------------------------------------------------
+IMAGES := $(FLOW)/images
+
+images: $(IMAGES)/floorplan.png $(IMAGES)/place.png $(IMAGES)/cts.png $(IMAGES)/route.png $(IMAGES)/final.png
+
+define draw
+	@mkdir -p $(IMAGES)
+	@FLOW_BUILD_DIR=$(abspath $(FLOW)) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=$(FLOW_THREADS) \
+	 IMAGE_DEF=$(1) IMAGE_FILE=$@ IMAGE_RESOLUTION=0.1 QT_QPA_PLATFORM=offscreen \
+	 openroad -exit flow/image.tcl > $(FLOW)/logs/image_$(notdir $(basename $@)).log 2>&1 \
+	 || { tail -n 20 $(FLOW)/logs/image_$(notdir $(basename $@)).log; exit 1; }
+endef
+
+$(IMAGES)/final.png: $(FINAL)/cid.odb flow/image.tcl
+	$(call draw,$(FINAL)/cid.def)
+
+$(IMAGES)/%.png: $(FLOW)/%.odb flow/image.tcl
+	$(call draw,$(FLOW)/$*.def)
+
+# --------------------------------------------------------------------------
+# Continuous integration
+# --------------------------------------------------------------------------
+# The full-size flow through detailed routing, then the routed design is
+# held to its criteria in each mode.
+ci: $(FLOW)/route.odb
+	$(call run_stage,checks,CHECK_STAGE=route CHECK_MODE=func CHECK_SDC=$(abspath constraints/func.sdc))
+	@mv $(FLOW)/logs/checks.log $(FLOW)/logs/checks_func.log
+	$(call run_stage,checks,CHECK_STAGE=route CHECK_MODE=shift CHECK_SDC=$(abspath constraints/shift.sdc))
+	@mv $(FLOW)/logs/checks.log $(FLOW)/logs/checks_shift.log
+
+# --------------------------------------------------------------------------
+# Equivalence of the final netlist with the RTL
+# --------------------------------------------------------------------------
+equiv: $(FINAL)/cid.odb
+	$(equiv_recipe)
+
+clean-flow:
+	rm -rf $(FLOW)
+
+FORCE:
