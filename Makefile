@@ -3,6 +3,7 @@
 # ==========================================================================
 
 include tools/tools.mk
+include checks/checks.mk
 
 LANES        ?= 6
 FLOW_THREADS ?= 8
@@ -16,7 +17,8 @@ SYNTH_DIR := $(FLOW)/synth
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts groute route finish gds views images ci equiv clean-flow FORCE
+.PHONY: all synth floorplan place cts groute route finish gds views images ci flow-ci model-test \
+        signoff-function signoff-early signoff equiv clean-flow FORCE
 
 comma := ,
 
@@ -228,15 +230,46 @@ $(IMAGES)/%.png: $(FLOW)/%.odb flow/image.tcl
 	$(call draw,$(FLOW)/$*.def)
 
 # --------------------------------------------------------------------------
-# Continuous integration
+# Flow criteria
 # --------------------------------------------------------------------------
 # The full-size flow through detailed routing, then the routed design is
 # held to its criteria in each mode.
-ci: $(FLOW)/route.odb
+flow-ci: $(FLOW)/route.odb
 	$(call run_stage,checks,CHECK_STAGE=route CHECK_MODE=func CHECK_SDC=$(abspath constraints/func.sdc))
 	@mv $(FLOW)/logs/checks.log $(FLOW)/logs/checks_func.log
 	$(call run_stage,checks,CHECK_STAGE=route CHECK_MODE=shift CHECK_SDC=$(abspath constraints/shift.sdc))
 	@mv $(FLOW)/logs/checks.log $(FLOW)/logs/checks_shift.log
+
+# --------------------------------------------------------------------------
+# Model and sign-off
+# --------------------------------------------------------------------------
+SIGNOFF        := signoff run signoff/cid.toml
+SIGNOFF_OUT    := $(BUILD)/signoff
+SIGNOFF_JOBS   ?= 4
+
+model-test:
+	python3 model/selftest.py
+	python3 model/cases.py --check
+
+signoff-function:
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function -j $(SIGNOFF_JOBS)
+
+signoff-early: $(FLOW)/place.odb
+	$(SIGNOFF) --early $(FLOW)/place.def --out $(SIGNOFF_OUT)/early -j $(SIGNOFF_JOBS)
+
+# Every level from a clean checkout to GDS, the whole sign-off, and the
+# project's own checks.
+signoff: finish views
+	$(SIGNOFF) --out $(SIGNOFF_OUT)/cid -j $(SIGNOFF_JOBS)
+	$(MAKE) checks
+
+# --------------------------------------------------------------------------
+# Continuous integration
+# --------------------------------------------------------------------------
+ci: model-test signoff-function flow-ci signoff-early
+	$(MAKE) finish
+	$(MAKE) equiv
+	$(MAKE) check-floorplan-placed check-floorplan-routed check-cells check-xprop
 
 # --------------------------------------------------------------------------
 # Equivalence of the final netlist with the RTL

@@ -47,5 +47,28 @@ reason = "scan chains are stitched after the first global placement"
 [[crossing]]
 scheme = "reset"
 from   = ["rst_core_n", "presetn"]
-modes  = ["func"]
 reason = "asynchronous reset ports, each into its own domain's reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cdc.cfg_req_q", "u_cdc.cfg_ack_q", "u_cdc.cfg_armed_q", "u_cdc.cfg_ready_q",
+          "u_cdc.status_req_q", "u_cdc.status_ack_q", "u_cdc.status_armed_q"]
+reason = "four-phase request, acknowledge and armed levels, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cdc.held_word_q", "u_cdc.held_init_q", "u_cdc.held_clear_q"]
+reason = "configuration and commands held stable from the request's rise to the acknowledge's fall, taken on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cdc.snapshot_q"]
+reason = "status snapshot held stable from the request's rise to the acknowledge's fall, taken on the synchronized request"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["apb_pprot"]
+reason = "the APB protection attributes are not used; the interface specification leaves every access unprotected"
