@@ -160,6 +160,8 @@ Case                                      Outcome
 queue port: capture write and sequencer   the read goes first; the window waits in the assembly
 read in one cycle                         register for one cycle
 window arriving at a full queue           dropped and counted; the windows already queued stay
+configuration written after a command,    order is free: the later configuration may reach the
+before CMD_PEND falls or init acts        core first and be applied by that init
 configuration write during a transfer     the new value is sent by the next transfer (CFG_PEND
 in flight                                 high until then); the core sees every configuration
                                           in write order, possibly skipping intermediate values
@@ -174,7 +176,8 @@ init written with the engine idle         acts at once
 kernel snapshot against an update         waits for the update boundary; never mixes two updates
 consumer stalls across updates            receives the newest complete kernel after it accepts
                                           the last beat of the previous one; older ones are skipped
-two commands in one CTRL write            both act in the same core cycle
+two commands in one CTRL write            clear acts at once, init when the pass in flight has
+                                          drained; windows counted in between stay counted
 core reset alone                          queue emptied, engine stopped, weights cleared, P
                                           invalid, krn_valid low; APB stays accessible and
                                           commands get PSLVERR until CORE_READY is high again

@@ -41,6 +41,8 @@ Unit                Clock       Function
 
 The number of lanes is the parameter ``LANES``. It is 6 in this design, and
 the RTL accepts 3, 4, 6 and 12. The banks stay at twelve for every value.
+The floorplan and the testbench's vectors are written for six lanes, the
+only count that is hardened.
 
 2 Function
 ==========
@@ -156,7 +158,9 @@ u              U_i = sat(rne(sum P_ij X_j, 12), 18)                             
 
 The error uses the weights before update n (a priori error), and the weight
 update uses g(n) of the same update. The two readers are updated with the
-same gains.
+same gains. The errors and alpha of update n + 1 are formed during pass n,
+so their sticky flags (e and alpha) are set when they are formed, even if
+update n + 1 never runs because no further window arrives.
 
 2.4 Reciprocal
 --------------
@@ -335,7 +339,12 @@ one, and the engine never waits for the stream.
 The APB registers hold the master copy of the configuration (m, decimation,
 skews, delta). A write to any of them sends the whole configuration to the
 core, and each command (init, clear) travels with the configuration that
-was current when it was written. The core applies the values as below.
+was current when it was written. Init uses the delta, skews and decimation
+that the core holds when init acts. A configuration written after a
+command and before CMD_PEND falls, or before a pending init acts, may
+therefore reach the core first and be applied by that init, so software
+that needs a given configuration for an init writes it before the
+command. The core applies the values as below.
 
 =============  ==================================================================
 Item           Point of effect in the core
@@ -351,8 +360,11 @@ init           once the pass in flight has drained (after its last write-back
                writes P = delta I and clears the weights and the
                newer-weights flag. P_VALID and the capture enable rise in
                the cycle in which init acts, so capture runs during the
-               init pass, and the queue holds its windows until it ends
-clear          at once: counters and sticky flags to zero
+               init pass, and the first window may leave the queue for
+               the broadcast unit before the init pass ends
+clear          at once: counters and sticky flags to zero. A clear
+               written together with an init acts at once, and the init
+               when the pass in flight has drained
 =============  ==================================================================
 
 A kernel already in the stream when init acts is sent to its last beat.
@@ -439,3 +451,92 @@ data registers that are always loaded before use have none. The 16 chains are sp
 clock: chains 0 to 14 hold the clk_core registers and chain 15 the pclk
 registers, so no chain mixes clocks. No chain ends on the first stage of a
 synchronizer. Each clock gate's test enable is ``scan_en``.
+
+7 Floorplan
+===========
+
+7.1 Outline
+-----------
+
+The outline is derived from the synthesized netlist after the scan swap and
+the port buffers, because those are the cells that the core must hold at
+its start. The figures below are those of the final flow run of the first
+full pass (runs table, run 9).
+
+==============================  ==============================================
+Item                            Value
+==============================  ==============================================
+standard cells, synthesized     64,320 cells, 9,627 um2
+standard cells, after scan      10,641.9 um2
+swap and port buffers
+macros                          12 x 8.36 x 28.0 + 33.25 x 46.8 = 4,365.1 um2
+core at 63% utilization         (10,641.9 + 4,365.1) / 0.63 = 23,820.5 um2
+core                            196.506 x 120.960 um (448 rows of 3,639 sites)
+die                             200.826 x 125.280 um, ratio 1.603
+starting utilization            63.1%
+==============================  ==============================================
+
+The core is snapped to whole rows and sites, which leaves it 0.1 point
+above 63%. The margin between core and die is 2.16 um on every side.
+
+7.2 Regions
+-----------
+
+The floorplan follows the data flow from south to north. The regions are
+listed below with their heights, which add up to the core height.
+
+==============  ========  ===========================================================
+Region          Height    Contents
+==============  ========  ===========================================================
+south band      54.36 um  queue macro in the middle, 6.48 um above the south edge so
+                          that the sample registers have a channel under it; lanes 4
+                          and 5 on either side; capture logic between them
+spine           8.10 um   the broadcast spine; sequencer, scalar unit and broadcast
+                          root fill in around the queue's top
+north row       58.50 um  lanes 0 to 3, each 49.13 um wide; weight unit and kernel
+                          registers along the north edge
+east edge                 APB registers and synchronizers beside the pins
+==============  ========  ===========================================================
+
+Each lane's two banks face each other across the lane's datapath, the left
+bank mirrored (MY) and the right bank unturned (R0), so that both banks'
+data pins face the lane. The lane's read, update and write-back registers
+and its copies of the broadcast u, g and x are placed by script in
+bit-ordered columns between the banks, and the placer fills the logic
+around them. The macros sit on a 2.16 um grid, where the M4 tracks of
+their pins meet the rows, with a 1.08 um halo.
+
+The unit areas after the scan swap set the densities. The north row holds
+four lanes (about 870 um2 each) and the weight unit (2,308 um2), at 64.5%
+of its free area. The south band holds two lanes, capture (743 um2) and the
+queue's controller, at 52.4%. The broadcast unit (1,163 um2) and the
+scalar unit (631 um2) fill the spine and the space above the queue.
+
+7.3 Pins and layers
+-------------------
+
+The sample stream enters on the south edge, the kernel stream leaves on
+the north edge, and the APB, pclk and presetn are on the east edge.
+clk_core and rst_core_n are on the west edge at the spine's height, and
+the scan ports on the west edge at the height of the band that their
+chains serve. Signals are routed on M1 to M7. M8 and M9 carry the grid.
+
+8 Power and IR Drop
+===================
+
+The grid has M1 and M2 followpins, M5 straps (0.216 um every 2.7 um) that
+take the current down from M8, M8 straps (0.8 um every 2.7 um) and M9
+straps (1.6 um every 10.8 um), which are also the block's supply pins. A
+macro grid of M5 straps crosses every bank and the queue and joins their
+M4 supply pins. The vias from M5 to M8 use a cut pitch of 0.078 um and at
+most seven rows, and those from M8 to M9 a cut pitch of 0.114 um, as the
+design rules of the upper vias require.
+
+Power is taken on the workload of the testbench at the typical corner,
+with the specified 1.5 mW for each bank and 2.0 mW for the queue added to
+the macros' Liberty power. The banks' read and write clocks are gated by
+their enables, so each bank's clock pins toggle only in the cycles of its
+passes. The README gives the power and the static IR drop of the latest
+sign-off run against the limit of 3% of the supply on each rail. The drop
+is read with the block fed at its M9 pins, which is how the top connects
+to it. The top's own drop adds to it (integration notes, section 5).

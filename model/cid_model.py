@@ -138,6 +138,17 @@ class Engine:
         self.alpha, self.mantissa, self.position, self.G, self.E = alpha, mantissa, position, G, E
         return self.W.copy()
 
+    def look_ahead(self, x, d, m):
+        """Flags of alpha and the errors of the next update, formed a pass early."""
+        if not 6 <= m <= 12:
+            raise ValueError(f"m = {m} outside 6 to 12")
+        counter = self.counter
+        X = np.asarray(x, dtype=np.int64)
+        D = np.asarray(d, dtype=np.int64)
+        alpha = (1 << 22) - (1 << (22 - m)) + int(X @ self.U)
+        counter.flag("alpha", alpha < 1 << 21)
+        sat(rne((D << 14) - self.W @ X, 6, counter, "e"), 18, counter, "e")
+
     def symmetric(self):
         return bool(np.array_equal(self.P, self.P.T))
 
@@ -239,4 +250,6 @@ def run(windows, delta, lambdas, engine=None):
     for index in range(len(windows) - 1):
         _, x, d = windows[index]
         kernels.append(engine.update(x, d, windows[index + 1][1], m_of(index + 1)))
+    _, x, d = windows[-1]
+    engine.look_ahead(x, d, m_of(len(windows)))
     return engine, kernels

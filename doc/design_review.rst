@@ -1,0 +1,222 @@
+==========================================================
+cid: Design Review
+==========================================================
+
+1 Method
+========
+
+The plan was reviewed before design work, from the requirements and the
+plan alone. Concrete cases were worked through it step by step, and only
+faults that a failing case could show were reported. A second reading of
+the plan and the requirements added five cases (R1 to R5), found by
+reasoning alone. Each fault, its fix and the test or run that covers it are
+listed below.
+
+2 Findings
+==========
+
+The table lists every finding. The last column names the testbench run
+(``+test=NAME``) or the flow run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 30 12
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - A prime pass run through the normal datapath with writes off formed
+       u(1) from the forgotten P0 while the banks kept P0, so every later
+       result differed from the model.
+     - high
+     - The prime pass forms u(1) = P0 x(1) from the values as read, with
+       forgetting bypassed and nothing written (specification, section 2.5).
+     - ``init_prime``; its vectors are checked to differ from a prime pass that forgets
+   * - O2
+     - m read at the lambda add and again in the forgetting of the next pass
+       mixed two lambdas in one update when a change landed between them.
+     - high
+     - m is taken once per update at the lambda add and carried to that
+       update's pass (specification, sections 2.1 and 5).
+     - ``lambda``; a kernel that mixes two values of m matches no candidate
+   * - O3
+     - A rounding constant merged into the compressor rounds half up
+       (P = 2, g u = 1.5 LSB gives 1 where round to nearest even gives 0).
+     - high
+     - P' is one rounding of the exact P - g u to nearest even, with the tie
+       found from the dropped bits (specification, section 2.3).
+     - ``rounding`` (1,107 ties in the P update), ``workload``
+   * - O4
+     - "u = P'x" read literally (P' before forgetting) gives
+       g = P x/(1 + x^T P x), which is not RLS with lambda.
+     - high
+     - u is formed from the P written back, after forgetting, with the
+       derivation stated (specification, section 2.1).
+     - ``workload``, ``init_prime``
+   * - L1
+     - Toggle handshakes with synchronous resets took or lost the
+       configuration after a core reset depending on the parity of past
+       writes, and an APB reset pushed defaults into the running engine.
+     - high
+     - Four-phase level handshakes idle at the reset values; the receiver
+       acts only on a request that rises after its own reset; the core asks
+       for the whole configuration after its reset; an APB reset sends
+       nothing (specification, section 6.3).
+     - ``core_reset`` (odd and even write counts, a write 3 ns after the fall), ``apb_reset``, ``reset_edges``
+   * - L2
+     - Clock gates closed by the sequencer's reset left gated registers
+       unreset, and a gate following "pass active" stopped a lane before
+       its drain.
+     - high
+     - A gate's enable is its functional enable, or the synchronous reset,
+       or any valid stage behind it (specification, section 6.1).
+     - ``core_reset``; the four-state check ``check-xprop``; sign-off gatesim from random starts
+   * - L3
+     - Init, skew and decimation changes had no defined point of effect, so
+       init mid-pass met write-backs in flight and old-skew windows were
+       applied after init.
+     - medium-high
+     - Init acts at the update boundary and drops the queued windows; skew
+       and decimation act as a break in capture (specification, sections
+       3.2 and 5).
+     - ``init_restart`` (init at three offsets in a pass)
+   * - L4
+     - Snapshots only at update boundaries withheld the newest kernel from
+       a consumer that stalled across the last boundary.
+     - medium
+     - A newer-weights flag lets a snapshot be taken whenever the stream is
+       idle (specification, section 4).
+     - ``backpressure`` (krn_ready low across the last boundary)
+   * - L5
+     - A transfer in the first pclk cycle after presetn met a slave still in
+       reset and was lost or hung.
+     - medium
+     - apb_pready stays low until the slave's synchronized reset has ended
+       (specification, section 6.2).
+     - ``reset_edges`` (first-cycle read and write after presetn)
+   * - B1
+     - The queue's band held only capture, leaving the rest of the block at
+       about 91% local density, and two rows of three lanes did not fit the
+       core height.
+     - high
+     - Lanes 4 and 5 flank the queue in the south band, lanes 0 to 3 sit
+       above the spine, and a 5 um channel lies under the queue.
+     - flow run 9 and ``check-floorplan-placed`` (regions and bin densities)
+   * - B2
+     - The macros' Liberty charges 1.345 pJ a clock edge, so ungated banks
+       drew about six times the grid's plan.
+     - high
+     - Each bank's read and write clocks are gated by their enables, and the
+       grid is sized for Liberty plus specified power.
+     - sign-off power and ir on the ``workload`` activity
+   * - R1
+     - Rounding of g made g_i u_j and g_j u_i differ; forgetting grows the
+       antisymmetric part of P by 1 + 2^-m an update, so P diverges within
+       about 890 updates at m = 6 while a model with the same arithmetic
+       matches bit for bit.
+     - high
+     - Both entries use g of the lower index times u of the higher, so P
+       stays exactly symmetric (specification, section 2.1).
+     - ``rounding``; the model's self-test holds P symmetric over 1,500 updates
+   * - R2
+     - A snapshot taken when the stream became idle in mid-pass mixed the
+       weights of two updates.
+     - high
+     - A snapshot is taken only while no weight update or clear is in
+       progress (specification, section 4).
+     - ``backpressure`` (last beat accepted in mid-pass)
+   * - R3
+     - A receiver that left reset with the sender's request already high
+       ignored it, so the handshake hung (core reset released before the
+       APB reset, or an APB reset during a status transfer).
+     - high
+     - Each domain receives the other's reset state; a sender withdraws its
+       request while the receiver is in reset and raises it again after;
+       a minimum reset length is stated (specification, sections 6.2 and
+       6.3).
+     - ``reset_edges`` (both power-up orders 1 us apart), ``core_reset``
+   * - R4
+     - Windows taken just after a gap in smp_valid paired decisions of the
+       new data with targets from before the gap.
+     - high
+     - A low smp_valid breaks the sequence, and no window is written until
+       F contiguous samples have arrived (specification, section 3.2).
+     - ``windows`` (gaps in smp_valid)
+   * - R5
+     - With the engine idle, init acted at once while the window in
+       assembly still carried the old skew and became window 1.
+     - medium
+     - Init drops the window in assembly and restarts capture with the
+       configuration that came with it (specification, sections 3.2 and 5).
+     - ``init_restart`` (init with a new skew in mid-assembly)
+
+3 Review of Later Changes
+=========================
+
+The RTL departed from the plan in five places: gains formed in the
+broadcast unit, one window register, init acting once the pass in flight
+has drained, handshakes with armed levels, and the update interval of
+648/LANES - 1 + D + R. These changes were reviewed the same way, apart from
+the RTL's authors, with cases worked through them in simulation. The
+review found the five changes themselves sound, reported the faults below,
+and measured the update interval at 236, 182, 128 and 74 cycles at three,
+four, six and twelve lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 30 12
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - C1
+     - INIT written during a pass, then DELTA: the DELTA transfer reached
+       the core before init acted, so P0 used the later delta, while with
+       the engine idle the same sequence used the earlier one.
+     - medium
+     - None in the RTL. The specification now states that init uses the
+       configuration that the core holds when it acts, and that the order
+       of a configuration written before CMD_PEND falls is free
+       (specification, section 5; interface specification, section 5).
+     - not covered by a bench run
+   * - C2
+     - INIT and CLEAR in one write during a pass: CLEAR acted at once and
+       init about 100 cycles later, so windows counted in between stayed
+       counted.
+     - low
+     - The interface specification now gives that order.
+     - not covered by a bench run
+   * - C3
+     - The errors and alpha of update n + 1 are formed during pass n, so
+       their sticky flags were set although update n + 1 never ran, while
+       the model set none.
+     - low
+     - The specification (section 2.3) and the model now set the e and
+       alpha flags when they are formed.
+     - model only; no bench run saturates e on the last window
+   * - C4
+     - The floorplan script stops at three, four and twelve lanes, since it
+       places six lanes of two banks each.
+     - medium
+     - None; six lanes is the only hardened count, and the specification
+       now says so.
+     - not applicable
+   * - C5
+     - The bench's rounding run overruns the queue at three and four lanes,
+       and the workload's window rate equals the six-lane interval, so its
+       128 cycles is an upper bound.
+     - low
+     - None for other lane counts. The overflow run measures the
+       back-to-back rate at full queue and fails above the limit.
+     - ``overflow``
+   * - C6
+     - The specification said the queue keeps its windows through the init
+       pass, while the sequencer fetches window 1 during it.
+     - low
+     - The specification's wording was corrected (section 5).
+     - not applicable
