@@ -18,7 +18,7 @@ RTL_FILES := $(sort $(wildcard rtl/*.sv))
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place cts groute route finish gds views images ci flow-ci model-test \
-        signoff-function signoff-early signoff equiv clean-flow FORCE
+        signoff-function signoff-early signoff equiv picture clean-flow FORCE
 
 comma := ,
 
@@ -229,6 +229,14 @@ $(IMAGES)/final.png: $(FINAL)/cid.odb flow/image.tcl
 $(IMAGES)/%.png: $(FLOW)/%.odb flow/image.tcl
 	$(call draw,$(FLOW)/$*.def)
 
+# The small picture of the README, committed with each run record.
+picture: $(FINAL)/cid.odb flow/image.tcl
+	@mkdir -p doc/images
+	@FLOW_BUILD_DIR=$(abspath $(FLOW)) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=$(FLOW_THREADS) \
+	 IMAGE_DEF=$(FINAL)/cid.def IMAGE_FILE=doc/images/cid_layout.png IMAGE_RESOLUTION=0.4 QT_QPA_PLATFORM=offscreen \
+	 openroad -exit flow/image.tcl > $(FLOW)/logs/image_picture.log 2>&1 \
+	 || { tail -n 20 $(FLOW)/logs/image_picture.log; exit 1; }
+
 # --------------------------------------------------------------------------
 # Flow criteria
 # --------------------------------------------------------------------------
@@ -269,7 +277,7 @@ signoff: finish views
 ci: model-test signoff-function flow-ci signoff-early
 	$(MAKE) finish
 	$(MAKE) equiv
-	$(MAKE) check-floorplan-placed check-floorplan-routed check-cells check-xprop
+	$(MAKE) checks
 
 # --------------------------------------------------------------------------
 # Equivalence of the final netlist with the RTL

@@ -479,6 +479,10 @@ starting utilization            63.1%
 The core is snapped to whole rows and sites, which leaves it 0.1 point
 above 63%. The margin between core and die is 2.16 um on every side.
 
+The RTL and this outline are frozen: the die is 200.826 x 125.280 um
+(25,159.5 um2) and the core 196.506 x 120.960 um (23,769.4 um2). A later
+RTL change needs a reason from a report, a review or a failing test.
+
 7.2 Regions
 -----------
 

@@ -1,0 +1,71 @@
+==========================================================
+cid: Runs
+==========================================================
+
+1 Table of Runs
+===============
+
+Every run below is of the full-size design (six lanes, twelve banks and the
+queue), from the RTL through the stage named. Setup and hold are the worst
+slack at the slow and fast corners, from the layout tool's own timing
+unless the sign-off command is named. Overflow counts global-route edges
+over their adjusted capacity. DRC counts the router's markers, or the
+sign-off deck's where it is named.
+
+====  =================================  ==============  =========  =========  =======  ========  ===========  ==================
+Run   Change                             Reached         WNS (ps)   TNS (ps)   Hold     Overflow  DRC          Cell area (um2)
+====  =================================  ==============  =========  =========  =======  ========  ===========  ==================
+1     first pass                         global route    +55.7 est  0          +10      0         not run      not recorded
+2     macros on the 2.16 um grid         detailed route  -7.2       -70        +7.1     0         0            not recorded
+3     threshold swaps after the tree,    detailed route  >= 0       0          +8.6     0         0            not recorded
+      10 ps setup margin
+4     supplies connected at every save   detailed route  +10.1      0          -42.8    0         0            not recorded
+                                                                               (shift)
+5     shift-mode hold on scan ports      finish          +9.4       0          +4.4     0         0            not recorded
+6     grid rebuilt (M5, M8, M9 pitches)  sign-off        +21.3      0          +7.1     0         690 (deck,   not recorded
+                                         subset          (+17.0                                   M6.W.2)
+                                                         sign-off)
+7     M8 straps 0.8 um at 2.7 um         sign-off        +22.2      0          +8.4     0         0 (deck)     not recorded
+                                         subset
+8     scan pins at their band's height   detailed route  +21.0      0          +9.4     0         0            not recorded
+9     outline sized after the scan       finish, views   +20.0      0          +7.7     0         0            12,189
+      swap; placement density 0.62
+10    whole sign-off on run 9            sign-off        see record see record  see      0         see record   12,189
+                                                                               record
+====  =================================  ==============  =========  =========  =======  ========  ===========  ==================
+
+The layout tool's logs of runs 1 to 8 were not kept, so those rows carry
+the figures that were read at the time, without report excerpts. Runs 9 and
+10 have records of their own.
+
+2 Decisions of Runs 1 to 8
+==========================
+
+Run 1 stopped in detailed routing because 2,993 macro pins lay off the M4
+tracks. The macros are now placed on a 2.16 um grid, where the rows
+(0.27 um) and the M4 tracks meet.
+
+Run 2 missed setup by 7.2 ps on ``u_sequencer.token_pair_q`` to
+``u_broadcast.gain_sum_q``, about 670 ps of operand select and carry-save
+add in one cycle. Threshold swaps were allowed after the clock tree and a
+10 ps setup margin was set for repair, and the path closed in run 3.
+
+Run 3 left 42 supply pins unconnected, on cells that repair had resized.
+Every stage now connects the supplies before it saves its database.
+
+Run 4 missed hold by 42.8 ps in shift mode from the scan inputs to the
+first scan flops, which the functional constraints do not time. Shift-mode
+hold checks on the scan ports were added to the repair of the flow.
+
+Run 5 estimated a static drop of 14.2% on the first grid, which had only
+M1, M2, M8 and M9. M5 straps and a denser M8 were added.
+
+Run 6 broke the deck's rule M6.W.2 at 690 places, on M6 landings of the
+M5 to M8 via stacks 1.54 um tall. The stacks are now held to at most seven
+rows of cuts, and the M8 straps were narrowed to 0.8 um in run 7, after
+which the deck found nothing and the sign-off drop read 0.31%.
+
+Run 8 met timing but its floorplan check read 67.5% starting utilization,
+because the outline had been sized from the area before the scan swap, and
+a routed bin of 92.2% density. Run 9 sizes the outline after the swap and
+places at a density of 0.62.

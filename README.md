@@ -1,0 +1,91 @@
+# cid: two-dimensional intertrack channel identifier
+
+`cid` identifies the two-dimensional channel of one read channel of a
+shingled-recording SoC. It runs recursive least squares with exponential
+forgetting and fits a joint 36-tap kernel (12 taps on the main track and on
+each adjacent track) to the readback of two readers, which share one 36 x 36
+inverse covariance P. It is one block, hardened flat on ASAP7 at 1.35 GHz
+(SS, 0.63 V, 100 C): six update lanes around twelve 64 x 64 register files
+that hold P, a 64-window regressor queue in one 64 x 256 RAM, a scalar unit
+with an exact reciprocal, a weight unit with its kernel stream, and an APB4
+register file on its own 250 MHz clock.
+
+![Layout of cid](doc/images/cid_layout.png)
+
+The design is **not signed off**: the sign-off run below ends SIGNOFF OPEN,
+with the items of `signoff/pending` still open.
+
+## Targets and results
+
+The table gives each target of the specification against its measured
+figure. Figures come from sign-off run 10 (`runs/run10_signoff.rst`) on
+the layout of flow run 9, both on the files of commit 014a7aa, unless the row
+names another source.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| clk_core | 1.35 GHz (740.7 ps) at SS, 0.63 V, 100 C, 22 ps setup uncertainty, 5% OCV | setup slack +26.6 ps (SS), +93.0 ps (TT), +124.6 ps (FF) | run 10 |
+| pclk | 250 MHz, 120 ps setup uncertainty | met in every mode and corner | run 10 |
+| Hold | 8 ps uncertainty, every corner | +7.5 ps (FF), +13.6 ps (TT), +23.3 ps (SS) | run 10 |
+| Shift mode | 100 MHz on 16 chains, no chain mixing clocks | setup +224.6 ps (SS), hold +7.5 ps (FF); 15 clk_core chains and 1 pclk chain, shift simulated through all 16 | run 10, `check-scan-shift` |
+| Update rate | at most 648/LANES + 42 = 150 cycles | 128 cycles at six lanes | bench `workload` and `overflow` |
+| Lanes | planned 6, accepted 3 to 12 | 6 (`runs/run00_size.rst`) | run 0 |
+| Size | about 82,000 instances, 13 SRAM macros | 80,819 placed cells (64,320 synthesized), 13 macros | run 9, `check-cells` |
+| Vt mix | SLVT at most 28% of instances | 2.2% | `check-cells` |
+| Outline | 1.6:1 at 63% starting utilization | die 200.826 x 125.280 um (1.603), core 196.506 x 120.960 um, 63.1% | run 9, `check-floorplan-placed` |
+| Static IR drop | 3% per rail, 1.5 mW a bank, 2.0 mW for the queue | 0.36% (2.5 mV) at 100.9 mW, fed at the M9 pins | run 10 (estimate: typical-only macro views) |
+| Sample stream | input 482 ps | met | run 10 |
+| Kernel stream | output and krn_ready input 333 ps | met | run 10 |
+| APB | 2.0 ns in and out | met | run 10 |
+| Layers | signals M1 to M7, grid on M8 and M9 | no signal above M7 | run 10, `check-floorplan-routed` |
+| Bit slices | every scripted flop within 1 um of its site, order kept | 1,656 flops, largest move 0.000 um | `check-slices` |
+| DRC and LVS | no error beyond a stock block's | 0 violations, LVS clean | run 10 |
+| Mutants | 85% of 30, 70% of 20 in control logic | 83% (25 of 30), 80% | run 10, open |
+| Coverage | 90% of lines and branches | 100% and 100% | run 10 |
+
+## Status
+
+The RTL and the outline are frozen (specification, section 7.1). Sign-off
+run 10 passed every check but two: the mutant bar over all modules, which
+stays open in `signoff/pending` with its five survivors, and the record
+check, which had no `runs/signoff.csv` to compare with before that run.
+The figures of the run have since been recorded. The locked limits plan
+164,000 cells, twice the requirements' 82,000; that item stands in
+`signoff/pending` under its own key, and `checks/cells.py` holds the design
+to 82,000.
+
+Every project check (`checks/README.rst`) passes on the layout of run 9.
+Flat timing across a hierarchy has nothing to join, since the block is one
+level placed flat. The macros have typical timing views only, so paths
+through them, power and IR drop are estimates. The IR drop is read with
+the block fed at every M9 pin shape; bumps or a top grid will raise it
+(`doc/integration.rst`, section 5).
+
+## Using the repository
+
+The project needs these installed tools: the sign-off command `signoff`,
+the synthesis, layout, simulation and equivalence tools that `tools/README.rst`
+names with their versions, OpenROAD and KLayout for pictures and the GDS
+merge, Verilator, and Python 3 with NumPy. `tools/` holds every command of
+those four tools; the rest of the project is tool-neutral.
+
+| Command | Result |
+|---|---|
+| `make ci` | the test command: model self-test and vector check, sign-off lock, design, bench, mutants and coverage, the full flow through detailed routing with its criteria, early sign-off of the placed design, equivalence of the final netlist with the RTL, and the project's own checks |
+| `make` | RTL to GDS and the hand-off views (`build/flow/final/`, `build/flow/views/`) |
+| `make signoff` | everything from a clean checkout, the whole sign-off run and the project's own checks |
+| `make checks` | the project's own checks (`checks/README.rst`) |
+
+`build/` is made by the first command; make it a link to a cache folder to
+keep builds out of the work tree. Each stage of the flow runs again only
+when the content of its inputs changes.
+
+## Documents
+
+| Document | Content |
+|---|---|
+| `doc/specification.rst` | function, number formats, passes, windows, configuration, clocks, resets, modes, floorplan, power |
+| `doc/interface.rst` | ports, stream layouts, registers, error cases and ordering rules |
+| `doc/integration.rst` | hand-off views, clocks, scan and power for the top |
+| `doc/design_review.rst` | faults found in the plan, their fixes and the tests that cover them |
+| `runs/runs.rst` | table of layout runs and their decisions |
