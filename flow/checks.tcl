@@ -18,11 +18,47 @@ set dbu   [$block getDbUnitsPerMicron]
 set failed 0
 set out [open $build_dir/reports/checks_$mode.txt w]
 
+# Pending items
+# A criterion whose sign-off item stands in signoff/pending is reported as
+# open and does not fail the run, as the sign-off command treats it.
+set pending {}
+set pending_file [file join [file dirname [info script]] .. signoff pending]
+if {[file exists $pending_file]} {
+    set handle [open $pending_file]
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {^(\S+)} $line -> key]} {
+            lappend pending $key
+        }
+    }
+    close $handle
+}
+set pending_keys {
+    macros               cid:macros
+    supply_pins          cid:grid
+    grid_VDD             cid:grid
+    grid_VSS             cid:grid
+    unrouted_nets        cid:routing
+    router_drc           cid:routing
+    slvt_share           slvt
+    unconstrained_report cid:constrained
+    unconstrained        cid:constrained
+    setup_slow           cid:slack
+    hold_slow            cid:slack
+    setup_fast           cid:slack
+    hold_fast            cid:slack
+}
+
 proc verdict {name good detail} {
-    set line [format "%-5s %-26s %s" [expr {$good ? "PASS" : "FAIL"}] $name $detail]
+    set open 0
+    if {!$good && [dict exists $::pending_keys $name]} {
+        set key [dict get $::pending_keys $name]
+        set open [expr {$key in $::pending || "cid:*" in $::pending}]
+    }
+    set word [expr {$good ? "PASS" : ($open ? "OPEN" : "FAIL")}]
+    set line [format "%-5s %-26s %s" $word $name $detail]
     puts $line
     puts $::out $line
-    if {!$good} { incr ::failed }
+    if {!$good && !$open} { incr ::failed }
 }
 
 # --------------------------------------------------------------------------
