@@ -12,8 +12,9 @@ register file on its own 250 MHz clock.
 
 ![Layout of cid](doc/images/cid_layout.png)
 
-The design is **not signed off**: the sign-off run below ends SIGNOFF OPEN,
-with the items of `signoff/pending` still open.
+The design is **not signed off**: the whole sign-off run below ended
+SIGNOFF FAIL on its missing figure record alone, with the mutant item of
+`signoff/pending` open.
 
 ## Targets and results
 
