@@ -78,3 +78,8 @@ load_ff = 3
 figure = "update_cycles_over_bound"
 value = "bench_update_cycles - (1296 / (2 * bench_lanes) + 42)"
 max = 0
+
+# Outline fixed at RTL freeze: 200.826 x 125.280 um, 1.6:1 at 63% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 25160
