@@ -18,7 +18,7 @@ RTL_FILES := $(sort $(wildcard rtl/*.sv))
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place cts groute route finish gds views images ci flow-ci model-test \
-        signoff-function signoff-early signoff equiv picture clean-flow FORCE
+        signoff-function signoff-early signoff signoff-release equiv picture clean-flow FORCE
 
 comma := ,
 
@@ -254,6 +254,7 @@ flow-ci: $(FLOW)/route.odb
 SIGNOFF        := signoff run signoff/cid.toml
 SIGNOFF_OUT    := $(BUILD)/signoff
 SIGNOFF_JOBS   ?= 4
+SIGNOFF_FLAGS  ?=
 
 model-test:
 	python3 model/selftest.py
@@ -268,8 +269,12 @@ signoff-early: $(FLOW)/place.odb
 # Every level from a clean checkout to GDS, the whole sign-off, and the
 # project's own checks.
 signoff: finish views
-	$(SIGNOFF) --out $(SIGNOFF_OUT)/cid -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) --out $(SIGNOFF_OUT)/cid -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) checks
+
+# The release bars, on the same build: nothing may stay open.
+signoff-release: finish views
+	$(SIGNOFF) --release --out $(SIGNOFF_OUT)/release -j $(SIGNOFF_JOBS)
 
 # --------------------------------------------------------------------------
 # Continuous integration

@@ -80,6 +80,7 @@ those four tools; the rest of the project is tool-neutral.
 | `make ci` | the test command: model self-test and vector check, sign-off lock, design, bench, mutants and coverage, the full flow through detailed routing with its criteria, early sign-off of the placed design, equivalence of the final netlist with the RTL, and the project's own checks |
 | `make` | RTL to GDS and the hand-off views (`build/flow/final/`, `build/flow/views/`) |
 | `make signoff` | everything from a clean checkout, the whole sign-off run and the project's own checks |
+| `make signoff-release` | the whole sign-off under the release bars, on the same build; an open item fails it |
 | `make checks` | the project's own checks (`checks/README.rst`) |
 
 `build/` is made by the first command; make it a link to a cache folder to
