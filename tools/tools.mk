@@ -106,7 +106,10 @@ endef
 # --------------------------------------------------------------------------
 # Commands for the project's checks: $(call SIM_NETLIST,TOP,FILE_LIST) runs
 # a gate netlist from X without delays, $(call SIM_FOURSTATE,TOP,FILE_LIST)
-# runs RTL in four states.
+# runs RTL in four states, and $(call SIM_BENCH,TOP,FILE_LIST,CACHE) runs
+# the testbench on RTL with the plusargs that follow it, with CACHE as the
+# folder for its build.
 SIM_THREADS   ?= 4
 SIM_NETLIST    = poppy sim -f $(2) --top $(1) -nospecify --threads $(SIM_THREADS) --seed 1
 SIM_FOURSTATE  = poppy sim -f $(2) --top $(1) --threads $(SIM_THREADS) --seed 1
+SIM_BENCH      = poppy sim -f $(2) --top $(1) --cache $(3) --threads $(SIM_THREADS) --seed 1
