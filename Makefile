@@ -4,6 +4,7 @@
 
 include tools/tools.mk
 include checks/checks.mk
+include checks/lanes.mk
 
 LANES        ?= 6
 FLOW_THREADS ?= 8

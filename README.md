@@ -76,6 +76,7 @@ those four tools; the rest of the project is tool-neutral.
 | `make` | RTL to GDS and the hand-off views (`build/flow/final/`, `build/flow/views/`) |
 | `make signoff` | everything from a clean checkout, the whole sign-off run and the project's own checks |
 | `make checks` | the project's own checks (`checks/README.rst`) |
+| `make lanes` | every testbench run on the RTL at 3, 4 and 12 lanes, with vectors paced for each count, and the update interval against its bound; outside CI |
 
 `build/` is made by the first command; make it a link to a cache folder to
 keep builds out of the work tree. Each stage of the flow runs again only
