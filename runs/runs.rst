@@ -6,11 +6,12 @@ cid: Runs
 ===============
 
 Every run below is of the full-size design (six lanes, twelve banks and the
-queue), from the RTL through the stage named. Setup and hold are the worst
-slack at the slow and fast corners, from the layout tool's own timing
-unless the sign-off command is named. Overflow counts global-route edges
-over their adjusted capacity. DRC counts the router's markers, or the
-sign-off deck's where it is named.
+queue), from the RTL through the stage named, except run 11, which
+simulates the RTL at three, four and twelve lanes and makes no layout.
+Setup and hold are the worst slack at the slow and fast corners, from the
+layout tool's own timing unless the sign-off command is named. Overflow
+counts global-route edges over their adjusted capacity. DRC counts the
+router's markers, or the sign-off deck's where it is named.
 
 ====  =================================  ==============  =========  =========  =======  ========  ===========  ==================
 Run   Change                             Reached         WNS (ps)   TNS (ps)   Hold     Overflow  DRC          Cell area (um2)
@@ -30,13 +31,14 @@ Run   Change                             Reached         WNS (ps)   TNS (ps)   H
 8     scan pins at their band's height   detailed route  +21.0      0          +9.4     0         0            not recorded
 9     outline sized after the scan       finish, views   +20.0      0          +7.7     0         0            12,189
       swap; placement density 0.62
-10    whole sign-off on run 9            sign-off        see record see record  see      0         see record   12,189
-                                                                               record
+10    whole sign-off on run 9            sign-off        see        see        see      0         see record   12,189
+                                                         record     record     record
+11    testbench at 3, 4 and 12 lanes     RTL simulation  not run    not run    not run  not run   not run      not run
 ====  =================================  ==============  =========  =========  =======  ========  ===========  ==================
 
 The layout tool's logs of runs 1 to 8 were not kept, so those rows carry
 the figures that were read at the time, without report excerpts. Runs 9 and
-10 have records of their own.
+10 have records of their own, and so has run 11 (``runs/lanes.rst``).
 
 2 Decisions of Runs 1 to 8
 ==========================
