@@ -213,7 +213,8 @@ four, six and twelve lanes.
      - low
      - None for other lane counts. The overflow run measures the
        back-to-back rate at full queue and fails above the limit.
-     - ``overflow``
+     - ``overflow``; ``make lanes`` at three, four and twelve lanes with
+       paced vectors (run 11, ``runs/lanes.rst``)
    * - C6
      - The specification said the queue keeps its windows through the init
        pass, while the sequencer fetches window 1 during it.
