@@ -2,6 +2,8 @@
 # Makefile : cid from RTL to GDS and hand-off views
 # ==========================================================================
 
+.DEFAULT_GOAL := all
+
 include tools/tools.mk
 include checks/checks.mk
 include checks/lanes.mk
