@@ -174,39 +174,60 @@ gds: $(FINAL)/cid.gds
 # Hand-off views
 # --------------------------------------------------------------------------
 VIEWS := $(FLOW)/views
-VIEW_FILES := $(VIEWS)/cid_SS.lib $(VIEWS)/cid_TT.lib $(VIEWS)/cid_FF.lib $(VIEWS)/cid.lef \
+VIEW_CORNERS := SS TT FF
+VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/cid_$(corner).lib) $(VIEWS)/cid.lef \
               $(VIEWS)/cid.v $(VIEWS)/cid.spef $(VIEWS)/cid.gds $(VIEWS)/func.sdc $(VIEWS)/shift.sdc \
-              $(VIEWS)/scan_chains.tsv
+              $(VIEWS)/scan_chains.tsv $(VIEWS)/cid_scan.def
+VIEW_INPUTS := $(FINAL)/cid.odb flow/views.tcl flow/settings.tcl
 
 views: $(VIEW_FILES)
 
-# Timing models come from constraints without the driving cell, which the
-# model would otherwise count into every arc.
-$(VIEWS)/func_views.sdc: constraints/func.sdc
-	@mkdir -p $(VIEWS)
+# Runs one step of the views script into a log of its own.
+define run_view
+	@mkdir -p $(FLOW)/logs $(VIEWS)
+	@echo "stage views $(1)"
+	@start=$$(date +%s); \
+	 $(LAYOUT_ENV) $(2) $(LAYOUT_RUN) flow/views.tcl > $(FLOW)/logs/views_$(1).log 2>&1; status=$$?; \
+	 echo "views_$(1) $$(( $$(date +%s) - start )) s" >> $(FLOW)/logs/times.txt; \
+	 if [ $$status -ne 0 ]; then tail -n 20 $(FLOW)/logs/views_$(1).log; exit $$status; fi
+	@$(LOG_CHECK) $(FLOW)/logs/views_$(1).log
+endef
+
+# The sign-off constraints take their budgets from the sign-off command's
+# helper. The delivered files carry the reference pins that it picks on
+# the routed database, so they read without it.
+$(VIEWS)/%.sdc: constraints/%.sdc $(VIEW_INPUTS) $(SIGNOFF_SDC_DIR)/sdc.tcl
+	$(call run_view,sdc_$*,VIEW_STEP=sdc VIEW_MODE=$* VIEW_SOURCE_SDC=$(abspath $<))
+
+# Timing models come from the delivered functional constraints without the
+# driving cell, which the model would otherwise count into every arc.
+$(VIEWS)/model_func.sdc: $(VIEWS)/func.sdc
 	@grep -v '^set_driving_cell' $< > $@
 
-$(VIEWS)/cid_%.lib: $(FINAL)/cid.odb $(VIEWS)/func_views.sdc flow/views.tcl flow/settings.tcl
-	$(call run_stage,views,VIEW_CORNER=$* VIEW_SDC=$(abspath $(VIEWS)/func_views.sdc))
-	@mv $(FLOW)/logs/views.log $(FLOW)/logs/views_$*.log
+$(VIEWS)/cid_%.lib: $(VIEWS)/model_func.sdc $(VIEW_INPUTS)
+	$(call run_view,model_$*,VIEW_STEP=model VIEW_CORNER=$*)
 
-$(VIEWS)/cid.lef: $(VIEWS)/cid_SS.lib
+$(VIEWS)/cid.lef: $(VIEW_INPUTS)
+	$(call run_view,abstract,VIEW_STEP=abstract)
+
+$(VIEWS)/cid_scan.def: $(FLOW)/place.odb $(VIEW_INPUTS)
+	$(call run_view,scan,VIEW_STEP=scan)
 
 $(VIEWS)/cid.v: $(FINAL)/cid.odb
+	@mkdir -p $(VIEWS)
 	@cp $(FINAL)/cid.v $@
 
 $(VIEWS)/cid.spef: $(FINAL)/cid.odb
+	@mkdir -p $(VIEWS)
 	@cp $(FINAL)/cid.spef $@
 
 $(VIEWS)/cid.gds: $(FINAL)/cid.gds
+	@mkdir -p $(VIEWS)
 	@cp $< $@
 
 $(VIEWS)/scan_chains.tsv: $(FLOW)/place.odb
-	@cp $(FLOW)/scan_chains.tsv $@
-
-$(VIEWS)/%.sdc: constraints/%.sdc
 	@mkdir -p $(VIEWS)
-	@cp $< $@
+	@cp $(FLOW)/scan_chains.tsv $@
 
 # --------------------------------------------------------------------------
 # Pictures

@@ -1,27 +1,295 @@
 # ==========================================================================
-# views.tcl : timing model and abstract of one corner
+# views.tcl : hand-off views of the routed block
 # ==========================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
 
-# One corner a session, so that no other corner's delays leak into the model.
-set corner $::env(VIEW_CORNER)
-read_physical
-foreach lib [concat [corner_libs $corner] $macro_libs] {
-    read_liberty $lib
-}
-read_db $build_dir/final/cid.odb
-
-# The constraints here lack set_driving_cell, which would otherwise be
-# counted into every arc of the model.
-set ::clock_tree_built 1
-read_sdc $::env(VIEW_SDC)
-source $platform/setRC.tcl
-read_spef $build_dir/final/cid.spef
-
 set views $build_dir/views
 file mkdir $views
-write_timing_model -library_name cid_$corner -cell_name cid $views/cid_$corner.lib
-if {$corner eq "SS"} {
+set step $::env(VIEW_STEP)
+read_physical
+
+# --------------------------------------------------------------------------
+# Constraints of one mode, written out plain
+# --------------------------------------------------------------------------
+# The sign-off constraints take their port budgets from a helper of the
+# sign-off command, which picks a register near the mean clock arrival on
+# the layout at hand. The three corners are loaded together, so that the
+# helper picks for each clock one register that is near the mean at every
+# corner. That pin is then written into the file in place of the helper.
+if {$step eq "sdc"} {
+    set corners {SS TT FF}
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib [concat [corner_libs $corner] $macro_libs] {
+            read_liberty -corner $corner $lib
+        }
+    }
+    read_db $build_dir/final/cid.odb
+    source $platform/setRC.tcl
+
+    # The budgets are measured on the clock tree as the file is read, so the
+    # parasitics go in first.
+    read_spef $build_dir/final/cid.spef
+    set mode $::env(VIEW_MODE)
+    set source_sdc $::env(VIEW_SOURCE_SDC)
+    set ::clock_tree_built 1
+    read_sdc $source_sdc
+
+    proc register_arrival {pin clock corner} {
+        with_output_to_variable text {report_arrival -scene $corner -digits 6 $pin}
+        if {![regexp "\\($clock \\^\\) r (\[-0-9.e]+):(\[-0-9.e]+)" $text -> early late]} {
+            error "no rising arrival of $clock at [get_full_name $pin]"
+        }
+        expr {($early + $late) / 2}
+    }
+
+    # Reference pins and their arrivals
+    set reference_note {}
+    set reference_words {}
+    set handle [open $source_sdc]
+    set source_text [read $handle]
+    close $handle
+    foreach {line name clock} [regexp -all -inline -line {^set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$} $source_text] {
+        set pin [lindex [at_mean_arrival $clock] end]
+        if {$pin eq $clock} {
+            error "the helper found no register on $clock"
+        }
+        set pin_name [get_full_name $pin]
+        dict set reference_words $name "-clock $clock -reference_pin \[get_pins {$pin_name}\]"
+        lappend reference_note "#   $clock: $pin_name"
+        foreach corner $corners {
+            set mean [mean_clock_arrival $clock $corner]
+            set at [register_arrival $pin $clock $corner]
+            lappend reference_note [format "#     %-3s mean %6.1f ps, reference %6.1f ps, %+5.1f ps" \
+                $corner $mean $at [expr {round(10 * ($at - $mean)) / 10.0}]]
+            puts [format "reference %s %s %s mean %.3f pin %.3f" $mode $clock $corner $mean $at]
+        }
+    }
+    if {![dict size $reference_words]} {
+        error "$source_sdc takes no budget from at_mean_arrival"
+    }
+
+    # Commands are copied in order. Variables are replaced by what they
+    # hold, the tree condition by its body, and the helper by the note.
+    set words $reference_words
+    set body {}
+    set pending {}
+    set command ""
+    set in_banner 1
+    foreach line [split $source_text \n] {
+        if {$in_banner} {
+            if {[string trim $line] eq ""} { set in_banner 0 }
+            continue
+        }
+        append command $line
+        if {![info complete $command]} {
+            append command \n
+            continue
+        }
+        set text [string trim $command]
+        set command ""
+        if {$text eq "" || [string index $text 0] eq "#"} {
+            lappend pending $line
+            continue
+        }
+        regexp {^\S+} $text verb
+        if {$verb eq "source"} {
+            set pending [concat \
+                [list "" "# Budgets count from the mean clock arrival at the registers, which is" \
+                      "# the insertion delay of the block. A budget of D ps lets data reach an" \
+                      "# input up to D ps after the clock edge at the registers, that is D ps" \
+                      "# plus the insertion delay after the edge at the clock port. Each" \
+                      "# clock's delays are referenced to the clock pin of the register whose" \
+                      "# arrival is nearest the mean at every corner of the routed database:" "#"] \
+                $reference_note]
+            continue
+        }
+        if {$verb eq "set"} {
+            regexp {^set\s+(\S+)} $text -> name
+            if {[dict exists $reference_words $name]} continue
+            if {[regexp {^set\s+\w+\s+(\[get_(ports|clocks|pins) .*\])$} $text -> value]} {
+                dict set words $name $value
+                continue
+            }
+            error "cannot write '$text' as plain constraints"
+        }
+        if {$verb eq "if" && [string match {*clock_tree_built*} [lindex $text 1]]} {
+            set text [string trim [lindex $text 2]]
+        }
+        set probe $text
+        dict for {name value} $words {
+            regsub -all "(\\{\\*\\})?\\\$$name\\M" $probe {} probe
+        }
+        if {[string first "\$" $probe] >= 0 || [string first "\{*\}" $probe] >= 0} {
+            error "cannot write '$text' as plain constraints"
+        }
+        dict for {name value} $words {
+            set value [string map {\\ \\\\ & \\&} $value]
+            regsub -all "(\\{\\*\\})?\\\$$name\\M" $text $value text
+        }
+        lappend body {*}$pending $text
+        set pending {}
+    }
+    lappend body {*}$pending
+
+    set titles {func "functional mode constraints of the routed block" shift "scan shift constraints of the routed block"}
+    set output [open $views/$mode.sdc w]
+    puts $output "# =========================================================================="
+    puts $output "# $mode.sdc : [dict get $titles $mode] (ps, fF)"
+    puts $output "# =========================================================================="
+    puts $output "# Generated by flow/views.tcl from constraints/$mode.sdc and the routed"
+    puts $output "# database. Edit the source, not this file."
+    puts $output ""
+    puts $output [join $body \n]
+    close $output
+}
+
+# --------------------------------------------------------------------------
+# Timing model of one corner
+# --------------------------------------------------------------------------
+# One corner a session, so that no other corner's delays leak into the
+# model. The constraints lack set_driving_cell, which would otherwise be
+# counted into every arc.
+if {$step eq "model"} {
+    set corner $::env(VIEW_CORNER)
+    foreach lib [concat [corner_libs $corner] $macro_libs] {
+        read_liberty $lib
+    }
+    read_db $build_dir/final/cid.odb
+    source $platform/setRC.tcl
+    read_spef $build_dir/final/cid.spef
+    read_sdc $views/model_func.sdc
+    write_timing_model -library_name cid_$corner -cell_name cid $views/cid_$corner.lib
+}
+
+# --------------------------------------------------------------------------
+# Abstract
+# --------------------------------------------------------------------------
+if {$step eq "abstract"} {
+    read_db $build_dir/final/cid.odb
     write_abstract_lef -bloat_occupied_layers $views/cid.lef
+}
+
+# --------------------------------------------------------------------------
+# Scan chains as DEF
+# --------------------------------------------------------------------------
+# Each chain of the scan description is traced again in the routed
+# database, through the buffers that repair put in, so that the DEF holds
+# the chains as routed and the inversions along them.
+if {$step eq "scan"} {
+    read_db $build_dir/final/cid.odb
+    set block [ord::get_db_block]
+
+    proc next_in_chain {net} {
+        set found {}
+        set stack [list [list $net 0]]
+        while {[llength $stack]} {
+            lassign [lindex $stack end] net inversions
+            set stack [lrange $stack 0 end-1]
+            foreach bterm [$net getBTerms] {
+                if {[string match {scan_out\[*} [$bterm getName]]} {
+                    lappend found [list [$bterm getName] $inversions $bterm]
+                }
+            }
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                set pin [[$iterm getMTerm] getName]
+                if {$pin eq "SI"} {
+                    lappend found [list [plain_name $inst] $inversions $inst]
+                } elseif {$pin eq "A" && [regexp {^(BUF|HB\d|INV)} $master]} {
+                    set next [[$inst findITerm Y] getNet]
+                    if {$next ne "NULL"} {
+                        lappend stack [list $next [expr {$inversions + [string match INV* $master]}]]
+                    }
+                }
+            }
+        }
+        if {[llength $found] != 1} {
+            error "net [$net getName] reaches [llength $found] scan inputs or ports: [lmap item $found {lindex $item 0}]"
+        }
+        lindex $found 0
+    }
+
+    # Scan description
+    set handle [open $build_dir/scan_chains.tsv]
+    gets $handle
+    set registers {}
+    set clocks {}
+    while {[gets $handle line] >= 0} {
+        lassign [split $line \t] chain order register clock
+        set length [expr {[dict exists $registers $chain] ? [llength [dict get $registers $chain]] : 0}]
+        if {$order != $length} {
+            error "scan_chains.tsv: chain $chain is not in order at $register"
+        }
+        dict lappend registers $chain $register
+        dict set clocks $chain $clock
+    }
+    close $handle
+
+    # Trace
+    set chains {}
+    dict for {chain names} $registers {
+        set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+        set inversions 0
+        set instances {}
+        foreach name $names {
+            lassign [next_in_chain $net] reached count inst
+            if {$reached ne $name} {
+                error "chain $chain reaches $reached where the description has $name"
+            }
+            lappend instances [$inst getName]
+            set inversions [expr {$inversions + $count + 1}]
+            set net [[$inst findITerm QN] getNet]
+        }
+        lassign [next_in_chain $net] reached count
+        if {$reached ne "scan_out\[$chain\]"} {
+            error "chain $chain ends at $reached"
+        }
+        incr inversions $count
+        dict set chains $chain [list $instances $inversions]
+    }
+
+    # DEF
+    set output [open $views/cid_scan.def w]
+    puts $output "# =========================================================================="
+    puts $output "# cid_scan.def : scan chains of the routed block"
+    puts $output "# =========================================================================="
+    puts $output "# Generated by flow/views.tcl from the scan description and the routed"
+    puts $output "# database. Every chain shifts on the rising edge of its clock with"
+    puts $output "# scan_en high. The scan flops have only QN, so each register inverts,"
+    puts $output "# and a chain with an odd count of inversions delivers at scan_out the"
+    puts $output "# complement of what entered at scan_in."
+    puts $output "#"
+    puts $output [format "# %-6s %-9s %-10s %-11s %s" chain clock registers inversions parity]
+    dict for {chain entry} $chains {
+        lassign $entry instances inversions
+        puts $output [format "# %-6s %-9s %-10d %-11d %s" $chain [dict get $clocks $chain] \
+            [llength $instances] $inversions [expr {$inversions % 2 ? "odd, inverting" : "even"}]]
+    }
+    puts $output ""
+    puts $output "VERSION 5.8 ;"
+    puts $output "DIVIDERCHAR \"/\" ;"
+    puts $output "BUSBITCHARS \"\[\]\" ;"
+    puts $output "DESIGN cid ;"
+    puts $output ""
+    puts $output "SCANCHAINS [dict size $chains] ;"
+    dict for {chain entry} $chains {
+        lassign $entry instances inversions
+        puts $output "- chain_$chain"
+        puts $output "  + PARTITION [dict get $clocks $chain] MAXBITS [llength $instances]"
+        puts $output "  + START PIN scan_in\[$chain\]"
+        puts $output "  + COMMONSCANPINS ( IN SI ) ( OUT QN )"
+        puts $output "  + ORDERED"
+        foreach name $instances {
+            puts $output "      $name"
+        }
+        puts $output "  + STOP PIN scan_out\[$chain\] ;"
+    }
+    puts $output "END SCANCHAINS"
+    puts $output ""
+    puts $output "END DESIGN"
+    close $output
 }
