@@ -13,10 +13,10 @@ read_physical
 # Constraints of one mode, written out plain
 # --------------------------------------------------------------------------
 # The sign-off constraints take their port budgets from a helper of the
-# sign-off command, which picks a register near the mean clock arrival on
-# the layout at hand. The three corners are loaded together, so that the
-# helper picks for each clock one register that is near the mean at every
-# corner. That pin is then written into the file in place of the helper.
+# sign-off command, which references them to a register near the mean
+# clock arrival on the layout at hand. Here the three corners are loaded
+# together, the mean is taken from the helper, and one register near it
+# at every corner is written into the file in place of the helper.
 if {$step eq "sdc"} {
     set corners {SS TT FF}
     define_corners {*}$corners
@@ -44,22 +44,65 @@ if {$step eq "sdc"} {
         expr {($early + $late) / 2}
     }
 
-    # Reference pins and their arrivals
+    proc behind_gate {net} {
+        set key [get_full_name $net]
+        if {[info exists ::gated($key)]} { return $::gated($key) }
+        set result 0
+        set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+        if {$driver ne ""} {
+            set cell [get_cells -of_objects $driver]
+            set master [get_property $cell ref_name]
+            if {[string match ICG* $master]} {
+                set result 1
+            } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+                set input [lindex [get_pins -of_objects $cell -filter "direction == input"] 0]
+                set result [behind_gate [get_nets -of_objects $input]]
+            }
+        }
+        set ::gated($key) $result
+    }
+
+    # Reference pins
+    # The reference register is taken from those that no clock gate drives.
+    # In shift mode scan_en holds the gates open by case analysis, and a
+    # timer that passes no edge through such a gate would leave a gated
+    # reference without a clock, and the port paths unconstrained.
     set reference_note {}
     set reference_words {}
     set handle [open $source_sdc]
     set source_text [read $handle]
     close $handle
     foreach {line name clock} [regexp -all -inline -line {^set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$} $source_text] {
-        set pin [lindex [at_mean_arrival $clock] end]
-        if {$pin eq $clock} {
-            error "the helper found no register on $clock"
+        set means {}
+        foreach corner $corners {
+            dict set means $corner [mean_clock_arrival $clock $corner]
         }
+        set ranked {}
+        foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+            if {[get_property [$pin instance] is_macro] || [behind_gate [get_nets -of_objects $pin]]} continue
+            set off [expr {abs([register_arrival $pin $clock SS] - [dict get $means SS])}]
+            lappend ranked [list $off [get_full_name $pin] $pin]
+        }
+        if {![llength $ranked]} {
+            error "no register on $clock without a clock gate"
+        }
+        set best {}
+        foreach entry [lrange [lsort -real -index 0 [lsort -index 1 $ranked]] 0 49] {
+            set pin [lindex $entry 2]
+            set off 0
+            foreach corner $corners {
+                set off [expr {max($off, abs([register_arrival $pin $clock $corner] - [dict get $means $corner]))}]
+            }
+            if {![llength $best] || $off < [lindex $best 0]} {
+                set best [list $off $pin]
+            }
+        }
+        set pin [lindex $best 1]
         set pin_name [get_full_name $pin]
         dict set reference_words $name "-clock $clock -reference_pin \[get_pins {$pin_name}\]"
         lappend reference_note "#   $clock: $pin_name"
         foreach corner $corners {
-            set mean [mean_clock_arrival $clock $corner]
+            set mean [dict get $means $corner]
             set at [register_arrival $pin $clock $corner]
             lappend reference_note [format "#     %-3s mean %6.1f ps, reference %6.1f ps, %+5.1f ps" \
                 $corner $mean $at [expr {round(10 * ($at - $mean)) / 10.0}]]
@@ -100,8 +143,9 @@ if {$step eq "sdc"} {
                       "# the insertion delay of the block. A budget of D ps lets data reach an" \
                       "# input up to D ps after the clock edge at the registers, that is D ps" \
                       "# plus the insertion delay after the edge at the clock port. Each" \
-                      "# clock's delays are referenced to the clock pin of the register whose" \
-                      "# arrival is nearest the mean at every corner of the routed database:" "#"] \
+                      "# clock's delays are referenced to the clock pin of a register that no" \
+                      "# clock gate drives, the one nearest the mean at every corner of the" \
+                      "# routed database:" "#"] \
                 $reference_note]
             continue
         }
