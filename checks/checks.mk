@@ -14,6 +14,9 @@ CHECK_SYNTH_NETLIST ?= $(CHECK_FLOW)/synth/cid.v
 CHECK_SCAN_CHAINS   ?= $(CHECK_FLOW)/scan_chains.tsv
 CHECK_SLICE_SITES   ?= $(CHECK_FLOW)/slices.tsv
 CHECK_SETTINGS      ?= flow/settings.tcl
+CHECK_FINAL_SPEF    ?= $(CHECK_FLOW)/final/cid.spef
+CHECK_VIEWS         ?= $(CHECK_FLOW)/views
+CHECK_SOURCE_SDC    ?= constraints
 CHECK_RTL           ?= $(sort $(wildcard rtl/*.sv))
 CHECK_MACRO_MODELS  ?= sim/fakeregfile_64x64.v sim/fakeram7_64x256.v
 
@@ -23,9 +26,11 @@ CHECK_ENV          = PYTHONDONTWRITEBYTECODE=1 $(if $(PLATFORM_DIR),PLATFORM_DIR
 CHECK_LAYOUT       = $(CHECK_ENV) timeout $(CHECK_TIMEOUT) openroad -threads 2 -no_splash -exit -python
 CHECK_PYTHON       = $(CHECK_ENV) timeout $(CHECK_TIMEOUT) python3
 
-.PHONY: checks check-floorplan-placed check-floorplan-routed check-slices check-cells check-scan-shift check-xprop
+.PHONY: checks check-floorplan-placed check-floorplan-routed check-slices check-cells check-scan-shift check-xprop \
+        check-views check-views-sdc check-views-liberty check-views-lef check-views-scan
 
-checks: check-floorplan-placed check-floorplan-routed check-slices check-cells check-scan-shift check-xprop
+checks: check-floorplan-placed check-floorplan-routed check-slices check-cells check-scan-shift check-xprop \
+        check-views
 
 # --------------------------------------------------------------------------
 # Verdict
@@ -96,3 +101,35 @@ check-xprop:
 	  $(CHECK_RTL) $(CHECK_MACRO_MODELS) checks/xprop_tb.sv && \
 	 $(CHECK_PYTHON) checks/simulate.py --check xprop --log $(XPROP_BUILD)/sim.log --timeout $(CHECK_SIM_TIMEOUT) \
 	  -- $(call SIM_FOURSTATE,cid_xprop_tb,$(XPROP_BUILD)/xprop.f))
+
+# --------------------------------------------------------------------------
+# Hand-off views
+# --------------------------------------------------------------------------
+# Each view is a prerequisite, so that the including Makefile builds what
+# is missing. The timing sessions run one thread each, at most
+# CHECK_TIMER_JOBS at once.
+CHECK_TIMER_JOBS        ?= 4
+CHECK_VIEWS_SDC_CORNERS ?= SS
+CHECK_VIEWS_CORNERS     ?= SS TT FF
+
+check-views: check-views-sdc check-views-liberty check-views-lef check-views-scan
+
+check-views-sdc: $(CHECK_VIEWS)/func.sdc $(CHECK_VIEWS)/shift.sdc $(CHECK_VIEWS)/cid.v $(CHECK_VIEWS)/cid.spef
+	$(call run_check,views_sdc,$(CHECK_PYTHON) checks/views_sdc.py --modes func shift \
+	  --source $(CHECK_SOURCE_SDC) --delivered $(CHECK_VIEWS) --netlist $(CHECK_VIEWS)/cid.v --spef $(CHECK_VIEWS)/cid.spef \
+	  --corners $(CHECK_VIEWS_SDC_CORNERS) --out $(CHECKS_BUILD)/views_sdc/sessions --parallel $(CHECK_TIMER_JOBS))
+
+check-views-liberty: $(foreach corner,$(CHECK_VIEWS_CORNERS),$(CHECK_VIEWS)/cid_$(corner).lib) $(CHECK_VIEWS)/model_func.sdc \
+                     $(CHECK_VIEWS)/cid.v
+	$(call run_check,views_liberty,$(CHECK_PYTHON) checks/views_liberty.py --models $(CHECK_VIEWS) \
+	  --corners $(CHECK_VIEWS_CORNERS) --ports-netlist $(CHECK_VIEWS)/cid.v --netlist $(CHECK_FINAL_NETLIST) \
+	  --spef $(CHECK_FINAL_SPEF) --sdc $(CHECK_VIEWS)/model_func.sdc --out $(CHECKS_BUILD)/views_liberty/sessions \
+	  --parallel $(CHECK_TIMER_JOBS))
+
+check-views-lef: $(CHECK_VIEWS)/cid.lef
+	$(call run_check,views_lef,$(CHECK_LAYOUT) checks/views_lef.py --lef $(CHECK_VIEWS)/cid.lef \
+	  --def $(CHECK_FINAL_DEF) --settings $(CHECK_SETTINGS))
+
+check-views-scan: $(CHECK_VIEWS)/cid_scan.def $(CHECK_VIEWS)/cid.v $(CHECK_VIEWS)/scan_chains.tsv
+	$(call run_check,views_scan,$(CHECK_PYTHON) checks/views_scan.py --scan-def $(CHECK_VIEWS)/cid_scan.def \
+	  --netlist $(CHECK_VIEWS)/cid.v --chains $(CHECK_VIEWS)/scan_chains.tsv)
