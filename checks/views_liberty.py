@@ -245,6 +245,7 @@ def main():
     largest = {"optimistic": (0.0, ""), "pessimistic": (0.0, "")}
     compared = 0
     for corner in args.corners:
+        extremes = {"optimistic": (0.0, "none"), "pessimistic": (0.0, "none")}
         flat = port_values(outputs["flat_" + corner], clocks)
         model = port_values(outputs["model_" + corner], clocks)
         pins = liberty.cell_pins(models[corner], "cid")
@@ -268,15 +269,18 @@ def main():
             compared += 1
             ahead = optimism(kind, model[(port, clock, kind)], value)
             label = "%s %s %s on %s" % (corner, kind, port, clock)
-            if ahead > largest["optimistic"][0]:
-                largest["optimistic"] = (ahead, label)
-            if -ahead > largest["pessimistic"][0]:
-                largest["pessimistic"] = (-ahead, label)
+            for side, amount in (("optimistic", ahead), ("pessimistic", -ahead)):
+                if amount > largest[side][0]:
+                    largest[side] = (amount, label)
+                if amount > extremes[side][0]:
+                    extremes[side] = (amount, "%s %s" % (kind, port))
             if ahead > OPTIMISM_PS or -ahead > PESSIMISM_PS:
                 findings.append("%s: model %.2f ps, flat %.2f ps" % (label, model[(port, clock, kind)], value))
         extra = sorted(set(model) - set(flat))
-        print("views_liberty: %s: %d port values compared, %d model values without a flat path%s"
-              % (corner, len([key for key in flat if key in model]), len(extra),
+        print("views_liberty: %s: %d port values compared, most optimistic %.2f ps (%s), most pessimistic %.2f ps (%s), "
+              "%d model values without a flat path%s"
+              % (corner, len([key for key in flat if key in model]), extremes["optimistic"][0], extremes["optimistic"][1],
+                 extremes["pessimistic"][0], extremes["pessimistic"][1], len(extra),
                  " (such as %s %s)" % (extra[0][2], extra[0][0]) if extra else ""))
 
     # Paths through the macros' typical-only views
