@@ -6,74 +6,293 @@ cid: Integration Notes
 =======
 
 ``cid`` is delivered as one hardened block for the read-channel top. It is
-placed flat, with twelve register-file macros and one RAM macro inside, and
-has no power domain or level of hierarchy of its own. The ports, their
-sides and their budgets are those of the interface specification,
-section 1.
+placed flat on ASAP7, with twelve 64 x 64 register files and one 64 x 256
+RAM inside, and has no power domain or level of hierarchy of its own. The
+outline is 200.826 x 125.280 um. The views come from the layout of flow
+run 9, which sign-off run 10 checked. The block is not signed off: run 10
+left the mutant item open (README, section Status).
+
+The ports are listed below with their clocks, sides, pin layers and
+budgets. Budgets count from the mean clock arrival at the block's
+registers (section 3.2), and the minimum delay of every budget is 0.
+Every input is driven by ``BUFx2_ASAP7_75t_L`` and every output drives
+3 fF.
+
+==========================  ===========================================  ========  =====  =====  ========================
+Interface                   Ports                                        Clock     Side   Layer  Budget
+==========================  ===========================================  ========  =====  =====  ========================
+sample stream               ``smp_valid``, ``smp_data[135:0]``           clk_core  south  M5     input 482 ps
+kernel stream               ``krn_valid``, ``krn_data[79:0]``,           clk_core  north  M5     output 333 ps
+                            ``krn_beat[4:0]``
+kernel stream               ``krn_ready``                                clk_core  north  M5     input 333 ps
+APB4                        ``apb_psel``, ``apb_penable``,               pclk      east   M4     input 2.0 ns
+                            ``apb_pwrite``, ``apb_paddr[11:0]``,
+                            ``apb_pwdata[31:0]``, ``apb_pstrb[3:0]``,
+                            ``apb_pprot[2:0]`` (not used)
+APB4                        ``apb_prdata[31:0]``, ``apb_pready``,        pclk      east   M4     output 2.0 ns
+                            ``apb_pslverr``
+core clock and reset        ``clk_core``, ``rst_core_n``                           west   M4     reset asynchronous
+APB clock and reset         ``pclk``, ``presetn``                                  east   M4     reset asynchronous
+scan                        ``scan_en``, ``scan_in[15:0]``,              shift     west   M4     5.0 ns in and out at
+                            ``scan_out[15:0]``                                                   10 ns
+==========================  ===========================================  ========  =====  =====  ========================
+
+``scan_en`` must be low in functional mode. The interface specification
+gives the protocols.
 
 2 Views
 =======
 
-``make views`` writes the hand-off views into ``build/flow/views/``. They
-are listed below.
+``make views`` writes the hand-off views into ``build/flow/views/`` from
+the final layout. It took 68 s on four threads, of which the two
+constraint files took 37 s and the three timing models 30 s. The views are
+listed below with the way each is made.
 
-===================  ============================================================
-File                 Content
-===================  ============================================================
-``cid.gds``          layout, cells and macros as instances, pins on their layers
-``cid.lef``          abstract: outline, signal pins on M4 to M7, VDD and VSS on
-                     M9, obstructions
-``cid_SS.lib``       timing model at SS, 0.63 V, 100 C
-``cid_TT.lib``       timing model at TT
-``cid_FF.lib``       timing model at FF
-``cid.v``            final netlist, scan chains stitched
-``cid.spef``         parasitics of the final layout
-``func.sdc``         functional constraints
-``shift.sdc``        scan shift constraints
-``scan_chains.tsv``  scan description: chain, position, register, clock
-===================  ============================================================
+=====================  ==========================================================================
+File                   Content and origin
+=====================  ==========================================================================
+``cid.gds``            layout, merged by KLayout from the final DEF and the kit's cell layouts
+``cid.lef``            abstract written from the routed database (``write_abstract_lef``
+                       ``-bloat_occupied_layers``): outline, signal pins on M4 and M5, VDD and
+                       VSS on M9, M1 to M9 blocked over the whole outline
+``cid_SS.lib``         timing model at SS, 0.63 V, 100 C
+``cid_TT.lib``         timing model at TT
+``cid_FF.lib``         timing model at FF
+``cid.v``              final netlist, scan chains stitched, fill and taps left out
+``cid.spef``           parasitics extracted from the final layout (ASAP7 has one RC corner)
+``func.sdc``           functional constraints, plain SDC
+``shift.sdc``          scan shift constraints, plain SDC
+``scan_chains.tsv``    scan description: chain, position, register, clock
+``cid_scan.def``       the chains as a DEF ``SCANCHAINS`` section
+=====================  ==========================================================================
 
-Each timing model is written in a session that loads only its own corner,
-from constraints without the driving cells, so no other corner's delays
-and no port driver are counted into its arcs.
+``make check-views`` holds the views to the netlist, the layout and flat
+timing (Project Checks, section 1). Its results on the views of run 9's
+layout are quoted in the sections below.
+
+2.1 Layout and Abstract
+-----------------------
+
+The GDS holds the standard cells' layouts and the routing. The kit has an
+abstract and a Liberty view of each SRAM macro and no layout, so the
+macros stand in the GDS as empty cells: ``fakeregfile_64x64`` (12
+instances) and ``fakeram7_64x256`` (one), placed and named but without a
+shape. The top must put the real macro layouts in before DRC and LVS.
+Pin shapes lie on datatype 251 and their labels on datatype 2 of M4, M5
+and M9.
+
+The abstract's outline equals the routed die, and every signal pin has
+the side and layer that the floorplan gives it and the shapes of the
+routed layout (``check-views-lef``). The abstract blocks M1 to M9 over the
+whole outline, so the top routes nothing across the block below the Pad
+layer.
+
+2.2 Constraints
+---------------
+
+``func.sdc`` and ``shift.sdc`` are the sign-off constraints, written out
+as plain SDC by ``make views``. The sign-off files take their port budgets
+from a helper of the sign-off command. The views script reads them on the
+routed database with the three corners loaded, and writes every command
+with its variables resolved and each budget referenced to one register's
+clock pin. That register is the one nearest the mean clock arrival at
+every corner among the registers that no clock gate drives, because in
+shift mode ``scan_en`` holds the gates open and a static timer passes no
+edge through them. The reference registers are listed below with their
+arrival against the mean at SS, TT and FF, as the views session measured
+them on the flow's own extraction.
+
+========  =========================================  ====================
+Clock     Reference pin                              Arrival off the mean
+========  =========================================  ====================
+clk_core  ``u_cdc.cfg_ready_q$_SDFFE_PP0P_/CLK``     +0.1, +0.1, 0.0 ps
+pclk      ``u_cdc.held_word_q[30]$_DFFE_PP_/CLK``    0.0, 0.0, -0.1 ps
+========  =========================================  ====================
+
+Both files read in a fresh session of the open static timer on ``cid.v``
+and ``cid.spef`` with no message and without the helper, and give the
+sign-off files' worst setup and hold slack, over every path and over the
+port paths, within 1.8 ps at SS (``check-views-sdc``, tolerance 3 ps). A
+run of the same check at TT and FF by hand gave 1.6 ps at most. The
+difference comes from the mean that the helper takes in that timer, which
+leaves out the gated registers in shift mode.
+
+2.3 Timing Models
+-----------------
+
+Each model is written in a session that loads only its own corner, from
+``func.sdc`` without ``set_driving_cell``, so that no other corner's
+delays and no port driver count into its arcs. The models hold the
+functional mode. Their setup and hold arcs include the block's derates
+(5% on cells and nets, 10% on the macros), and their clock-to-output arcs
+do not. The top must therefore apply its cell-delay derate
+(``set_timing_derate -cell_delay``, 0.95 early and 1.05 late as in the
+block's SDC) to the ``cid`` instance and no check derate. The models hold
+no clock uncertainty. An output pin's capacitance is the internal wire of
+its net, which the timer adds to the top's load (``scan_out[15]``, whose
+wire crosses the block, has 25 fF).
+
+The resets and the scan inputs have setup arcs only, because the block's
+SDC bounds them with ``set_max_delay`` and takes them off the hold check.
+``scan_en`` has no arc in functional mode, and ``apb_pprot`` none at all.
+
+Each model holds every port of the netlist, both clocks and both resets.
+Its values at the ports were compared with flat timing of the routed
+netlist at the same corner, with 20 ps of slew on data inputs, 40 ps on
+the clocks and 3 fF on the outputs, and the model timed under the
+block's cell-delay derate (``check-views-liberty``). The results are
+listed below.
+
+======  ======  ====================  =====================================
+Corner  Values  Most optimistic       Most pessimistic
+======  ======  ====================  =====================================
+SS      652     0.27 ps (late,        14.86 ps (hold, ``apb_pstrb[1]``)
+                ``scan_out[15]``)
+TT      652     0.25 ps (late,        10.15 ps (hold, ``apb_pstrb[1]``)
+                ``scan_out[15]``)
+FF      652     0.12 ps (late,        7.69 ps (hold, ``apb_pstrb[1]``)
+                ``scan_out[15]``)
+======  ======  ====================  =====================================
+
+The limits are 1 ps optimistic and 20 ps pessimistic. The pessimism lies
+on the APB inputs. The models are written by the layout tool's timer,
+whose delays through some complex gates on those paths are longer than
+those of OpenSTA, which sign-off runs. No port's path inside the block reaches a macro, so
+no port arc rests on the macros' typical-only views. The models'
+``minimum_period`` is the period less the worst internal setup slack,
+uncertainty included (720.7 ps at SS).
 
 3 Clocks and Resets
 ===================
 
-``clk_core`` and ``pclk`` are asynchronous to each other and must come from
-sources with no fixed phase. Every crossing inside the block ends in a
-two-flop synchronizer, and the SDC bounds each crossing path to 740 ps
-without a hold check. The top should not add clock groups between the two
-clocks, since that would remove those bounds.
+3.1 Clocks
+----------
+
+The clocks are listed below as the SDC defines them.
+
+========  ==================  ============  =================  ================
+Clock     Functional period   Shift period  Setup uncertainty  Hold uncertainty
+========  ==================  ============  =================  ================
+clk_core  740.7 ps            10 ns         22 ps              8 ps
+pclk      4.0 ns              10 ns         120 ps             8 ps
+========  ==================  ============  =================  ================
+
+In shift mode both clocks take 120 ps of setup uncertainty. ``clk_core``
+and ``pclk`` are asynchronous to each other and must come from sources
+with no fixed phase. Every crossing inside the block ends in a two-flop
+synchronizer, and the SDC bounds each crossing path to 740 ps without a
+hold check. The top should not add clock groups between the two clocks,
+since that would remove those bounds.
+
+3.2 Insertion Delay
+-------------------
+
+The insertion delay is the mean clock arrival at the block's registers,
+from the clock port, with the macros, clock gates and dividers left out
+as sinks. Sign-off run 10 measured it as below, the same in both modes.
+
+========  ========  ========  ========
+Clock     SS        TT        FF
+========  ========  ========  ========
+clk_core  261.8 ps  195.2 ps  157.7 ps
+pclk      104.4 ps  76.6 ps   60.5 ps
+========  ========  ========  ========
+
+The views session of ``make views`` measured 262.4, 195.4 and 157.6 ps
+for ``clk_core`` and 105.3, 77.2 and 60.9 ps for ``pclk`` on the flow's
+own extraction. Run 10 read a clock skew of 13.2 ps on ``clk_core``.
+
+The port budgets count from this arrival. Data may reach ``smp_*`` up to
+482 ps after the clock edge at the block's registers, which is 482 ps
+plus the insertion delay after the edge at the ``clk_core`` pin, and
+``krn_*`` settle at the pins 333 ps before the next such edge. The top's
+clock should therefore reach its own registers on these interfaces about
+one insertion delay later than the block's clock pin, or the difference
+comes out of the top's own share of the cycle. The models carry the
+delay as clock tree arcs, 246.1 ps (earliest) to 276.0 ps (latest) at SS
+with 40 ps of slew at the pin.
+
+3.3 Resets
+----------
+
+The resets are listed below.
+
+==============  ========  ==========  =========================================
+Reset           Clock     Active      Least assertion
+==============  ========  ==========  =========================================
+``rst_core_n``  clk_core  low         16 pclk cycles (64 ns), clk_core running
+``presetn``     pclk      low         16 pclk cycles (64 ns), pclk running
+==============  ========  ==========  =========================================
 
 Both resets are asynchronous at the ports and are synchronized inside, so
-each clock must run while its reset is asserted. Each reset must be held for
-at least 16 pclk cycles (64 ns). The resets can be released in either order.
-
-The sample stream's budget leaves 237 ps inside the block, so the sample
-registers sit at the south pins and the top must deliver ``smp_*`` within
-482 ps of the mean clock arrival at the block's registers. The kernel
-stream's outputs leave registers at the north pins.
+each clock must run while its reset is asserted. The resets can be
+released in either order. The SDC bounds each reset path to 740 ps
+without a hold check, and the top should bound its reset nets to the
+block in the same way rather than time them as synchronous inputs.
 
 4 Scan
 ======
 
 The block has 16 chains, each entered at ``scan_in[k]`` and left at
-``scan_out[k]``. Chains 0 to 14 hold the clk_core registers and chain 15 the
-pclk registers. The scan flops of this library have only an inverted
-output, so a chain inverts the pattern when it holds an odd number of
-inversions. The scan description gives each chain's registers in order, and
-the chain check of the project (``make check-scan-shift``) shifts a pattern
-through all 16 chains of the final netlist. Shift runs at 100 MHz on both
-clocks with ``scan_en`` high. Clock gates take ``scan_en`` as their test
-enable, so every gated register shifts.
+``scan_out[k]``. Chains 0 to 14 hold the clk_core registers and chain 15
+the pclk registers. Shift runs at 100 MHz on both clocks with ``scan_en``
+high, and the clock gates take ``scan_en`` as their test enable, so every
+gated register shifts.
+
+``cid_scan.def`` gives each chain in DEF form: ``START PIN scan_in[k]``,
+the registers in order from ``scan_in`` (``ORDERED``, each with ``SI`` in
+and ``QN`` out), ``STOP PIN scan_out[k]``, and a partition named after the
+chain's clock with the chain's length as ``MAXBITS``. The scan flops of
+this library have only an inverted output, so every register inverts,
+and a comment table in the file gives each chain's inversions. The
+chains are listed below.
+
+=========  ========  =========  =======================
+Chain      Clock     Registers  Pattern at ``scan_out``
+=========  ========  =========  =======================
+0 to 2     clk_core  886        as shifted in
+3          clk_core  887        inverted
+4 to 6     clk_core  886        as shifted in
+7          clk_core  887        inverted
+8 to 10    clk_core  886        as shifted in
+11         clk_core  887        inverted
+12 and 13  clk_core  886        as shifted in
+14         clk_core  887        inverted
+15         pclk      292        as shifted in
+=========  ========  =========  =======================
+
+The DEF and the table agree with the chains traced in ``cid.v``
+(``check-views-scan``), and the project's shift simulation passes a
+pattern through all 16 chains of the final netlist
+(``check-scan-shift``). OpenROAD's DEF reader read the final DEF with
+this section added, without a message.
 
 5 Power
 =======
 
-VDD and VSS are reached on M9 straps over the whole block. The top must
-connect to them on M9 or above. The static IR drop of the block is held to
-3% of the supply at the workload's power, the specified 1.5 mW for each bank
-and 2.0 mW for the queue included. In a hierarchy the drops of the levels
-add, so the top's own grid must keep its drop at the block's pins within
-the share that the chip's budget leaves after the block's 3%.
+VDD and VSS are the block's M9 straps: 1.6 um wide at a pitch of 10.8 um,
+running north to south over the whole core (18 for VDD, 19 for VSS). The
+top must connect to them on M9 or from the Pad layer above.
+
+Sign-off run 10 read a static IR drop of 0.36% (2.5 mV) of 0.63 V at
+100.9 mW, the power of the testbench's workload at the typical corner
+with the specified 1.5 mW for each bank and 2.0 mW for the queue. The
+limit is 3% per rail. The drop was read with every M9 pin shape held at
+the supply. In a hierarchy the drops of the levels add, so where the chip
+holds each rail to 3% at the cells, the top's grid may drop at most
+2.64% (16.6 mV) at the block's M9 pins. The block draws about 160 mA.
+
+6 Estimates
+===========
+
+The macros have typical Liberty views only and no layout. These figures
+rest on them and are estimates:
+
+- timing inside the block on paths into and out of the macros, which
+  carry a 10% derate in place of corner views,
+- the power and the static IR drop of section 5.
+
+No port arc of the timing models passes through a macro. The comparison
+of the models with flat timing covers one slew and load point of each
+table. The constraints were compared with the sign-off files at SS by the
+check, and at TT and FF once by hand.
