@@ -201,11 +201,13 @@ $(VIEWS)/%.sdc: constraints/%.sdc $(VIEW_INPUTS) $(SIGNOFF_SDC_DIR)/sdc.tcl
 
 # Timing models come from the delivered functional constraints without the
 # driving cell, which the model would otherwise count into every arc.
-$(VIEWS)/model_func.sdc: $(VIEWS)/func.sdc
+MODEL_SDC := $(FLOW)/model_func.sdc
+
+$(MODEL_SDC): $(VIEWS)/func.sdc
 	@grep -v '^set_driving_cell' $< > $@
 
-$(VIEWS)/cid_%.lib: $(VIEWS)/model_func.sdc $(VIEW_INPUTS)
-	$(call run_view,model_$*,VIEW_STEP=model VIEW_CORNER=$*)
+$(VIEWS)/cid_%.lib: $(MODEL_SDC) $(VIEW_INPUTS)
+	$(call run_view,model_$*,VIEW_STEP=model VIEW_CORNER=$* VIEW_SDC=$(abspath $(MODEL_SDC)))
 
 $(VIEWS)/cid.lef: $(VIEW_INPUTS)
 	$(call run_view,abstract,VIEW_STEP=abstract)

@@ -16,6 +16,7 @@ CHECK_SLICE_SITES   ?= $(CHECK_FLOW)/slices.tsv
 CHECK_SETTINGS      ?= flow/settings.tcl
 CHECK_FINAL_SPEF    ?= $(CHECK_FLOW)/final/cid.spef
 CHECK_VIEWS         ?= $(CHECK_FLOW)/views
+CHECK_MODEL_SDC     ?= $(CHECK_FLOW)/model_func.sdc
 CHECK_SOURCE_SDC    ?= constraints
 CHECK_RTL           ?= $(sort $(wildcard rtl/*.sv))
 CHECK_MACRO_MODELS  ?= sim/fakeregfile_64x64.v sim/fakeram7_64x256.v
@@ -119,11 +120,11 @@ check-views-sdc: $(CHECK_VIEWS)/func.sdc $(CHECK_VIEWS)/shift.sdc $(CHECK_VIEWS)
 	  --source $(CHECK_SOURCE_SDC) --delivered $(CHECK_VIEWS) --netlist $(CHECK_VIEWS)/cid.v --spef $(CHECK_VIEWS)/cid.spef \
 	  --corners $(CHECK_VIEWS_SDC_CORNERS) --out $(CHECKS_BUILD)/views_sdc/sessions --parallel $(CHECK_TIMER_JOBS))
 
-check-views-liberty: $(foreach corner,$(CHECK_VIEWS_CORNERS),$(CHECK_VIEWS)/cid_$(corner).lib) $(CHECK_VIEWS)/model_func.sdc \
+check-views-liberty: $(foreach corner,$(CHECK_VIEWS_CORNERS),$(CHECK_VIEWS)/cid_$(corner).lib) $(CHECK_MODEL_SDC) \
                      $(CHECK_VIEWS)/cid.v
 	$(call run_check,views_liberty,$(CHECK_PYTHON) checks/views_liberty.py --models $(CHECK_VIEWS) \
 	  --corners $(CHECK_VIEWS_CORNERS) --ports-netlist $(CHECK_VIEWS)/cid.v --netlist $(CHECK_FINAL_NETLIST) \
-	  --spef $(CHECK_FINAL_SPEF) --sdc $(CHECK_VIEWS)/model_func.sdc --out $(CHECKS_BUILD)/views_liberty/sessions \
+	  --spef $(CHECK_FINAL_SPEF) --sdc $(CHECK_MODEL_SDC) --out $(CHECKS_BUILD)/views_liberty/sessions \
 	  --parallel $(CHECK_TIMER_JOBS))
 
 check-views-lef: $(CHECK_VIEWS)/cid.lef

@@ -44,9 +44,9 @@ gives the protocols.
 =======
 
 ``make views`` writes the hand-off views into ``build/flow/views/`` from
-the final layout. It took 68 s on four threads, of which the two
-constraint files took 37 s and the three timing models 30 s. The views are
-listed below with the way each is made.
+the final layout. It took 62 and 68 s on four threads in two runs, of
+which the two constraint files took 33 to 37 s and the three timing
+models 27 to 30 s. The views are listed below with the way each is made.
 
 =====================  ==========================================================================
 File                   Content and origin

@@ -203,7 +203,7 @@ if {$step eq "model"} {
     read_db $build_dir/final/cid.odb
     source $platform/setRC.tcl
     read_spef $build_dir/final/cid.spef
-    read_sdc $views/model_func.sdc
+    read_sdc $::env(VIEW_SDC)
     write_timing_model -library_name cid_$corner -cell_name cid $views/cid_$corner.lib
 }
 
