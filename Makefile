@@ -194,8 +194,8 @@ define run_view
 endef
 
 # The sign-off constraints take their budgets from the sign-off command's
-# helper. The delivered files carry the reference pins that it picks on
-# the routed database, so they read without it.
+# helper. The delivered files carry reference pins picked at its mean
+# clock arrival on the routed database, so they read without it.
 $(VIEWS)/%.sdc: constraints/%.sdc $(VIEW_INPUTS) $(SIGNOFF_SDC_DIR)/sdc.tcl
 	$(call run_view,sdc_$*,VIEW_STEP=sdc VIEW_MODE=$* VIEW_SOURCE_SDC=$(abspath $<))
 
