@@ -446,7 +446,105 @@ def init_restart():
                     AFTER=len(before) - 1, OFFSET=event, VALUE=skew_register(*new_skews), VALUE2=new_decimation,
                     MINIMUM=latest)
     case.notes.append("experiment 6: its first sequence precedes init, the other 16 are the restart classes")
+
+    config_before_init(case)
+    config_after_init(case)
+    init_and_clear(case)
     return case
+
+
+def differs(first, second):
+    return len(first) != len(second) or any(not np.array_equal(a, b) for a, b in zip(first, second))
+
+
+def config_before_init(case):
+    """DELTA before an init written in a pass, SKEW after it, then a new stream.
+
+    DELTA travels with the command, and the new stream starts only after
+    the SKEW write has reached the core, so one outcome is fixed whichever
+    of init and SKEW reaches the core first.
+    """
+    skews, new_skews, new_delta = (2, 6), (11, 3), 0x00A00000
+    case.simple(random_cycles(case.rng, cycles_for(10, skews, 64), skews=skews), 7, 64, skews,
+                AFTER=2, OFFSET=30, VALUE=new_delta, VALUE2=skew_register(*new_skews), MINIMUM=2)
+    cycles = random_cycles(case.rng, cycles_for(6, new_skews, 64), skews=new_skews)
+    _, windows, _ = case.simple(cycles, 7, 64, new_skews, delta=new_delta)
+    _, kernels = model.run(windows, new_delta, 7)
+    _, old_delta = model.run(windows, DEFAULT_DELTA, 7)
+    _, old_skews = model.run(model.capture(cycles, *skews, 64), new_delta, 7)
+    if not differs(kernels, old_delta) or not differs(kernels, old_skews):
+        raise AssertionError("init_restart: the run after init does not tell the old delta or skew from the new")
+    case.exposed.add("an init that ignores the DELTA written just ahead of it")
+    case.notes.append(f"experiments {len(case.experiments) - 2} and {len(case.experiments) - 1}: "
+                      "DELTA, init and SKEW written in one pass, then a stream without init")
+
+
+def config_after_init(case):
+    """DELTA written after init and before CMD_PEND falls, in a pass and idle.
+
+    The order is free, so the stream after init has one candidate sequence
+    for the earlier delta and one for the later.
+    """
+    skews = (2, 6)
+    for cycles_before, earlier, later in ((cycles_for(10, skews, 64), 0x00600000, 0x00180000),
+                                          (0, 0x00180000, 0x00900000)):
+        fields = dict(LAMBDA=7, DECIM=64, SKEW=skew_register(*skews), DELTA=earlier, VALUE=later)
+        if cycles_before:
+            case.simple(random_cycles(case.rng, cycles_before, skews=skews), 7, 64, skews, delta=earlier,
+                        AFTER=2, OFFSET=10, VALUE=later, MINIMUM=2)
+        else:
+            case.experiment(**fields, FIRST=len(case.stream))
+        cycles = random_cycles(case.rng, cycles_for(6, skews, 64), skews=skews)
+        windows = model.capture(cycles, *skews, 64)
+        first, count = case.segment(cycles)
+        candidates = []
+        for delta in (earlier, later):
+            engine, kernels = model.run(windows, delta, 7)
+            candidates.append((kernels, case.sequence(kernels, engine.flags)))
+        if not differs(candidates[0][0], candidates[1][0]):
+            raise AssertionError("init_restart: the two deltas give the same kernels")
+        case.experiment(LAMBDA=7, DECIM=64, SKEW=skew_register(*skews), DELTA=later, FIRST=first, CYCLES=count,
+                        SEQ=candidates[0][1], SEQS=2, WINDOWS=len(windows), UPDATES=len(windows) - 1)
+    case.notes.append(f"experiments {len(case.experiments) - 4} to {len(case.experiments) - 1}: DELTA written "
+                      "after init in a pass and idle; candidates for the earlier and the later delta")
+
+
+def init_and_clear(case):
+    """INIT and CLEAR in one write during a pass, with the stream still running.
+
+    Every stream cycle from constant_from on is the same, so every window
+    after the restart is the same window and the kernels after init are a
+    prefix of one sequence, whatever cycle init acts in. Kernel 2 follows
+    the prime pass and update pass 1 (at least 216 cycles), so init never
+    acts before constant_from. It acted near cycle 380 at six lanes,
+    and latest only sets the least number of kernels expected after it.
+    """
+    skews, decimation, m, after_kernel = (2, 6), 68, 7, 2
+    constant_from, length, latest = 150, 700, 550
+    cycles = repeat_from(random_cycles(case.rng, length, skews=skews), constant_from, 1)
+    windows = model.capture(cycles, *skews, decimation)
+    engine, earlier = model.run(windows[:after_kernel + 3], DEFAULT_DELTA, m)
+    first, count = case.segment(cycles)
+    before = case.sequence(earlier, engine.flags)
+
+    # kernels after init, from the earliest restart, and their flags for
+    # every count of windows that a later restart leaves
+    after = model.capture(cycles[constant_from:], *skews, decimation)
+    shortest = len(model.capture(cycles[latest:], *skews, decimation))
+    flags = set()
+    for count_after in range(shortest, len(after) + 1):
+        flags.add(model.run(after[:count_after], DEFAULT_DELTA, m)[0].flags)
+    if len(flags) != 1:
+        raise AssertionError("init_restart: the flags after init and clear depend on where init acts")
+    engine, kernels = model.run(after, DEFAULT_DELTA, m)
+    restarted = case.sequence(kernels, engine.flags)
+    if any(np.array_equal(kernels[0], old) for old in earlier):
+        raise AssertionError("init_restart: a kernel after init equals one before it")
+    case.experiment(LAMBDA=m, DECIM=decimation, SKEW=skew_register(*skews), DELTA=DEFAULT_DELTA,
+                    FIRST=first, CYCLES=count, SEQ=before, SEQS=2, WINDOWS=len(windows), AFTER=after_kernel, OFFSET=10,
+                    VALUE=3, FLAGS=flags.pop(), MINIMUM=shortest - 1)
+    case.notes.append(f"experiment {len(case.experiments) - 1}: INIT and CLEAR in one write while the stream "
+                      "runs; the second sequence follows init")
 
 
 # ----------------------------------------------------------------------------
@@ -608,6 +706,30 @@ def rounding():
     model.run([(0, x, d) for x, d in halves], 0x7FFFFFFF, 6, probe)
     if probe.overflows == 0:
         raise AssertionError("rounding: P - g u never saturates")
+
+    # The errors and alpha of the last window are formed in the last pass,
+    # although no update uses them. Twelve taps trained one at a time make
+    # the last window's error saturate, and the run that sets the alpha
+    # clamp stops at the window whose alpha is clamped first.
+    trained = []
+    for tap in range(12):
+        x, sign = [0] * 36, 1 - 2 * (tap % 2)
+        x[tap] = 16
+        trained.append((x, [127 * sign, -127 * sign]))
+    opposed = [31 * (1 - 2 * (tap % 2)) if tap < 12 else 0 for tap in range(36)]
+    for windows, delta, bit in ((trained * 2 + [(opposed, [-128, 127])], 0x00800000, "e"),
+                                ([(ones, [0, 0])] * 10 + [(negative, [0, 0])] * 2, 0x7FFFFFFF, "alpha")):
+        engine = add(windows, 6, delta, (0, 0))
+        updates = model.Engine(delta)
+        updates.prime(windows[0][0])
+        for index in range(len(windows) - 1):
+            updates.update(*windows[index], windows[index + 1][0], 6)
+        wanted = 1 << model.FLAG_BITS[bit]
+        expected.append((engine.flags, updates.flags | wanted))
+        if updates.flags & wanted:
+            raise AssertionError(f"rounding: the {bit} flag is set before the last window")
+        case.notes.append(f"experiment {len(case.experiments) - 1}: the {bit} flag comes from the last window "
+                          f"alone (flags {engine.flags:#04x}, {updates.flags:#04x} from the updates)")
     case.notes.append(f"P - g u saturates {probe.overflows} times")
     case.notes.append("ties " + ", ".join(f"{name} {count}" for name, count in ties.items()))
     case.notes.append("saturation flags " + ", ".join(f"{flags:#04x}" for flags, _ in expected))
