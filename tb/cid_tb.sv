@@ -681,11 +681,16 @@ module cid_tb;
   // Run building blocks
   // --------------------------------------------------------------------------
   task automatic simple(input int experiment, input string what);
-    logic [31:0] windows_before;
-    int from;
     configure(experiment);
     expect_configured(experiment);
     init_engine(what);
+    stream_after_init(experiment, what);
+  endtask
+
+  // plays one experiment's stream on the P of an init already made
+  task automatic stream_after_init(input int experiment, input string what);
+    logic [31:0] windows_before;
+    int from;
     read_reg(A_WINDOWS, windows_before);
     from = got_count;
     play(experiment);
@@ -1294,9 +1299,160 @@ module cid_tb;
   // --------------------------------------------------------------------------
   // Init during a pass, and init with a new skew
   // --------------------------------------------------------------------------
+  // the kernels up to init are the experiment's own, and init emptied the
+  // queue and cleared UPDATES
+  task automatic expect_restart(input int from, input int experiment, input string what);
+    logic [31:0] value;
+    int length = prefix_length(from, field(experiment, F_SEQ), got_count);
+    if (length != got_count - from) show_mismatch(from + length, seq_first(field(experiment, F_SEQ)) + length, what);
+    if (length < field(experiment, F_MINIMUM) || length > field(experiment, F_AFTER) + 2)
+      error($sformatf("%s: %0d kernels before init acted", what, length));
+    note($sformatf("%s: init acted after update %0d", what, length));
+    read_reg(A_UPDATES, value);
+    if (value != 0) error($sformatf("%s: UPDATES %0d after init", what, value));
+    read_status();
+    if (status[22:16] !== 7'd0) error($sformatf("%s: LEVEL %0d, the queued windows were not discarded", what, status[22:16]));
+  endtask
+
+  // The write after init must fall before CMD_PEND does, or the case has
+  // not met the order that it is about. Both writes hold the bus, so this
+  // read samples STATUS one pclk cycle after the second one completes.
+  task automatic expect_command_pending(input string what);
+    read_status();
+    if (status[S_CMD_PEND] !== 1'b1) error($sformatf("%s: CMD_PEND had fallen before the write after init", what));
+  endtask
+
+  // DELTA, then INIT, then SKEW, written in one pass. The order of init and
+  // SKEW is free, but the stream after them starts only once SKEW has
+  // reached the core, so either order gives the new skew and delta.
+  task automatic init_between_writes(input int experiment);
+    int from, base;
+    string what = "DELTA, INIT and SKEW in one pass";
+    configure(experiment);
+    expect_configured(experiment);
+    init_engine(what);
+    from = got_count;
+    base = starts;
+    fork
+      play(experiment);
+      begin
+        wait (starts >= base + field(experiment, F_AFTER));
+        cycles(field(experiment, F_OFFSET));
+        set_delta(field(experiment, F_VALUE));
+        write_reg(A_CTRL, 32'h1, 4'hF, 1'b0, 1'b0, 1'b1);
+        write_reg(A_SKEW, field(experiment, F_VALUE2), 4'hF, 1'b0, 1'b0, 1'b1);
+        shadow_skew = field(experiment, F_VALUE2);
+        expect_command_pending(what);
+      end
+    join
+    settle(1'b1, what);
+    quiet(600, 20000, what);
+    expect_restart(from, experiment, what);
+    expect_configured(experiment + 1);
+    stream_after_init(experiment + 1, {what, ", then a stream with the new delta and skew"});
+  endtask
+
+  // INIT, then DELTA before CMD_PEND falls: either delta may reach the core
+  // first, so exactly one of the two candidate sequences must follow.
+  task automatic delta_after_init(input int experiment, input bit in_pass);
+    logic [31:0] windows_before;
+    int from, base, chosen;
+    string what = in_pass ? "DELTA after INIT in a pass" : "DELTA after INIT with the engine idle";
+    configure(experiment);
+    expect_configured(experiment);
+    init_engine(what);
+    from = got_count;
+    base = starts;
+    fork
+      if (in_pass) play(experiment);
+      begin
+        if (in_pass) begin
+          wait (starts >= base + field(experiment, F_AFTER));
+          cycles(field(experiment, F_OFFSET));
+        end
+        write_reg(A_CTRL, 32'h1, 4'hF, 1'b0, 1'b0, 1'b1);
+        write_reg(A_DELTA, field(experiment, F_VALUE), 4'hF, 1'b0, 1'b0, 1'b1);
+        shadow_delta = field(experiment, F_VALUE);
+        expect_command_pending(what);
+      end
+    join
+    settle(1'b1, what);
+    quiet(600, 20000, what);
+    if (in_pass) expect_restart(from, experiment, what);
+    else if (got_count != from) error($sformatf("%s: %0d kernels without windows", what, got_count - from));
+    expect_configured(experiment + 1);
+    read_reg(A_WINDOWS, windows_before);
+    from = got_count;
+    play(experiment + 1);
+    drain(from + field(experiment + 1, F_UPDATES), 20000, what);
+    expect_one_candidate(from, experiment + 1, chosen, what);
+    if (chosen >= 0) begin
+      if (chosen == 0) note($sformatf("%s: init took the earlier delta", what));
+      else note($sformatf("%s: init took the later delta", what));
+      check_counters(field(experiment + 1, F_UPDATES), field(experiment + 1, F_WINDOWS), windows_before, 0,
+                     seq_flags(field(experiment + 1, F_SEQ) + chosen), what);
+    end
+  endtask
+
+  // INIT and CLEAR in one write while windows still arrive. CLEAR acts at
+  // once and init when the pass in flight has drained, so the windows
+  // written between them stay counted. All windows after the restart are
+  // equal, so their kernels are a prefix of the second sequence.
+  task automatic init_and_clear(input int experiment);
+    logic [31:0] value;
+    int from, base, prior, after, spacing, between, most;
+    string what = "INIT and CLEAR in one write during a pass";
+    configure(experiment);
+    expect_configured(experiment);
+    init_engine(what);
+    from = got_count;
+    base = starts;
+    fork
+      play(experiment);
+      begin
+        wait (starts >= base + field(experiment, F_AFTER));
+        cycles(field(experiment, F_OFFSET));
+        if (!play_active) error($sformatf("%s: the stream ended before the write", what));
+        write_reg(A_CTRL, field(experiment, F_VALUE));
+      end
+    join
+    settle(1'b1, what);
+    quiet(600, 40000, what);
+
+    // kernels of the update in flight, then of the restart
+    prior = prefix_length(from, field(experiment, F_SEQ), got_count);
+    if (prior < field(experiment, F_AFTER) || prior > field(experiment, F_AFTER) + 1)
+      error($sformatf("%s: %0d kernels before init acted", what, prior));
+    after = got_count - from - prior;
+    if (prefix_length(from + prior, field(experiment, F_SEQ) + 1, got_count) != after)
+      show_mismatch(from + prior + prefix_length(from + prior, field(experiment, F_SEQ) + 1, got_count),
+                    seq_first(field(experiment, F_SEQ) + 1) + prefix_length(from + prior, field(experiment, F_SEQ) + 1, got_count),
+                    {what, ", after init"});
+    if (after < field(experiment, F_MINIMUM)) error($sformatf("%s: %0d kernels after init, at least %0d expected", what, after, field(experiment, F_MINIMUM)));
+    note($sformatf("%s: init acted after update %0d, %0d updates after it", what, prior, after));
+
+    // counters: the windows between CLEAR and init are at least one and at
+    // most those of one update interval
+    read_status();
+    if (status[13:8] !== field(experiment, F_FLAGS)) error($sformatf("%s: STATUS sticky flags %06b, the model has %06b", what, status[13:8], field(experiment, F_FLAGS)));
+    if (status[22:16] > 7'd1) error($sformatf("%s: STATUS LEVEL %0d after the stream drained", what, status[22:16]));
+    read_reg(A_UPDATES, value);
+    if (value != after) error($sformatf("%s: UPDATES %0d with %0d kernels after init", what, value, after));
+    read_reg(A_DROPS, value);
+    if (value != 0) error($sformatf("%s: DROPS %0d", what, value));
+    read_reg(A_WINDOWS, value);
+    spacing = field(experiment, F_DECIM) / 4;
+    most = bound_cycles() / spacing + 1;
+    between = int'(value) - after - 1;
+    note($sformatf("%s: WINDOWS %0d, of which %0d between CLEAR and init", what, value, between));
+    if (between < 1 || between > most)
+      error($sformatf("%s: WINDOWS %0d with %0d windows after init leaves %0d between CLEAR and init, 1 to %0d expected",
+                      what, value, after + 1, between, most));
+  endtask
+
   task automatic run_init_restart();
     logic [31:0] value;
-    int from, base, length, chosen, after;
+    int from, base, chosen, after;
 
     for (int experiment = 0; experiment < 6; experiment += 2) begin
       string what = $sformatf("init %0d cycles after kernel %0d", field(experiment, F_OFFSET), field(experiment, F_AFTER));
@@ -1315,15 +1471,7 @@ module cid_tb;
       join
       settle(1'b1, what);
       quiet(600, 20000, what);
-      length = prefix_length(from, field(experiment, F_SEQ), got_count);
-      if (length != got_count - from) show_mismatch(from + length, seq_first(field(experiment, F_SEQ)) + length, what);
-      if (length < field(experiment, F_MINIMUM) || length > field(experiment, F_AFTER) + 2)
-        error($sformatf("%s: %0d kernels before init acted", what, length));
-      note($sformatf("%s: init acted after update %0d", what, length));
-      read_reg(A_UPDATES, value);
-      if (value != 0) error($sformatf("%s: UPDATES %0d after init", what, value));
-      read_status();
-      if (status[22:16] !== 7'd0) error($sformatf("%s: LEVEL %0d, the queued windows were not discarded", what, status[22:16]));
+      expect_restart(from, experiment, what);
       simple(experiment + 1, {what, ", then a new stream"});
     end
 
@@ -1369,6 +1517,12 @@ module cid_tb;
       read_reg(A_UPDATES, value);
       if (value != got_count - from - after) error($sformatf("%s: UPDATES %0d with %0d kernels after init", what, value, got_count - from - after));
     end
+
+    // configuration written around an init in a pass, and INIT with CLEAR
+    init_between_writes(7);
+    delta_after_init(9, 1'b1);
+    delta_after_init(11, 1'b0);
+    init_and_clear(13);
   endtask
 
   // ==========================================================================
