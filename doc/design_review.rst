@@ -183,14 +183,14 @@ four, six and twelve lanes.
        configuration that the core holds when it acts, and that the order
        of a configuration written before CMD_PEND falls is free
        (specification, section 5; interface specification, section 5).
-     - not covered by a bench run
+     - ``init_restart`` (DELTA before INIT and SKEW after it in one pass; DELTA after INIT in a pass and idle, with a candidate for each delta)
    * - C2
      - INIT and CLEAR in one write during a pass: CLEAR acted at once and
        init about 100 cycles later, so windows counted in between stayed
        counted.
      - low
      - The interface specification now gives that order.
-     - not covered by a bench run
+     - ``init_restart`` (INIT and CLEAR in one write while windows arrive)
    * - C3
      - The errors and alpha of update n + 1 are formed during pass n, so
        their sticky flags were set although update n + 1 never ran, while
@@ -198,7 +198,7 @@ four, six and twelve lanes.
      - low
      - The specification (section 2.3) and the model now set the e and
        alpha flags when they are formed.
-     - model only; no bench run saturates e on the last window
+     - ``rounding`` (the last window alone sets the e flag, and in another experiment the alpha flag)
    * - C4
      - The floorplan script stops at three, four and twelve lanes, since it
        places six lanes of two banks each.
