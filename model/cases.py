@@ -513,17 +513,33 @@ def config_after_init(case):
 def init_and_clear(case):
     """INIT and CLEAR in one write during a pass, with the stream still running.
 
+    Windows 1 and 2 each follow a gap longer than the update interval at
+    any lane count, so the engine waits for window 3 and update pass 2
+    starts a few cycles after it arrives. The write goes eight cycles after
+    window 3 and reaches the core early in that pass, and the windows that
+    arrive every 17 cycles until the pass has drained fall between CLEAR
+    and init, at every lane count.
+
     Every stream cycle from constant_from on is the same, so every window
     after the restart is the same window and the kernels after init are a
-    prefix of one sequence, whatever cycle init acts in. Kernel 2 follows
-    the prime pass and update pass 1 (at least 216 cycles), so init never
-    acts before constant_from. It acted near cycle 380 at six lanes,
-    and latest only sets the least number of kernels expected after it.
+    prefix of one sequence, whatever cycle init acts in. latest only sets
+    the least number of kernels expected after init.
     """
     skews, decimation, m, after_kernel = (2, 6), 68, 7, 2
-    constant_from, length, latest = 150, 700, 550
-    cycles = repeat_from(random_cycles(case.rng, length, skews=skews), constant_from, 1)
+    fill = model.fill_length(*skews) // 4
+    gap = max(pacing.bound_cycles(lanes) for lanes in pacing.LANE_COUNTS) + 40
+    constant_from = 2 * (fill + gap)
+    event = constant_from + fill - 1 + 8
+
+    # The write reaches the core within about 30 cycles, and the pass in
+    # flight drains within one update interval, so init has acted by latest.
+    latest = event + gap
+    length = latest + 200
+    gaps = [index for start in (fill, 2 * fill + gap) for index in range(start, start + gap)]
+    cycles = repeat_from(random_cycles(case.rng, length, gaps=gaps, skews=skews), constant_from, 1)
     windows = model.capture(cycles, *skews, decimation)
+    if [index for index, _, _ in windows[:after_kernel + 1]] != [fill - 1, 2 * fill + gap - 1, event - 8]:
+        raise AssertionError("init_restart: windows 1 to 3 of INIT with CLEAR are not where the write needs them")
     engine, earlier = model.run(windows[:after_kernel + 3], DEFAULT_DELTA, m)
     first, count = case.segment(cycles)
     before = case.sequence(earlier, engine.flags)
@@ -542,10 +558,10 @@ def init_and_clear(case):
     if any(np.array_equal(kernels[0], old) for old in earlier):
         raise AssertionError("init_restart: a kernel after init equals one before it")
     case.experiment(LAMBDA=m, DECIM=decimation, SKEW=skew_register(*skews), DELTA=DEFAULT_DELTA,
-                    FIRST=first, CYCLES=count, SEQ=before, SEQS=2, WINDOWS=len(windows), AFTER=after_kernel, OFFSET=10,
-                    VALUE=3, FLAGS=flags.pop(), MINIMUM=shortest - 1)
-    case.notes.append(f"experiment {len(case.experiments) - 1}: INIT and CLEAR in one write while the stream "
-                      "runs; the second sequence follows init")
+                    FIRST=first, CYCLES=count, SEQ=before, SEQS=2, WINDOWS=len(windows), AFTER=after_kernel,
+                    OFFSET=event, VALUE=3, FLAGS=flags.pop(), MINIMUM=shortest - 1)
+    case.notes.append(f"experiment {len(case.experiments) - 1}: INIT and CLEAR in one write at stream cycle {event}, "
+                      f"in update pass {after_kernel}; the second sequence follows init")
 
 
 # ----------------------------------------------------------------------------

@@ -1398,6 +1398,8 @@ module cid_tb;
   // once and init when the pass in flight has drained, so the windows
   // written between them stay counted. All windows after the restart are
   // equal, so their kernels are a prefix of the second sequence.
+  // The engine waits for the window before the write's stream cycle, so
+  // the write falls early in update pass AFTER at every lane count.
   task automatic init_and_clear(input int experiment);
     logic [31:0] value;
     int from, base, prior, after, spacing, between, most;
@@ -1410,9 +1412,9 @@ module cid_tb;
     fork
       play(experiment);
       begin
-        wait (starts >= base + field(experiment, F_AFTER));
-        cycles(field(experiment, F_OFFSET));
-        if (!play_active) error($sformatf("%s: the stream ended before the write", what));
+        wait (play_active && play_index >= field(experiment, F_OFFSET));
+        if (starts - base != field(experiment, F_AFTER) - 1)
+          error($sformatf("%s: %0d kernels had started at the write, %0d expected", what, starts - base, field(experiment, F_AFTER) - 1));
         write_reg(A_CTRL, field(experiment, F_VALUE));
       end
     join
@@ -1421,8 +1423,8 @@ module cid_tb;
 
     // kernels of the update in flight, then of the restart
     prior = prefix_length(from, field(experiment, F_SEQ), got_count);
-    if (prior < field(experiment, F_AFTER) || prior > field(experiment, F_AFTER) + 1)
-      error($sformatf("%s: %0d kernels before init acted", what, prior));
+    if (prior != field(experiment, F_AFTER))
+      error($sformatf("%s: %0d kernels before init acted, %0d expected", what, prior, field(experiment, F_AFTER)));
     after = got_count - from - prior;
     if (prefix_length(from + prior, field(experiment, F_SEQ) + 1, got_count) != after)
       show_mismatch(from + prior + prefix_length(from + prior, field(experiment, F_SEQ) + 1, got_count),
