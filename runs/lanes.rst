@@ -113,3 +113,115 @@ from the simulator's timing lines.
   floorplan script places six lanes only.
 - The queue's peak is estimated by the generator, not measured. Every run
   but ``overflow`` checks ``DROPS`` at zero, and none dropped a window.
+
+5 INIT with CLEAR at Other Lane Counts
+======================================
+
+Experiment 13 of ``init_restart`` writes INIT and CLEAR in one CTRL write
+while windows arrive. When it was added, ``make lanes`` failed at three and
+twelve lanes and passed at four and six. The lines below are from the
+logs of that target on commit f95a9c2.
+
+::
+
+   lanes 3:  ERROR init_restart: INIT and CLEAR in one write during a pass:
+             0 kernels after init, at least 8 expected
+   lanes 12: ERROR init_restart: INIT and CLEAR in one write during a pass:
+             WINDOWS 28 with 28 windows after init leaves 0 between CLEAR
+             and init, 1 to 6 expected
+
+5.1 Cause
+---------
+
+The experiment was sized for six lanes. It wrote the command 10 cycles
+after the first beat of kernel 2, which comes 27 cycles into update pass 2,
+and played a stream of 700 cycles with a window every 17 cycles. The
+cycles of each event were taken from a scratch copy of the bench that
+printed the sequencer's passes, the queue's writes and the command's
+arrival in the core. That copy was not committed. The table below counts
+cycles from the experiment's first stream cycle.
+
+=====  ============  ===============  ==========  =========  ===========  ==============
+Lanes  Update pass   Kernel 2, first  Command in  Init acts  Windows      Kernels after
+       2 starts      beat             the core                between      init (least)
+=====  ============  ===============  ==========  =========  ===========  ==============
+3      483           510              540         709        9            0 (8)
+4      376           403              433         548        6            8 (8)
+6      268           295              325         386        4            18 (8)
+12     160           187              217         224        0            27 (8)
+=====  ============  ===============  ==========  =========  ===========  ==============
+
+At three lanes the pass in flight drained 169 cycles after the command
+arrived, 9 cycles after the stream had ended, so no window followed init.
+At twelve lanes the command arrived 7 cycles before the pass drained,
+less than one window period, so no window fell between CLEAR and init. In
+both cases CLEAR acted at once, init acted when the pass in flight had
+drained, and every window written between them stayed counted, as the
+interface specification states. Neither is an RTL fault. Four lanes passed
+with no margin, because init acted at stream cycle 548 and the experiment
+counted its least number of kernels from cycle 550.
+
+5.2 Fix
+-------
+
+Windows 1 and 2 of the experiment now each follow a gap of 298 cycles,
+longer than the update interval's bound at any lane count, so the engine
+waits for window 3 and update pass 2 starts when it arrives. The write
+goes at stream cycle 618, eight cycles after window 3, instead of after a
+kernel. The stream is constant from window 3 on and runs to cycle 1116.
+The bench now requires exactly one kernel to have started at the write and
+exactly two kernels before init, where it allowed two or three before. The
+other checks are unchanged. The vectors' description is in Testbench
+Vectors, section 3.
+
+5.3 Results
+-----------
+
+The results below come from commit 0abc684, with the command below, which
+adds six lanes to the target's counts.
+
+::
+
+   make lanes LANES_COUNTS="3 4 6 12"
+
+Every count passed 12 of 12 runs, with update intervals of 236, 182, 128
+and 74 cycles against bounds of 258, 204, 150 and 96. The experiment's
+events are listed below, counted as in section 5.1. The upper limit on the
+windows between CLEAR and init is one update interval's windows at the
+bound.
+
+=====  ============  ==========  =========  ===========  ==============
+Lanes  Update pass   Command in  Init acts  Windows      Kernels after
+       2 starts      the core               between      init (least)
+=====  ============  ==========  =========  ===========  ==============
+3      617           638         843        12 (1-16)    15 (11)
+4      618           638         790        9 (1-13)     18 (11)
+6      618           638         736        6 (1-9)      22 (11)
+12     618           638         682        3 (1-6)      25 (11)
+=====  ============  ==========  =========  ===========  ==============
+
+The sign-off run ``signoff run signoff/cid.toml --only design,bench,coverage
+-j 4`` passed on the same commit with ``bench_lanes=6`` and
+``bench_update_cycles=128``, 100% of lines and branches, and 2.5 s of
+simulation for all twelve runs. ``python3 model/cases.py --check`` and
+``python3 model/selftest.py`` passed.
+
+The check was seen to fail on these scratch inputs: the write moved 60
+cycles earlier, before window 3 (one kernel before init and no window
+between, at six and twelve lanes), and 60 cycles later (two kernels started
+at the write, at six lanes), MINIMUM set to 40, one digit changed in the
+first kernel after init, and an RTL copy whose WINDOWS and DROPS counters
+are also cleared by init (no window between, at six and twelve lanes).
+
+5.4 Not Checked
+---------------
+
+- The write must reach the core early in update pass 2. The margin was
+  seen only as measured: the command arrived 20 cycles after the pass
+  started, and 44 cycles before init at twelve lanes. A design with a much
+  longer APB or handshake latency would fail the kernel count or the
+  window count, not pass them silently.
+- The mutant check was not run with the new vectors, so the survivors in
+  ``signoff/pending`` were not compared.
+- As in run 11, the simulator of ``tools/`` alone ran three, four and twelve
+  lanes.
