@@ -305,10 +305,12 @@ signoff-release: finish views
 # --------------------------------------------------------------------------
 # Continuous integration
 # --------------------------------------------------------------------------
+# CI holds the timing model to flat timing at the slow corner only, to stay
+# near half an hour; 'make checks' judges all three.
 ci: model-test signoff-function flow-ci signoff-early
 	$(MAKE) finish
 	$(MAKE) equiv
-	$(MAKE) checks
+	$(MAKE) checks CHECK_VIEWS_CORNERS=SS
 
 # --------------------------------------------------------------------------
 # Equivalence of the final netlist with the RTL
