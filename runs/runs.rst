@@ -34,11 +34,15 @@ Run   Change                             Reached         WNS (ps)   TNS (ps)   H
 10    whole sign-off on run 9            sign-off        see        see        see      0         see record   12,189
                                                          record     record     record
 11    testbench at 3, 4 and 12 lanes     RTL simulation  not run    not run    not run  not run   not run      not run
+12    whole sign-off from a clean        sign-off        +26.6      0          +7.5     0         0 (deck)     12,189
+      checkout, commit a478b0a
 ====  =================================  ==============  =========  =========  =======  ========  ===========  ==================
 
 The layout tool's logs of runs 1 to 8 were not kept, so those rows carry
 the figures that were read at the time, without report excerpts. Runs 9 and
-10 have records of their own, and so has run 11 (``runs/lanes.rst``).
+10 have records of their own, and so have run 11 (``runs/lanes.rst``) and
+run 12 (``runs/run12_signoff.rst``), whose row gives the sign-off
+command's figures.
 
 2 Decisions of Runs 1 to 8
 ==========================
