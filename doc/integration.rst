@@ -9,8 +9,8 @@ cid: Integration Notes
 placed flat on ASAP7, with twelve 64 x 64 register files and one 64 x 256
 RAM inside, and has no power domain or level of hierarchy of its own. The
 outline is 200.826 x 125.280 um. The views come from the layout of flow
-run 9, which sign-off run 10 checked. The block is not signed off: run 10
-left the mutant item open (README, section Status).
+run 9, which sign-off run 12 rebuilt byte for byte from a clean checkout
+of release 1.0 and signed off (SIGNOFF PASS).
 
 The ports are listed below with their clocks, sides, pin layers and
 budgets. Budgets count from the mean clock arrival at the block's
@@ -189,7 +189,8 @@ since that would remove those bounds.
 
 The insertion delay is the mean clock arrival at the block's registers,
 from the clock port, with the macros, clock gates and dividers left out
-as sinks. Sign-off run 10 measured it as below, the same in both modes.
+as sinks. Sign-off runs 10 and 12 measured it as below, the same in both
+modes.
 
 ========  ========  ========  ========
 Clock     SS        TT        FF
@@ -274,7 +275,7 @@ VDD and VSS are the block's M9 straps: 1.6 um wide at a pitch of 10.8 um,
 running north to south over the whole core (18 for VDD, 19 for VSS). The
 top must connect to them on M9 or from the Pad layer above.
 
-Sign-off run 10 read a static IR drop of 0.36% (2.5 mV) of 0.63 V at
+Sign-off runs 10 and 12 read a static IR drop of 0.36% (2.5 mV) of 0.63 V at
 100.9 mW, the power of the testbench's workload at the typical corner
 with the specified 1.5 mW for each bank and 2.0 mW for the queue. The
 limit is 3% per rail. The drop was read with every M9 pin shape held at
