@@ -36,13 +36,15 @@ Run   Change                             Reached         WNS (ps)   TNS (ps)   H
 11    testbench at 3, 4 and 12 lanes     RTL simulation  not run    not run    not run  not run   not run      not run
 12    whole sign-off from a clean        sign-off        +26.6      0          +7.5     0         0 (deck)     12,189
       checkout, commit a478b0a
+13    release bars on the build of       sign-off        +26.6      0          +7.5     0         0 (deck)     12,189
+      run 12
 ====  =================================  ==============  =========  =========  =======  ========  ===========  ==================
 
 The layout tool's logs of runs 1 to 8 were not kept, so those rows carry
 the figures that were read at the time, without report excerpts. Runs 9 and
 10 have records of their own, and so have run 11 (``runs/lanes.rst``) and
-run 12 (``runs/run12_signoff.rst``), whose row gives the sign-off
-command's figures.
+runs 12 and 13 (``runs/run12_signoff.rst``, ``runs/run13_release.rst``),
+whose rows give the sign-off command's figures.
 
 2 Decisions of Runs 1 to 8
 ==========================

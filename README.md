@@ -12,46 +12,47 @@ register file on its own 250 MHz clock.
 
 ![Layout of cid](doc/images/cid_layout.png)
 
-The design is **not signed off**: the whole sign-off run below ended
-SIGNOFF FAIL on its missing figure record alone, with the mutant item of
-`signoff/pending` open.
+The design is **signed off**: the whole sign-off run 12, on commit
+a478b0a from a clean checkout, ended SIGNOFF PASS, and so did run 13, the
+release bars on the same build. That commit is release 1.0 (tag `v1.0`,
+`doc/release_1.0.rst`).
 
 ## Targets and results
 
 The table gives each target of the specification against its measured
-figure. Figures come from sign-off run 10 (`runs/run10_signoff.rst`) on
-the layout of flow run 9, both on the files of commit 014a7aa, unless the row
-names another source.
+figure. Figures come from sign-off run 12 (`runs/run12_signoff.rst`), the
+whole sign-off of commit a478b0a rebuilt from a clean checkout, unless the
+row names another source. Its layout is byte for byte the one of flow run 9.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| clk_core | 1.35 GHz (740.7 ps) at SS, 0.63 V, 100 C, 22 ps setup uncertainty, 5% OCV | setup slack +26.6 ps (SS), +93.0 ps (TT), +124.6 ps (FF) | run 10 |
-| pclk | 250 MHz, 120 ps setup uncertainty | met in every mode and corner | run 10 |
-| Hold | 8 ps uncertainty, every corner | +7.5 ps (FF), +13.6 ps (TT), +23.3 ps (SS) | run 10 |
-| Shift mode | 100 MHz on 16 chains, no chain mixing clocks | setup +224.6 ps (SS), hold +7.5 ps (FF); 15 clk_core chains and 1 pclk chain, shift simulated through all 16 | run 10, `check-scan-shift` |
-| Update rate | at most 648/LANES + 42 = 150 cycles | 128 cycles at six lanes | bench `workload` and `overflow` |
-| Lanes | planned 6, accepted 3 to 12 | 6 (`runs/run00_size.rst`) | run 0 |
-| Size | about 82,000 instances, 13 SRAM macros | 80,819 placed cells (64,320 synthesized), 13 macros | run 9, `check-cells` |
-| Size ceiling (sign-off) | at most 1.5 x 164,000 synthesized cells | 64,320 | run 10 |
+| clk_core | 1.35 GHz (740.7 ps) at SS, 0.63 V, 100 C, 22 ps setup uncertainty, 5% OCV | setup slack +26.6 ps (SS), +93.0 ps (TT), +124.6 ps (FF) | run 12 |
+| pclk | 250 MHz, 120 ps setup uncertainty | met in every mode and corner | run 12 |
+| Hold | 8 ps uncertainty, every corner | +7.5 ps (FF), +13.6 ps (TT), +23.3 ps (SS) | run 12 |
+| Shift mode | 100 MHz on 16 chains, no chain mixing clocks | setup +224.6 ps (SS), hold +7.5 ps (FF); 15 clk_core chains and 1 pclk chain, shift simulated through all 16 | run 12, `check-scan-shift` |
+| Update rate | at most 648/LANES + 42 = 150 cycles | 128 cycles at six lanes | run 12, bench `workload` and `overflow` |
+| Lanes | planned 6, accepted 3 to 12 | 6 hardened (`runs/run00_size.rst`); 3, 4 and 12 simulated at 236, 182 and 74 cycles against 258, 204 and 96 | run 0, run 11 |
+| Size | about 82,000 instances, 13 SRAM macros | 80,819 placed cells (64,320 synthesized), 13 macros | run 12, `check-cells` |
+| Size ceiling (sign-off) | at most 1.5 x 164,000 synthesized cells | 64,320 | run 12 |
 | Vt mix | SLVT at most 28% of instances | 2.2% | `check-cells` |
-| Outline | 1.6:1 at 63% starting utilization | die 200.826 x 125.280 um (1.603), core 196.506 x 120.960 um, 63.1% | run 9, `check-floorplan-placed` |
-| Static IR drop | 3% per rail, 1.5 mW a bank, 2.0 mW for the queue | 0.36% (2.5 mV) at 100.9 mW, fed at the M9 pins | run 10 (estimate: typical-only macro views) |
-| Sample stream | input 482 ps | met | run 10 |
-| Kernel stream | output and krn_ready input 333 ps | met | run 10 |
-| APB | 2.0 ns in and out | met | run 10 |
-| Layers | signals M1 to M7, grid on M8 and M9 | no signal above M7 | run 10, `check-floorplan-routed` |
+| Outline | 1.6:1 at 63% starting utilization, die at most 25,160 um2 | die 200.826 x 125.280 um (1.603, 25,159.5 um2), core 196.506 x 120.960 um, 63.1% | run 12, `check-floorplan-placed` |
+| Static IR drop | 3% per rail, 1.5 mW a bank, 2.0 mW for the queue | 0.36% (2.5 mV) at 100.9 mW, fed at the M9 pins | run 12 (estimate: typical-only macro views) |
+| Sample stream | input 482 ps | met | run 12 |
+| Kernel stream | output and krn_ready input 333 ps | met | run 12 |
+| APB | 2.0 ns in and out | met | run 12 |
+| Layers | signals M1 to M7, grid on M8 and M9 | no signal above M7 | run 12, `check-floorplan-routed` |
 | Bit slices | every scripted flop within 1 um of its site, order kept | 1,656 flops, largest move 0.000 um | `check-slices` |
-| DRC and LVS | no error beyond a stock block's | 0 violations, LVS clean | run 10 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 83% (25 of 30), 80% | run 10, open |
-| Coverage | 90% of lines and branches | 100% and 100% | run 10 |
+| DRC and LVS | no error beyond a stock block's | 0 violations, LVS clean | run 12 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, 16 of 20 | run 12 |
+| Coverage | 90% of lines and branches | 100% and 100% | run 12 |
 
 ## Status
 
 The RTL and the outline are frozen (specification, section 7.1). Sign-off
-run 10 passed every check but two: the mutant bar over all modules, which
-stays open in `signoff/pending` with its five survivors, and the record
-check, which had no `runs/signoff.csv` to compare with before that run.
-The figures of the run have since been recorded.
+run 12 passed every check, and nothing stands in a pending list. Its
+figures are recorded in `runs/signoff.csv`. The release sign-off of the
+same build (run 13, `runs/run13_release.rst`) passed as well. Four mutants of the draw
+survive, within the bar, and the run record gives the reason for each.
 
 Two bounds hold the size. The locked limits set a ceiling of 164,000
 cells, twice the specification's estimate of about 82,000 instances,
@@ -60,7 +61,9 @@ check allows 1.5 times that ceiling in the synthesized netlist. The
 project's own `check-cells` holds the synthesized netlist to 0.75 to 1.25
 of the estimate.
 
-Every project check (`checks/README.rst`) passes on the layout of run 9.
+Every project check (`checks/README.rst`) passes on the layout of run 12.
+Only six lanes are hardened; `make lanes` runs the testbench on the RTL at
+3, 4 and 12 lanes (`runs/lanes.rst`).
 Flat timing across a hierarchy has nothing to join, since the block is one
 level placed flat. The macros have typical timing views only, so paths
 through them, power and IR drop are estimates. The IR drop is read with
@@ -77,7 +80,7 @@ those four tools; the rest of the project is tool-neutral.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: model self-test and vector check, sign-off lock, design, bench, mutants and coverage, the full flow through detailed routing with its criteria, early sign-off of the placed design, equivalence of the final netlist with the RTL, and the project's own checks |
+| `make ci` | the test command: model self-test and vector check, sign-off lock, design, bench, mutants and coverage, the full flow through detailed routing with its criteria, early sign-off of the placed design, equivalence of the final netlist with the RTL, and the project's own checks (the timing model at SS only) |
 | `make` | RTL to GDS and the hand-off views (`build/flow/final/`, `build/flow/views/`) |
 | `make signoff` | everything from a clean checkout, the whole sign-off run and the project's own checks |
 | `make signoff-release` | the whole sign-off under the release bars, on the same build; an open item fails it |
@@ -96,4 +99,5 @@ when the content of its inputs changes.
 | `doc/interface.rst` | ports, stream layouts, registers, error cases and ordering rules |
 | `doc/integration.rst` | hand-off views, clocks, scan and power for the top |
 | `doc/design_review.rst` | faults found in the plan, their fixes and the tests that cover them |
-| `runs/runs.rst` | table of layout runs and their decisions |
+| `doc/release_1.0.rst` | release 1.0: contents, what is signed off, what stays open |
+| `runs/runs.rst` | table of layout and sign-off runs and their decisions |
