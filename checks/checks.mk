@@ -12,6 +12,7 @@ CHECK_FINAL_DEF     ?= $(CHECK_FLOW)/final/cid.def
 CHECK_FINAL_NETLIST ?= $(CHECK_FLOW)/final/cid.v
 CHECK_SYNTH_NETLIST ?= $(CHECK_FLOW)/synth/cid.v
 CHECK_SCAN_CHAINS   ?= $(CHECK_FLOW)/scan_chains.tsv
+CHECK_PLACED_CHAINS ?= $(CHECK_FLOW)/scan_chains_placed.tsv
 CHECK_SLICE_SITES   ?= $(CHECK_FLOW)/slices.tsv
 CHECK_SETTINGS      ?= flow/settings.tcl
 CHECK_FINAL_SPEF    ?= $(CHECK_FLOW)/final/cid.spef
@@ -27,11 +28,11 @@ CHECK_ENV          = PYTHONDONTWRITEBYTECODE=1 $(if $(PLATFORM_DIR),PLATFORM_DIR
 CHECK_LAYOUT       = $(CHECK_ENV) timeout $(CHECK_TIMEOUT) openroad -threads 2 -no_splash -exit -python
 CHECK_PYTHON       = $(CHECK_ENV) timeout $(CHECK_TIMEOUT) python3
 
-.PHONY: checks check-floorplan-placed check-floorplan-routed check-slices check-cells check-scan-shift check-xprop \
-        check-views check-views-sdc check-views-liberty check-views-lef check-views-scan
+.PHONY: checks check-floorplan-placed check-floorplan-routed check-slices check-cells check-hold-buffers \
+        check-hold-agreement check-scan-shift check-xprop check-views check-views-sdc check-views-liberty check-views-lef check-views-scan
 
-checks: check-floorplan-placed check-floorplan-routed check-slices check-cells check-scan-shift check-xprop \
-        check-views
+checks: check-floorplan-placed check-floorplan-routed check-slices check-cells check-hold-buffers \
+        check-hold-agreement check-scan-shift check-xprop check-views
 
 # --------------------------------------------------------------------------
 # Verdict
@@ -59,7 +60,7 @@ endef
 check-floorplan-placed:
 	$(call run_check,floorplan_placed,$(CHECK_LAYOUT) checks/floorplan.py --stage placed \
 	  --settings $(CHECK_SETTINGS) --floorplan $(CHECK_FLOORPLAN_DEF) --def $(CHECK_PLACED_DEF) \
-	  --chains $(CHECK_SCAN_CHAINS))
+	  --chains $(CHECK_PLACED_CHAINS))
 
 check-floorplan-routed:
 	$(call run_check,floorplan_routed,$(CHECK_LAYOUT) checks/floorplan.py --stage routed \
@@ -77,6 +78,27 @@ check-slices:
 # --------------------------------------------------------------------------
 check-cells:
 	$(call run_check,cells,$(CHECK_PYTHON) checks/cells.py --synthesized $(CHECK_SYNTH_NETLIST) --final $(CHECK_FINAL_DEF))
+
+# --------------------------------------------------------------------------
+# Hold buffers
+# --------------------------------------------------------------------------
+# Counts the hold repair's cells in the routed DEF and classes each by the
+# endpoint that it serves, with that endpoint's fast-corner slack in both
+# modes before the cells. The limit is half of release 1.0's count.
+CHECK_HOLD_LIMIT ?= 4700
+
+check-hold-buffers: $(CHECK_VIEWS)/func.sdc $(CHECK_VIEWS)/shift.sdc
+	$(call run_check,hold_buffers,$(CHECK_LAYOUT) checks/hold_buffers.py --def $(CHECK_FINAL_DEF) \
+	  --chains $(CHECK_SCAN_CHAINS) --netlist $(CHECK_FINAL_NETLIST) --spef $(CHECK_FINAL_SPEF) \
+	  --sdc $(CHECK_VIEWS) --limit $(CHECK_HOLD_LIMIT) --out $(CHECKS_BUILD)/hold_buffers)
+
+# Compares each endpoint's fast-corner hold slack on the global-route
+# estimates, where repair last padded it, with the extracted layout's, and
+# holds the margin to the worst loss among the endpoints near it.
+check-hold-agreement: $(CHECK_FLOW)/reports/hold_groute.tsv $(CHECK_FLOW)/reports/hold_final.tsv
+	$(call run_check,hold_agreement,$(CHECK_PYTHON) checks/hold_agreement.py \
+	  --groute $(CHECK_FLOW)/reports/hold_groute.tsv --final $(CHECK_FLOW)/reports/hold_final.tsv \
+	  --settings $(CHECK_SETTINGS))
 
 # --------------------------------------------------------------------------
 # Scan shift simulation
