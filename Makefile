@@ -103,7 +103,7 @@ $(FLOW)/floorplan.odb: $(FLOW)/stamps/floorplan.sha
 place: $(FLOW)/place.odb
 
 $(FLOW)/stamps/place.sha: $(FLOW)/floorplan.odb FORCE
-	$(call stamp,$< $(LAYOUT_COMMON) flow/place.tcl flow/slices.tcl flow/scan_stitch.tcl,$(LAYOUT_VERSION) $(FLOW_THREADS))
+	$(call stamp,$< $(LAYOUT_COMMON) flow/place.tcl flow/slices.tcl flow/scan_common.tcl flow/scan_stitch.tcl,$(LAYOUT_VERSION) $(FLOW_THREADS))
 
 $(FLOW)/place.odb: $(FLOW)/stamps/place.sha
 	$(call run_stage,place)
@@ -114,7 +114,7 @@ $(FLOW)/place.odb: $(FLOW)/stamps/place.sha
 cts: $(FLOW)/cts.odb
 
 $(FLOW)/stamps/cts.sha: $(FLOW)/place.odb FORCE
-	$(call stamp,$< $(LAYOUT_COMMON) flow/cts.tcl,$(LAYOUT_VERSION) $(FLOW_THREADS))
+	$(call stamp,$< $(LAYOUT_COMMON) flow/cts.tcl flow/scan_common.tcl flow/scan_order.tcl,$(LAYOUT_VERSION) $(FLOW_THREADS))
 
 $(FLOW)/cts.odb: $(FLOW)/stamps/cts.sha
 	$(call run_stage,cts)
@@ -174,6 +174,25 @@ $(FINAL)/cid.gds: $(FINAL)/cid.odb flow/gds_merge.py
 gds: $(FINAL)/cid.gds
 
 # --------------------------------------------------------------------------
+# Hold agreement
+# --------------------------------------------------------------------------
+# Fast-corner hold slack by endpoint on the global-route estimates that
+# hold repair used, and on the extracted layout, for the margin check.
+define hold_slack
+	@mkdir -p $(FLOW)/logs $(FLOW)/reports
+	@echo "stage hold slack $(1)"
+	@$(LAYOUT_ENV) HOLD_STAGE=$(1) $(LAYOUT_RUN) flow/hold_agreement.tcl > $(FLOW)/logs/hold_$(1).log 2>&1 \
+	   || { tail -n 20 $(FLOW)/logs/hold_$(1).log; exit 1; }
+	@$(LOG_CHECK) $(FLOW)/logs/hold_$(1).log
+endef
+
+$(FLOW)/reports/hold_groute.tsv: $(FLOW)/groute.odb flow/hold_agreement.tcl
+	$(call hold_slack,groute)
+
+$(FLOW)/reports/hold_final.tsv: $(FINAL)/cid.odb flow/hold_agreement.tcl
+	$(call hold_slack,final)
+
+# --------------------------------------------------------------------------
 # Hand-off views
 # --------------------------------------------------------------------------
 VIEWS := $(FLOW)/views
@@ -230,7 +249,7 @@ $(VIEWS)/cid.gds: $(FINAL)/cid.gds
 	@mkdir -p $(VIEWS)
 	@cp $< $@
 
-$(VIEWS)/scan_chains.tsv: $(FLOW)/place.odb
+$(VIEWS)/scan_chains.tsv: $(FLOW)/cts.odb
 	@mkdir -p $(VIEWS)
 	@cp $(FLOW)/scan_chains.tsv $@
 

@@ -19,6 +19,11 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
 set_propagated_clock [all_clocks]
 
 # --------------------------------------------------------------------------
+# Scan chains by clock leaf
+# --------------------------------------------------------------------------
+source $flow_dir/scan_order.tcl
+
+# --------------------------------------------------------------------------
 # Port budgets
 # --------------------------------------------------------------------------
 # Port delays now count from the mean arrival at the registers.
@@ -31,7 +36,12 @@ set_max_fanout $max_fanout [current_design]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -skip_vt_swap
+
+# Placement estimates misjudge hold by up to 10 ps here, so this pass
+# mends only the misses. Global route pads to the margin.
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin 0 -skip_vt_swap
+set_dont_use $hold_cells
 detailed_placement
 check_placement
 

@@ -22,7 +22,9 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -skip_vt_swap
+set_dont_use $hold_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_final.rpt -allow_congestion
 
