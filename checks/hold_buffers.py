@@ -3,6 +3,7 @@
 # ==========================================================================
 
 import argparse
+import math
 import os
 import re
 import statistics
@@ -14,6 +15,7 @@ from kit import CheckError, base_cell, cell_class, load_def, plain, run
 HOLD_NAME = re.compile(r"^hold\d+$")
 HOLD_MASTER = re.compile(r"^(BUF|HB)")
 
+HOLD_UNCERTAINTY = re.compile(r"^set_clock_uncertainty\s+-hold\s+([0-9.]+)\s", re.MULTILINE)
 SCAN_PORT = re.compile(r"^(scan_in|scan_out)\[\d+\]$|^scan_en$")
 
 # Lane registers by pipeline stage: the read slice runs from the address
@@ -25,10 +27,13 @@ LANE_UPDATE = {"update", "overflow", "write_enable", "saturated_p", "write", "wr
 UNITS = ("broadcast", "scalar", "weights", "queue", "capture", "regs", "cdc", "sequencer")
 
 # One timing session a mode, at the fast corner alone as sign-off reads it.
-# Each endpoint's worst early path gives its slack, the clock skew between
-# capture and launch, the hold cells on it and their delay.
+# Each endpoint's worst early path gives its slack, the hold cells on it
+# and their delay, the launch clock's arrival and the capture clock's after
+# pessimism removal (the required time less the library's hold time and the
+# clock's hold uncertainty).
 REPORT = r"""
 set ends [find_timing_paths -path_delay min -group_path_count 500000 -endpoint_path_count 1 -slack_max 2000]
+set rows {}
 foreach end $ends {
     set held 0.0
     set cells {}
@@ -41,9 +46,30 @@ foreach end $ends {
         }
         set previous $arrival
     }
-    puts [format "END\t%s\t%s\t%.3f\t%.3f\t%.3f\t%s" [get_full_name [get_property $end endpoint]] \
-        [get_full_name [get_property $end startpoint]] [sta::time_sta_ui [$end slack]] \
-        [sta::time_sta_ui [$end clk_skew]] $held [join $cells " "]]
+    lappend rows [list [get_full_name [get_property $end endpoint]] [get_full_name [get_property $end startpoint]] \
+        [sta::time_sta_ui [$end slack]] [sta::time_sta_ui [$end data_required_time]] \
+        [sta::time_sta_ui [$end margin]] $held $cells]
+}
+
+# Launch arrivals are read after the path ends are done with, since a new
+# query may take their storage.
+set launch_arrival [dict create]
+foreach row $rows {
+    lassign $row endpoint start slack required margin held cells
+    set arrival none
+    if {[regexp {^(.*)/[^/]+$} $start -> launch]} {
+        if {![dict exists $launch_arrival $launch]} {
+            set clock_pin [get_pins -quiet [string map {[ \\[ ] \\]} $launch]/CLK]
+            if {[llength $clock_pin]} {
+                dict set launch_arrival $launch [get_property $clock_pin arrival_min_rise]
+            } else {
+                dict set launch_arrival $launch none
+            }
+        }
+        set arrival [dict get $launch_arrival $launch]
+    }
+    puts [format "END\t%s\t%s\t%.3f\t%s\t%.3f\t%.3f\t%.3f\t%s" $endpoint $start $slack $arrival \
+        $required $margin $held [join $cells " "]]
 }
 """
 
@@ -164,10 +190,15 @@ def read_chains(path):
 def endpoint_timing(args):
     """{mode: {endpoint: (startpoint, slack, skew, hold delay, hold cells)}}"""
     sessions = {}
+    uncertainty = {}
     for mode in ("func", "shift"):
         sdc = os.path.join(args.sdc, mode + ".sdc")
         if not os.path.isfile(sdc):
             raise CheckError("missing file %s" % sdc)
+        values = set(HOLD_UNCERTAINTY.findall(open(sdc).read()))
+        if len(values) != 1:
+            raise CheckError("%s: expected one hold uncertainty for all clocks, found %s" % (sdc, sorted(values)))
+        uncertainty[mode] = float(values.pop())
         sessions["%s_%s" % (mode, args.corner)] = (timer.design(args.corner, args.netlist, args.spef)
                                                    + "set ::clock_tree_built 1\nread_sdc {%s}\n" % os.path.abspath(sdc)
                                                    + REPORT)
@@ -177,11 +208,14 @@ def endpoint_timing(args):
         mode = session.split("_")[0]
         rows = {}
         for fields in timer.rows(text, "END"):
-            if len(fields) != 6:
+            if len(fields) != 8:
                 raise CheckError("session %s: cannot read END line %s" % (session, fields))
-            endpoint, start, slack, skew, held, cells = fields
+            endpoint, start, slack, launch, required, margin, held, cells = fields
             try:
-                rows[endpoint] = (start, float(slack), float(skew), float(held), cells.split())
+                skew = float("nan")
+                if launch != "none":
+                    skew = float(required) - float(margin) - uncertainty[mode] - float(launch)
+                rows[endpoint] = (start, float(slack), skew, float(held), cells.split())
             except ValueError:
                 raise CheckError("session %s: cannot read END line %s" % (session, fields))
         if not rows:
@@ -194,6 +228,7 @@ def endpoint_timing(args):
 # Table
 # --------------------------------------------------------------------------
 def median(values):
+    values = [value for value in values if not math.isnan(value)]
     return statistics.median(values) if values else float("nan")
 
 
@@ -299,7 +334,8 @@ def main():
         out.write("\n".join(records) + "\n")
     table = os.path.join(args.out, "classes.rst")
     write_table(table, classes, total, args.limit)
-    print("hold_buffers: slack in ps at %s before the hold cells (median / worst), skew capture minus launch" % args.corner)
+    print("hold_buffers: slack in ps at %s before the hold cells (median / worst), median clock skew"
+          " (capture after pessimism removal, less launch)" % args.corner)
     with open(table) as text:
         for line in text:
             print("  - " + line.rstrip("\n"))
