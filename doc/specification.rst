@@ -450,7 +450,8 @@ registers (the input budget leaves no room for a gate ahead of them) and
 data registers that are always loaded before use have none. The 16 chains are split by
 clock: chains 0 to 14 hold the clk_core registers and chain 15 the pclk
 registers, so no chain mixes clocks. No chain ends on the first stage of a
-synchronizer. Each clock gate's test enable is ``scan_en``.
+synchronizer. Each clock gate's test enable is ``scan_en``. The order of
+the registers within a chain follows the clock tree (section 9.1).
 
 7 Floorplan
 ===========
@@ -544,3 +545,56 @@ passes. The README gives the power and the static IR drop of the latest
 sign-off run against the limit of 3% of the supply on each rail. The drop
 is read with the block fed at its M9 pins, which is how the top connects
 to it. The top's own drop adds to it (integration notes, section 5).
+
+9 Hold Closure
+==============
+
+9.1 Scan chain order
+--------------------
+
+A scan-in hop joins the QN of one register to the SI of the next with
+little or no logic between them, so its hold slack is set by the clock skew
+between the two registers. Two registers on one leaf of the clock tree see
+almost none, and release 1.0's layout needed no hold cell on any such hop.
+Hops between leaves needed 3,522 of its 7,821 hold cells.
+
+The chains are first stitched by band after global placement, which lets
+the placer see the scan wires. Once the tree is built they are ordered
+again by leaf. Each clk_core chain takes a band of whole leaves, cut where
+the running count of registers passes each chain's share. A chain walks
+the lower half of its band's leaves eastwards and the upper half back
+west, so both ends stay near its pins on the west edge, and inside a leaf
+it goes from each register to the nearest one left. The 15 clk_core chains
+may then differ in length by at most 5%. Chain 15 takes every pclk register
+in the same way.
+
+9.2 Hold repair margin
+----------------------
+
+Hold repair runs twice. After the clock tree it mends only the endpoints
+that miss, because its wire estimates there come from the placement and
+misjudge hold slack by more than 10 ps either way (release 1.0: from
+-16.6 to +15.0 ps against sign-off, on the register endpoints that it
+padded). After global
+route it pads every endpoint of the fast corner to a margin M. The kit's
+delay cells (HB1xp67 to HB4xp67) are allowed in hold repair and nowhere
+else.
+
+M covers the loss of hold slack between the global-route estimate and the
+extracted layout, and the difference between the layout's own timing and
+sign-off's, which read the same constraints::
+
+   M >= max over near-critical endpoints (estimate - extracted) + (layout - sign-off)
+
+The near-critical endpoints are those that repair left within 5 ps of the
+margin. On release 1.0's layout 2,466 of them lost at most 6.45 ps (99.9%
+within 4.43 ps), and the layout's worst fast-corner hold slack was 7.7 ps
+where sign-off's was 7.5 ps. M is therefore 6.45 + 0.2, rounded up to
+7 ps. ``check-hold-agreement`` measures the loss again on every layout and
+fails if it exceeds M.
+
+The margin holds within the block only. A top that times the block flat,
+with its own parasitics around it, can read hold inside the block a few
+picoseconds worse, and must keep its own allowance for that
+(integration notes, section 3).
+
