@@ -2,7 +2,7 @@
 cid: Release 1.0
 ==========================================================
 
-Release 1.0 of ``cid`` is commit a478b0a, tagged ``v1.0``. It holds the
+Release 1.0 of ``cid`` is commit a478b0a. It holds the
 six-lane block hardened flat on ASAP7 at 1.35 GHz (SS, 0.63 V, 100 C), its
 RTL, testbench, constraints, flow and hand-off views, and it is signed off
 by sign-off run 12.
@@ -94,5 +94,7 @@ or limits of what was checked.
 - The timing models' clock-to-output arcs carry no on-chip-variation
   derate, so the top must derate the ``cid`` instance's cell delays
   (integration notes, section 2.3).
-- The hold repair added 9,432 buffers, 6% of the cell area.
+- The hold repair added 7,821 cells, 637 um2 or 5.2% of the cell area.
+  This note first gave 9,432 cells and 6%, figures that no count of the
+  layout supports (``runs/run14_hold_recovery.rst``).
 - The records of flow runs 1 to 8 carry figures without report excerpts.

@@ -55,6 +55,7 @@ The flow's own criteria (``build/flow/reports/checks_func.txt``) read:
 The project's checks all passed on this layout: floorplan at placement and
 after routing, bit slices (1,656 registers, largest move 0.000 um), SLVT
 share and size, the scan shift through all 16 chains, and the four-state
-reset run. The repair added 9,432 hold buffers, about 6% of the cell area,
-for the 10 ps hold margin and the scan paths. The grid uses 16% of the M5
+reset run. The repair added 7,821 hold buffers, 637 um2 or about 5% of the
+cell area, for the 10 ps hold margin and the scan paths (recounted in
+run 14; this record first gave 9,432 and 6%). The grid uses 16% of the M5
 tracks, more than the drop needs.
