@@ -38,13 +38,24 @@ Run   Change                             Reached         WNS (ps)   TNS (ps)   H
       checkout, commit a478b0a
 13    release bars on the build of       sign-off        +26.6      0          +7.5     0         0 (deck)     12,189
       run 12
+14    hold cells of release 1.0 classed  analysis        not run    not run    not run  not run   not run      not run
+      by endpoint
+15    chains by clock leaf, delay cells  finish, views   +19.5      0          +6.4     0         0            11,566
+      for hold, 7 ps hold margin
+16    as 15, tree skew bound 12 ps       global route    not kept   not kept   not kept not kept  not run      not kept
+17    as 15, macro clocks without root   global route    >= 0       0          +7.8     0         not run      not kept
+      buffers
+18    whole sign-off from a clean        sign-off        +25.1      0          +5.6     0         0 (deck)     11,566
+      checkout, commit b5cc263
 ====  =================================  ==============  =========  =========  =======  ========  ===========  ==================
 
 The layout tool's logs of runs 1 to 8 were not kept, so those rows carry
 the figures that were read at the time, without report excerpts. Runs 9 and
 10 have records of their own, and so have run 11 (``runs/lanes.rst``) and
 runs 12 and 13 (``runs/run12_signoff.rst``, ``runs/run13_release.rst``),
-whose rows give the sign-off command's figures.
+whose rows give the sign-off command's figures. Runs 14 to 17 share one
+record (``runs/run14_hold_recovery.rst``), and run 18 has its own
+(``runs/run18_signoff.rst``).
 
 2 Decisions of Runs 1 to 8
 ==========================
