@@ -9,8 +9,8 @@ cid: Integration Notes
 placed flat on ASAP7, with twelve 64 x 64 register files and one 64 x 256
 RAM inside, and has no power domain or level of hierarchy of its own. The
 outline is 200.826 x 125.280 um. The views come from the layout of flow
-run 9, which sign-off run 12 rebuilt byte for byte from a clean checkout
-of release 1.0 and signed off (SIGNOFF PASS).
+run 15, which sign-off run 18 rebuilt byte for byte from a clean checkout
+and signed off (SIGNOFF PASS). That layout is release 1.1's.
 
 The ports are listed below with their clocks, sides, pin layers and
 budgets. Budgets count from the mean clock arrival at the block's
@@ -105,15 +105,16 @@ them on the flow's own extraction.
 ========  =========================================  ====================
 Clock     Reference pin                              Arrival off the mean
 ========  =========================================  ====================
-clk_core  ``u_cdc.cfg_ready_q$_SDFFE_PP0P_/CLK``     +0.1, +0.1, 0.0 ps
-pclk      ``u_cdc.held_word_q[30]$_DFFE_PP_/CLK``    0.0, 0.0, -0.1 ps
+clk_core  ``u_cdc.cfg_armed_q$_SDFF_PP0_/CLK``       0.0, 0.0, 0.0 ps
+pclk      ``u_regs.decim_q[1]$_DFFE_PP_/CLK``        0.0, 0.0, 0.0 ps
 ========  =========================================  ====================
 
 Both files read in a fresh session of the open static timer on ``cid.v``
 and ``cid.spef`` with no message and without the helper, and give the
 sign-off files' worst setup and hold slack, over every path and over the
-port paths, within 1.8 ps at SS (``check-views-sdc``, tolerance 3 ps). A
-run of the same check at TT and FF by hand gave 1.6 ps at most. The
+port paths, within 2.1 ps at SS (``check-views-sdc``, tolerance 3 ps). A
+run of the same check at TT and FF on release 1.0's views gave 1.6 ps at
+most; it was not repeated on release 1.1's. The
 difference comes from the mean that the helper takes in that timer, which
 leaves out the gated registers in shift mode.
 
@@ -130,7 +131,7 @@ do not. The top must therefore apply its cell-delay derate
 block's SDC) to the ``cid`` instance and no check derate. The models hold
 no clock uncertainty. An output pin's capacitance is the internal wire of
 its net, which the timer adds to the top's load (``scan_out[15]``, whose
-wire crosses the block, has 25 fF).
+wire crosses the block, has 29 fF).
 
 The resets and the scan inputs have setup arcs only, because the block's
 SDC bounds them with ``set_max_delay`` and takes them off the hold check.
@@ -146,12 +147,12 @@ listed below.
 ======  ======  ====================  =====================================
 Corner  Values  Most optimistic       Most pessimistic
 ======  ======  ====================  =====================================
-SS      652     0.27 ps (late,        14.86 ps (hold, ``apb_pstrb[1]``)
-                ``scan_out[15]``)
-TT      652     0.25 ps (late,        10.15 ps (hold, ``apb_pstrb[1]``)
-                ``scan_out[15]``)
-FF      652     0.12 ps (late,        7.69 ps (hold, ``apb_pstrb[1]``)
-                ``scan_out[15]``)
+SS      652     0.28 ps (late,        14.28 ps (hold, ``apb_pstrb[1]``)
+                ``scan_out[13]``)
+TT      652     0.23 ps (late,        9.95 ps (hold, ``apb_pstrb[1]``)
+                ``scan_out[13]``)
+FF      652     0.06 ps (setup,       7.58 ps (hold, ``apb_pstrb[1]``)
+                ``smp_data[134]``)
 ======  ======  ====================  =====================================
 
 The limits are 1 ps optimistic and 20 ps pessimistic. The pessimism lies
@@ -160,7 +161,7 @@ whose delays through some complex gates on those paths are longer than
 those of OpenSTA, which sign-off runs. No port's path inside the block reaches a macro, so
 no port arc rests on the macros' typical-only views. The models'
 ``minimum_period`` is the period less the worst internal setup slack,
-uncertainty included (720.7 ps at SS).
+uncertainty included (721.2 ps at SS).
 
 3 Clocks and Resets
 ===================
@@ -189,19 +190,18 @@ since that would remove those bounds.
 
 The insertion delay is the mean clock arrival at the block's registers,
 from the clock port, with the macros, clock gates and dividers left out
-as sinks. Sign-off runs 10 and 12 measured it as below, the same in both
-modes.
+as sinks. Sign-off run 18 measured it as below, the same in both modes.
 
 ========  ========  ========  ========
 Clock     SS        TT        FF
 ========  ========  ========  ========
-clk_core  261.8 ps  195.2 ps  157.7 ps
-pclk      104.4 ps  76.6 ps   60.5 ps
+clk_core  262.6 ps  195.8 ps  158.1 ps
+pclk      104.2 ps  76.6 ps   60.5 ps
 ========  ========  ========  ========
 
-The views session of ``make views`` measured 262.4, 195.4 and 157.6 ps
-for ``clk_core`` and 105.3, 77.2 and 60.9 ps for ``pclk`` on the flow's
-own extraction. Run 10 read a clock skew of 13.2 ps on ``clk_core``.
+The views session of ``make views`` measured 262.6, 195.5 and 157.6 ps
+for ``clk_core`` and 105.2, 77.2 and 60.9 ps for ``pclk`` on the flow's
+own extraction. Run 18 read a clock skew of 14.9 ps on ``clk_core``.
 
 The port budgets count from this arrival. Data may reach ``smp_*`` up to
 482 ps after the clock edge at the block's registers, which is 482 ps
@@ -210,10 +210,24 @@ plus the insertion delay after the edge at the ``clk_core`` pin, and
 clock should therefore reach its own registers on these interfaces about
 one insertion delay later than the block's clock pin, or the difference
 comes out of the top's own share of the cycle. The models carry the
-delay as clock tree arcs, 246.1 ps (earliest) to 276.0 ps (latest) at SS
+delay as clock tree arcs, 245.1 ps (earliest) to 276.3 ps (latest) at SS
 with 40 ps of slew at the pin.
 
-3.3 Resets
+3.3 Hold inside the Block
+------------------------
+
+Hold repair pads every fast-corner endpoint to 7 ps on its global-route
+estimates, a margin that covers the largest loss seen between those
+estimates and the extracted layout (specification, section 9.2). Sign-off
+run 18 read +5.6 ps at the worst endpoint
+(``smp_data[33]``), with 82 endpoints under 10 ps. The margin covers the
+block's own analysis only. A top that times the block flat, with its own
+wires around and over it, can read hold inside the block a few
+picoseconds worse and should keep an allowance of its own, or time the
+block through its FF model, whose hold arcs come from the block's
+extraction.
+
+3.4 Resets
 ----------
 
 The resets are listed below.
@@ -248,19 +262,30 @@ this library have only an inverted output, so every register inverts,
 and a comment table in the file gives each chain's inversions. The
 chains are listed below.
 
-=========  ========  =========  =======================
-Chain      Clock     Registers  Pattern at ``scan_out``
-=========  ========  =========  =======================
-0 to 2     clk_core  886        as shifted in
-3          clk_core  887        inverted
-4 to 6     clk_core  886        as shifted in
-7          clk_core  887        inverted
-8 to 10    clk_core  886        as shifted in
-11         clk_core  887        inverted
-12 and 13  clk_core  886        as shifted in
-14         clk_core  887        inverted
-15         pclk      292        as shifted in
-=========  ========  =========  =======================
+=====  ========  =========  =======================
+Chain  Clock     Registers  Pattern at ``scan_out``
+=====  ========  =========  =======================
+0      clk_core  881        inverted
+1      clk_core  899        inverted
+2      clk_core  873        inverted
+3      clk_core  895        inverted
+4      clk_core  882        as shifted in
+5      clk_core  888        as shifted in
+6      clk_core  894        as shifted in
+7      clk_core  874        as shifted in
+8      clk_core  884        as shifted in
+9      clk_core  892        as shifted in
+10     clk_core  889        inverted
+11     clk_core  888        as shifted in
+12     clk_core  890        as shifted in
+13     clk_core  881        inverted
+14     clk_core  884        as shifted in
+15     pclk      292        as shifted in
+=====  ========  =========  =======================
+
+Within each chain the registers follow the clock tree leaf by leaf
+(specification, section 9.1), so the order differs from layout to layout
+and ``cid_scan.def`` is the reference for the pattern generator.
 
 The DEF and the table agree with the chains traced in ``cid.v``
 (``check-views-scan``), and the project's shift simulation passes a
@@ -275,8 +300,8 @@ VDD and VSS are the block's M9 straps: 1.6 um wide at a pitch of 10.8 um,
 running north to south over the whole core (18 for VDD, 19 for VSS). The
 top must connect to them on M9 or from the Pad layer above.
 
-Sign-off runs 10 and 12 read a static IR drop of 0.36% (2.5 mV) of 0.63 V at
-100.9 mW, the power of the testbench's workload at the typical corner
+Sign-off run 18 read a static IR drop of 0.36% (2.5 mV) of 0.63 V at
+100.2 mW, the power of the testbench's workload at the typical corner
 with the specified 1.5 mW for each bank and 2.0 mW for the queue. The
 limit is 3% per rail. The drop was read with every M9 pin shape held at
 the supply. In a hierarchy the drops of the levels add, so where the chip
@@ -296,4 +321,4 @@ rest on them and are estimates:
 No port arc of the timing models passes through a macro. The comparison
 of the models with flat timing covers one slew and load point of each
 table. The constraints were compared with the sign-off files at SS by the
-check, and at TT and FF once by hand.
+check, and at TT and FF once by hand on release 1.0's views.

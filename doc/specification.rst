@@ -596,5 +596,5 @@ fails if it exceeds M.
 The margin holds within the block only. A top that times the block flat,
 with its own parasitics around it, can read hold inside the block a few
 picoseconds worse, and must keep its own allowance for that
-(integration notes, section 3).
+(integration notes, section 3.3).
 

@@ -12,47 +12,56 @@ register file on its own 250 MHz clock.
 
 ![Layout of cid](doc/images/cid_layout.png)
 
-The design is **signed off**: the whole sign-off run 12, on commit
-a478b0a from a clean checkout, ended SIGNOFF PASS, and so did run 13, the
-release bars on the same build. That commit is release 1.0 (tag `v1.0`,
-`doc/release_1.0.rst`).
+The design is **signed off**: the whole sign-off run 18, on commit
+b5cc263 from a clean checkout, ended SIGNOFF PASS. Release 1.0 is commit
+a478b0a (`doc/release_1.0.rst`).
 
 ## Targets and results
 
 The table gives each target of the specification against its measured
-figure. Figures come from sign-off run 12 (`runs/run12_signoff.rst`), the
-whole sign-off of commit a478b0a rebuilt from a clean checkout, unless the
-row names another source. Its layout is byte for byte the one of flow run 9.
+figure. Figures come from sign-off run 18 (`runs/run18_signoff.rst`), the
+whole sign-off of commit b5cc263 rebuilt from a clean checkout, unless the
+row names another source. Its layout is byte for byte the one of flow run
+15.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| clk_core | 1.35 GHz (740.7 ps) at SS, 0.63 V, 100 C, 22 ps setup uncertainty, 5% OCV | setup slack +26.6 ps (SS), +93.0 ps (TT), +124.6 ps (FF) | run 12 |
-| pclk | 250 MHz, 120 ps setup uncertainty | met in every mode and corner | run 12 |
-| Hold | 8 ps uncertainty, every corner | +7.5 ps (FF), +13.6 ps (TT), +23.3 ps (SS) | run 12 |
-| Shift mode | 100 MHz on 16 chains, no chain mixing clocks | setup +224.6 ps (SS), hold +7.5 ps (FF); 15 clk_core chains and 1 pclk chain, shift simulated through all 16 | run 12, `check-scan-shift` |
-| Update rate | at most 648/LANES + 42 = 150 cycles | 128 cycles at six lanes | run 12, bench `workload` and `overflow` |
+| clk_core | 1.35 GHz (740.7 ps) at SS, 0.63 V, 100 C, 22 ps setup uncertainty, 5% OCV | setup slack +25.1 ps (SS), +93.7 ps (TT), +127.4 ps (FF) | run 18 |
+| pclk | 250 MHz, 120 ps setup uncertainty | functional: setup +1,355 ps (SS), hold +6.3 ps (FF); shift: setup +4,705 ps (SS), hold +12.2 ps (FF) | run 18 timing reports |
+| Hold | 8 ps uncertainty, every corner | +5.6 ps (FF), +12.1 ps (TT), +22.9 ps (SS) | run 18 |
+| Shift mode | 100 MHz on 16 chains, no chain mixing clocks | setup +230.7 ps (SS), hold +5.9 ps (FF); 15 clk_core chains and 1 pclk chain, shift simulated through all 16 | run 18, `check-scan-shift` |
+| Update rate | at most 648/LANES + 42 = 150 cycles | 128 cycles at six lanes | run 18, bench `workload` and `overflow` |
 | Lanes | planned 6, accepted 3 to 12 | 6 hardened (`runs/run00_size.rst`); 3, 4 and 12 simulated at 236, 182 and 74 cycles against 258, 204 and 96 | run 0, run 11 |
-| Size | about 82,000 instances, 13 SRAM macros | 80,819 placed cells (64,320 synthesized), 13 macros | run 12, `check-cells` |
-| Size ceiling (sign-off) | at most 1.5 x 164,000 synthesized cells | 64,320 | run 12 |
-| Vt mix | SLVT at most 28% of instances | 2.2% | `check-cells` |
-| Outline | 1.6:1 at 63% starting utilization, die at most 25,160 um2 | die 200.826 x 125.280 um (1.603, 25,159.5 um2), core 196.506 x 120.960 um, 63.1% | run 12, `check-floorplan-placed` |
-| Static IR drop | 3% per rail, 1.5 mW a bank, 2.0 mW for the queue | 0.36% (2.5 mV) at 100.9 mW, fed at the M9 pins | run 12 (estimate: typical-only macro views) |
-| Sample stream | input 482 ps | met | run 12 |
-| Kernel stream | output and krn_ready input 333 ps | met | run 12 |
-| APB | 2.0 ns in and out | met | run 12 |
-| Layers | signals M1 to M7, grid on M8 and M9 | no signal above M7 | run 12, `check-floorplan-routed` |
+| Size | about 82,000 instances, 13 SRAM macros | 74,190 placed cells (64,320 synthesized), 13 macros | run 18, `check-cells` |
+| Size ceiling (sign-off) | at most 1.5 x 164,000 synthesized cells | 64,320 | run 18 |
+| Vt mix | SLVT at most 28% of instances | 1.8% | `check-cells` |
+| Outline | 1.6:1 at 63% starting utilization, die at most 25,160 um2 | die 200.826 x 125.280 um (1.603, 25,159.5 um2), core 196.506 x 120.960 um, 63.1% | run 18, `check-floorplan-placed` |
+| Static IR drop | 3% per rail, 1.5 mW a bank, 2.0 mW for the queue | 0.36% (2.5 mV) at 100.2 mW, fed at the M9 pins | run 18 (estimate: typical-only macro views) |
+| Sample stream | input 482 ps | met | run 18 |
+| Kernel stream | output and krn_ready input 333 ps | met | run 18 |
+| APB | 2.0 ns in and out | met | run 18 |
+| Layers | signals M1 to M7, grid on M8 and M9 | no signal above M7 | run 18, `check-floorplan-routed` |
 | Bit slices | every scripted flop within 1 um of its site, order kept | 1,656 flops, largest move 0.000 um | `check-slices` |
-| DRC and LVS | no error beyond a stock block's | 0 violations, LVS clean | run 12 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, 16 of 20 | run 12 |
-| Coverage | 90% of lines and branches | 100% and 100% | run 12 |
+| DRC and LVS | no error beyond a stock block's | 0 violations, LVS clean | run 18 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, 16 of 20 | run 18 |
+| Coverage | 90% of lines and branches | 100% and 100% | run 18 |
+| Hold cells (release 1.1) | at most 4,700 | 3,216 (release 1.0: 7,821) | run 18, `check-hold-buffers` |
 
 ## Status
 
-The RTL and the outline are frozen (specification, section 7.1). Sign-off
-run 12 passed every check, and nothing stands in a pending list. Its
-figures are recorded in `runs/signoff.csv`. The release sign-off of the
-same build (run 13, `runs/run13_release.rst`) passed as well. Four mutants of the draw
-survive, within the bar, and the run record gives the reason for each.
+The RTL and the outline are frozen (specification, section 7.1), and the
+testbench is locked: `tb/pending` lists no failing bench item. Sign-off
+run 18 passed every check, and nothing stands in a pending list. Its
+figures are recorded in `runs/signoff.csv`. Four mutants of the draw
+survive over all modules and four in control logic, within the bars, and
+the run records give the reason for each (run 12 record, section 3; run
+18 record, section 3).
+
+The hold cell recovery cut the hold cells from 7,821 to 3,216 by ordering
+the scan chains by clock leaf, padding hold to a 7 ps margin derived in the
+specification (section 9), and repairing with the kit's delay cells
+(`runs/run14_hold_recovery.rst`). Cell area fell by 5.1% and workload
+power by 0.65 mW. The fast-corner hold slack went from +7.5 to +5.6 ps.
 
 Two bounds hold the size. The locked limits set a ceiling of 164,000
 cells, twice the specification's estimate of about 82,000 instances,
@@ -61,7 +70,7 @@ check allows 1.5 times that ceiling in the synthesized netlist. The
 project's own `check-cells` holds the synthesized netlist to 0.75 to 1.25
 of the estimate.
 
-Every project check (`checks/README.rst`) passes on the layout of run 12.
+Every project check (`checks/README.rst`) passes on the layout of run 18.
 Only six lanes are hardened; `make lanes` runs the testbench on the RTL at
 3, 4 and 12 lanes (`runs/lanes.rst`).
 Flat timing across a hierarchy has nothing to join, since the block is one
