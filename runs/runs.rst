@@ -47,6 +47,8 @@ Run   Change                             Reached         WNS (ps)   TNS (ps)   H
       buffers
 18    whole sign-off from a clean        sign-off        +25.1      0          +5.6     0         0 (deck)     11,566
       checkout, commit b5cc263
+19    release bars on a clean checkout   sign-off        +25.1      0          +5.6     0         0 (deck)     11,566
+      of commit e69c769
 ====  =================================  ==============  =========  =========  =======  ========  ===========  ==================
 
 The layout tool's logs of runs 1 to 8 were not kept, so those rows carry
@@ -54,8 +56,8 @@ the figures that were read at the time, without report excerpts. Runs 9 and
 10 have records of their own, and so have run 11 (``runs/lanes.rst``) and
 runs 12 and 13 (``runs/run12_signoff.rst``, ``runs/run13_release.rst``),
 whose rows give the sign-off command's figures. Runs 14 to 17 share one
-record (``runs/run14_hold_recovery.rst``), and run 18 has its own
-(``runs/run18_signoff.rst``).
+record (``runs/run14_hold_recovery.rst``), and runs 18 and 19 have their
+own (``runs/run18_signoff.rst``, ``runs/run19_release.rst``).
 
 2 Decisions of Runs 1 to 8
 ==========================
