@@ -13,8 +13,11 @@ register file on its own 250 MHz clock.
 ![Layout of cid](doc/images/cid_layout.png)
 
 The design is **signed off**: the whole sign-off run 18, on commit
-b5cc263 from a clean checkout, ended SIGNOFF PASS. Release 1.0 is commit
-a478b0a (`doc/release_1.0.rst`).
+b5cc263 from a clean checkout, ended SIGNOFF PASS, and so did run 19, the
+release bars on a clean checkout of commit e69c769. That commit is release
+1.1 (`doc/release_1.1.rst`), which recovers the area and power of the hold
+cells and changes no RTL. Release 1.0 is commit a478b0a
+(`doc/release_1.0.rst`).
 
 ## Targets and results
 
@@ -52,7 +55,8 @@ row names another source. Its layout is byte for byte the one of flow run
 The RTL and the outline are frozen (specification, section 7.1), and the
 testbench is locked: `tb/pending` lists no failing bench item. Sign-off
 run 18 passed every check, and nothing stands in a pending list. Its
-figures are recorded in `runs/signoff.csv`. Four mutants of the draw
+figures are recorded in `runs/signoff.csv`, and the release sign-off of
+run 19 matched all of them. Four mutants of the draw
 survive over all modules and four in control logic, within the bars, and
 the run records give the reason for each (run 12 record, section 3; run
 18 record, section 3).
@@ -109,4 +113,5 @@ when the content of its inputs changes.
 | `doc/integration.rst` | hand-off views, clocks, scan and power for the top |
 | `doc/design_review.rst` | faults found in the plan, their fixes and the tests that cover them |
 | `doc/release_1.0.rst` | release 1.0: contents, what is signed off, what stays open |
+| `doc/release_1.1.rst` | release 1.1: hold cell recovery, its sign-off and what stays open |
 | `runs/runs.rst` | table of layout and sign-off runs and their decisions |
