@@ -84,7 +84,7 @@ check-cells:
 # --------------------------------------------------------------------------
 # Counts the hold repair's cells in the routed DEF and classes each by the
 # endpoint that it serves, with that endpoint's fast-corner slack in both
-# modes before the cells. The limit is half of release 1.0's count.
+# modes before the cells. The limit is release 1.1's target.
 CHECK_HOLD_LIMIT ?= 4700
 
 check-hold-buffers: $(CHECK_VIEWS)/func.sdc $(CHECK_VIEWS)/shift.sdc
