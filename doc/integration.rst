@@ -214,7 +214,7 @@ delay as clock tree arcs, 245.1 ps (earliest) to 276.3 ps (latest) at SS
 with 40 ps of slew at the pin.
 
 3.3 Hold inside the Block
-------------------------
+-------------------------
 
 Hold repair pads every fast-corner endpoint to 7 ps on its global-route
 estimates, a margin that covers the largest loss seen between those

@@ -139,7 +139,7 @@ offset above 0x024, or ``apb_paddr[1:0]``      any
 not zero
 write to a read-only register                  ID, STATUS, counters
 m outside 6 to 12                              LAMBDA
-value below 64, above 65,532, not a           DECIM
+value below 64, above 65,532, not a            DECIM
 multiple of 4, or any of bits 31:16 set
 zero or negative value                         DELTA
 a command while CORE_READY is low or CMD_PEND  CTRL

@@ -118,7 +118,8 @@ and in steady state holds about 2^-m R^-1, where R is the correlation of
 the decisions, so its entries lie far inside the Q8.24 range. With the
 decisions below 1 in magnitude, u = P x lies below delta at the start and
 below 2^-m times a small factor later, so Q1.17 keeps 11 bits of u at m = 6.
-The clamp keeps alpha at 0.5 or more, so |g| is at most 2|u|. The products
+The clamp keeps alpha at 0.5 or more, so the magnitude of g is at most
+twice that of u. The products
 of section 2.3 are exact, and each result is rounded once.
 
 2.3 Arithmetic
@@ -142,8 +143,8 @@ so on), and the sums run over the 36 taps c.
 =============  =================================================================  ========
 Result         Integer operation                                                  Flag
 =============  =================================================================  ========
-alpha          A = L + sum X_c U_c, with L = 2^22 - 2^(22-m) the lambda of       alpha
-               this update at 22 fractional bits (X U carries 22); if
+alpha          A = L + sum X_c U_c, with L = 2^22 - 2^(22-m) the lambda           alpha
+               of this update at 22 fractional bits (X U carries 22); if
                A < 2^21 then A = 2^21 (alpha = 0.5)
 reciprocal     R_m = (floor(2^(24+p) / A) + 1) >> 1, with p the position of
                the leading one of A (21 <= p <= 27)

@@ -67,16 +67,16 @@ share down further, and its cause was not analysed.
 The worst paths of release 1.0 are traced again below, in the same timing
 sessions (slow corner for setup, fast corner for hold).
 
-============================================  ===========  ===========
-Path                                          Release 1.0  Run 18
-============================================  ===========  ===========
-setup, ``smp_data`` to ``u_capture.smp_data_q``  +26.0 ps     +26.3 ps
-setup, ``u_scalar.x_q`` to ``u_scalar.sum_q``    +26.7 ps     +25.3 ps
-hold, ``u_broadcast.gain_sum_q`` to            +7.5 ps      no path
+==================================================  ===========  ===========
+Path                                                Release 1.0  Run 18
+==================================================  ===========  ===========
+setup, ``smp_data`` to ``u_capture.smp_data_q``     +26.0 ps     +26.3 ps
+setup, ``u_scalar.x_q`` to ``u_scalar.sum_q``       +26.7 ps     +25.3 ps
+hold, ``u_broadcast.gain_sum_q`` to                 +7.5 ps      no path
 ``u_broadcast.u_next_q``
-hold, ``u_queue.rd_data_q`` to                 +8.3 ps      +6.7 ps
+hold, ``u_queue.rd_data_q`` to                      +8.3 ps      +6.7 ps
 ``u_broadcast.window_q``
-============================================  ===========  ===========
+==================================================  ===========  ===========
 
 Release 1.0's worst hold path was the scan-in hop from
 ``gain_sum_q[93]`` to ``u_next_q[558]``, which the leaf order no longer

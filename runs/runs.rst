@@ -42,8 +42,8 @@ Run   Change                             Reached         WNS (ps)   TNS (ps)   H
       by endpoint
 15    chains by clock leaf, delay cells  finish, views   +19.5      0          +6.4     0         0            11,566
       for hold, 7 ps hold margin
-16    as 15, tree skew bound 12 ps       global route    not kept   not kept   not kept not kept  not run      not kept
-17    as 15, macro clocks without root   global route    >= 0       0          +7.8     0         not run      not kept
+16    as 15, tree skew bound 12 ps       global route    lost       lost       lost     lost      not run      lost
+17    as 15, macro clocks without root   global route    >= 0       0          +7.8     0         not run      11,615
       buffers
 18    whole sign-off from a clean        sign-off        +25.1      0          +5.6     0         0 (deck)     11,566
       checkout, commit b5cc263
@@ -56,7 +56,8 @@ the figures that were read at the time, without report excerpts. Runs 9 and
 10 have records of their own, and so have run 11 (``runs/lanes.rst``) and
 runs 12 and 13 (``runs/run12_signoff.rst``, ``runs/run13_release.rst``),
 whose rows give the sign-off command's figures. Runs 14 to 17 share one
-record (``runs/run14_hold_recovery.rst``), and runs 18 and 19 have their
+record (``runs/run14_hold_recovery.rst``); the databases of run 16 were
+overwritten by run 17, so its figures are lost. Runs 18 and 19 have their
 own (``runs/run18_signoff.rst``, ``runs/run19_release.rst``).
 
 2 Decisions of Runs 1 to 8
