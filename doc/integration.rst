@@ -67,7 +67,7 @@ File                   Content and origin
 =====================  ==========================================================================
 
 ``make check-views`` holds the views to the netlist, the layout and flat
-timing (Project Checks, section 1). Its results on the views of run 9's
+timing (Project Checks, section 1). Its results on the views of run 15's
 layout are quoted in the sections below.
 
 2.1 Layout and Abstract
@@ -112,9 +112,9 @@ pclk      ``u_regs.decim_q[1]$_DFFE_PP_/CLK``        0.0, 0.0, 0.0 ps
 Both files read in a fresh session of the open static timer on ``cid.v``
 and ``cid.spef`` with no message and without the helper, and give the
 sign-off files' worst setup and hold slack, over every path and over the
-port paths, within 2.1 ps at SS (``check-views-sdc``, tolerance 3 ps). A
+port paths, within 2.0 ps at SS (``check-views-sdc``, tolerance 3 ps). A
 run of the same check at TT and FF on release 1.0's views gave 1.6 ps at
-most; it was not repeated on release 1.1's. The
+most, and it was not repeated on release 1.1's. The
 difference comes from the mean that the helper takes in that timer, which
 leaves out the gated registers in shift mode.
 
@@ -219,8 +219,8 @@ with 40 ps of slew at the pin.
 Hold repair pads every fast-corner endpoint to 7 ps on its global-route
 estimates, a margin that covers the largest loss seen between those
 estimates and the extracted layout (specification, section 9.2). Sign-off
-run 18 read +5.6 ps at the worst endpoint
-(``smp_data[33]``), with 82 endpoints under 10 ps. The margin covers the
+run 18 read +5.6 ps on the worst path, from the input ``smp_data[33]``,
+with 82 endpoints under 10 ps. The margin covers the
 block's own analysis only. A top that times the block flat, with its own
 wires around and over it, can read hold inside the block a few
 picoseconds worse and should keep an allowance of its own, or time the

@@ -96,5 +96,5 @@ or limits of what was checked.
   (integration notes, section 2.3).
 - The hold repair added 7,821 cells, 637 um2 or 5.2% of the cell area.
   This note first gave 9,432 cells and 6%, figures that no count of the
-  layout supports (``runs/run14_hold_recovery.rst``).
+  layout supports (record of runs 14 to 17, section 1).
 - The records of flow runs 1 to 8 carry figures without report excerpts.

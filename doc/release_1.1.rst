@@ -17,13 +17,13 @@ of release 1.1 are listed below.
 Change                          Where
 ==============================  ================================================================
 scan chains ordered by clock    ``flow/scan_order.tcl``, after the clock tree (specification,
-leaf                            section 9.1); the band stitch after global placement stays
-hold repair after the tree      ``flow/cts.tcl``: misses only; ``flow/groute.tcl``: pads to
-mends misses, global route      7 ps, derived in the specification (section 9.2)
+leaf                            section 9.1), with the band stitch after global placement kept
+hold repair after the tree      ``flow/cts.tcl`` mends misses only, and ``flow/groute.tcl`` pads
+mends misses, global route      to 7 ps, derived in the specification (section 9.2)
 pads to 7 ps
 delay cells in hold repair      HB1xp67 to HB4xp67, allowed in hold repair alone
 hold cell and margin checks     ``check-hold-buffers`` (at most 4,700 cells) and
-                                ``check-hold-agreement`` (``checks/README.rst``)
+                                ``check-hold-agreement`` (Project Checks, section 1)
 bench pending list              ``tb/pending``, locked with the testbench, lists no item
 release 1.0 documents           hold cell count corrected from 9,432 to 7,821, no tag named
 ==============================  ================================================================
@@ -32,7 +32,7 @@ release 1.0 documents           hold cell count corrected from 9,432 to 7,821, n
 ==========
 
 Run 18 is the whole sign-off of commit b5cc263, which holds every change
-of the layout, from a clean checkout; it wrote the figures of
+of the layout, from a clean checkout. It wrote the figures of
 ``runs/signoff.csv``. The commits after it up to e69c769 change only
 records, documents and the hold-buffer check's skew column. Run 19 is the
 release sign-off of commit e69c769 from its own clean checkout, which
@@ -42,8 +42,8 @@ Their verdicts are given below.
 ==================================  ======================  ====================================
 Command                             Verdict                 Record
 ==================================  ======================  ====================================
-``make signoff`` (b5cc263)          SIGNOFF PASS            ``runs/run18_signoff.rst`` (run 18)
-``make signoff-release`` (e69c769)  SIGNOFF PASS (release)  ``runs/run19_release.rst`` (run 19)
+``make signoff`` (b5cc263)          SIGNOFF PASS            run 18 record
+``make signoff-release`` (e69c769)  SIGNOFF PASS (release)  run 19 record
 ==================================  ======================  ====================================
 
 The figures of release 1.0 and 1.1 are compared below (run 18 record,
@@ -53,7 +53,7 @@ section 1).
 Figure                      Release 1.0       Release 1.1       Limit
 ==========================  ================  ================  ============
 hold cells                  7,821             3,216             4,700
-placed cells, synthesized   80,819, 64,320    74,190, 64,320    about 82,000
+placed (synthesized) cells  80,819 (64,320)   74,190 (64,320)   about 82,000
 cell area                   12,188.5 um2      11,566.1 um2
 power, workload             100.9 mW          100.2 mW
 hold slack, FF              +7.5 ps           +5.6 ps           0
@@ -81,7 +81,7 @@ or limits of what was checked.
   top that times the block flat should keep its own allowance (integration
   notes, section 3.3).
 - 1,912 of the 3,216 hold cells serve endpoints that meet hold without
-  them at sign-off; most sit on register copies between gated branches of
+  them at sign-off. Most sit on register copies between gated branches of
   the clock tree, where the global-route estimate read just under 7 ps.
   A tighter skew bound and macro clocks without root buffers were tried
   and raised the count (runs 16 and 17).
@@ -89,9 +89,9 @@ or limits of what was checked.
   locked testbench: two change no output, and two only under a core reset
   shorter than the specified 64 ns (run 18 record, section 3). Lane 0's
   ``store_q[0]`` (18 registers) is never read, and the RTL keeps it.
-- Power and IR drop rest on the macros' typical-only views; the DRC deck
-  ran on 55 of the die's 273 windows.
-- Only six lanes are hardened; 3, 4 and 12 lanes are simulated on the RTL
-  (``make lanes``).
+- Power and IR drop rest on the macros' typical-only views, and the DRC
+  deck ran on 55 of the die's 273 windows.
+- Only six lanes are hardened. The testbench runs at 3, 4 and 12 lanes on
+  the RTL (``make lanes``).
 - The timing models' clock-to-output arcs carry no on-chip-variation
   derate (integration notes, section 2.3).

@@ -562,24 +562,25 @@ Hops between leaves needed 3,522 of its 7,821 hold cells.
 The chains are first stitched by band after global placement, which lets
 the placer see the scan wires. Once the tree is built they are ordered
 again by leaf. Each clk_core chain takes a band of whole leaves, cut where
-the running count of registers passes each chain's share. A chain walks
-the lower half of its band's leaves eastwards and the upper half back
-west, so both ends stay near its pins on the west edge, and inside a leaf
-it goes from each register to the nearest one left. The 15 clk_core chains
+the running count of registers passes each chain's share. A chain walks the
+lower half of its band's leaves eastwards and the upper half back west, so
+both ends stay near its pins on the west edge, and inside a leaf it goes
+from each register to the nearest one not yet taken. The 15 clk_core chains
 may then differ in length by at most 5%. Chain 15 takes every pclk register
 in the same way.
 
 9.2 Hold repair margin
 ----------------------
 
-Hold repair runs twice. After the clock tree it mends only the endpoints
-that miss, because its wire estimates there come from the placement and
-misjudge hold slack by more than 10 ps either way (release 1.0: from
--16.6 to +15.0 ps against sign-off, on the register endpoints that it
-padded). After global
-route it pads every endpoint of the fast corner to a margin M. The kit's
-delay cells (HB1xp67 to HB4xp67) are allowed in hold repair and nowhere
-else.
+Hold repair pads in two passes. After the clock tree it mends only the
+endpoints that miss, because its wire estimates there come from the
+placement and misjudge hold slack by more than 10 ps either way (release
+1.0: from -16.6 to +15.0 ps against sign-off, on the register endpoints
+that it padded). After global route it pads every endpoint of the fast
+corner to a margin M. The kit's delay cells (HB1xp67 to HB4xp67) are
+allowed in hold repair and nowhere else. Setup repair at placement and
+after the tree also mends the hold misses that it meets, which added 265
+cells of the 3,216 in run 15.
 
 M covers the loss of hold slack between the global-route estimate and the
 extracted layout, and the difference between the layout's own timing and
@@ -596,6 +597,6 @@ fails if it exceeds M.
 
 The margin holds within the block only. A top that times the block flat,
 with its own parasitics around it, can read hold inside the block a few
-picoseconds worse, and must keep its own allowance for that
+picoseconds worse, and should keep its own allowance for that
 (integration notes, section 3.3).
 

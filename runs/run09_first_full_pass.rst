@@ -56,6 +56,6 @@ The project's checks all passed on this layout: floorplan at placement and
 after routing, bit slices (1,656 registers, largest move 0.000 um), SLVT
 share and size, the scan shift through all 16 chains, and the four-state
 reset run. The repair added 7,821 hold buffers, 637 um2 or about 5% of the
-cell area, for the 10 ps hold margin and the scan paths (recounted in
-run 14; this record first gave 9,432 and 6%). The grid uses 16% of the M5
-tracks, more than the drop needs.
+cell area, for the 10 ps hold margin and the scan paths. These figures were
+recounted in run 14, and this record first gave 9,432 and 6%. The grid uses
+16% of the M5 tracks, more than the drop needs.

@@ -67,7 +67,9 @@ different leaves holds for the largest class, 3,522 cells or 45%, but not
 for a majority. Every one of those hops joins two leaves. The 7,750 hops
 within a leaf took no cell: their skew is 0.3 ps (at most 2.9 ps) and their
 slack before cells at least 10.5 ps. The 5,820 hops between leaves see
-9.4 ps of skew (at most 22.0 ps), and 3,186 of them took cells.
+9.4 ps of skew (at most 22.0 ps), and 3,186 of them have hold cells on
+their worst path. The table counts 3,184, because it gives each cell to
+one endpoint only.
 
 4,925 cells, 63%, served endpoints that met hold in both modes without
 them: the 10 ps margin alone asked for them. Most were placed at the tree
@@ -77,7 +79,8 @@ register copies between two gated branches of the tree: the ring
 registers are clocked through ``u_ring_gate`` and the buffer registers
 through ``u_buffer_gate``, about 24 ps apart before pessimism removal.
 
-2,836 cells mend true misses at the fast corner. A macro pin needs 50 ps
+2,836 cells mend true misses at the fast corner in functional mode, and
+10 on the scan ports mend misses of shift mode alone. A macro pin needs 50 ps
 of hold at every corner, and its clock, which passes its bank's gate and
 a root buffer, arrives 3.5 ps (median) after that of the register that
 feeds it. The sample inputs are budgeted to change at the mean clock arrival
@@ -104,7 +107,7 @@ sample stream              the same delay cells                          518 to 
 =========================  ============================================  ===================
 
 The 15 clk_core chains hold 873 to 899 registers (3% apart) and chain 15
-holds 292; 630 hops still join two leaves, at band and chain ends. The
+holds 292. 630 hops still join two leaves, at band and chain ends. The
 scan description, the scan DEF and the shift simulation follow the new
 order, and ``check-scan-shift`` passed through all 16 chains.
 
@@ -115,16 +118,19 @@ The runs are compared below at global route, with the layout's own
 fast-corner hold slack after repair.
 
 ====  ==================================  ==========  ============  ===========  =========
-Run   Change                              Hold cells  Hold (flow)   Cell area    Decision
+Run   Change                              Hold cells  Hold (flow)   Area (1)     Decision
 ====  ==================================  ==========  ============  ===========  =========
 9     release 1.0                         7,821       +10.0 ps      16,659 um2   baseline
 15    leaf order, delay cells, 7 ps       3,216       +7.8 ps       16,036 um2   kept
       margin after the tree's misses
-16    as 15, tree skew bound 12 ps        5,180       not kept      not kept     dropped
+16    as 15, tree skew bound 12 ps        5,180       lost          lost         dropped
       instead of 30 ps
 17    as 15, macro clocks without their   4,103       +7.8 ps       16,085 um2   dropped
       root buffers
 ====  ==================================  ==========  ============  ===========  =========
+
+(1) The layout's design area, macros (4,365.1 um2) and taps (105.2 um2)
+included.
 
 Run 16 aimed at the skew between gated branches. With the bound at 12 ps
 the tree builder reported a skew of 17.1 ps (run 15: 20.3 ps) and a
@@ -136,24 +142,26 @@ Run 17 took out the 25 root buffers between the banks' and the queue's
 clock gates and their macros, so that the macros are clocked about 20 ps
 earlier than the registers that feed them. The tree stage then found 983
 endpoints missing hold instead of 669. Those endpoints were not classed,
-so the cause is not established; a likely one is that the macros' read
+so the cause is not established. A likely one is that the macros' read
 data, launched by the earlier clock, reach their registers earlier too.
 The skew bound stays at 30 ps and the macro clocks keep their buffers.
 
 4 Run 15 Routed
 ===============
 
-Run 15 routed with no router violation and no overflow. Its figures from
-the layout's own reports are below, and sign-off run 18 read the same
-layout again from a clean checkout, byte for byte.
+Run 15 routed with no router violation and no overflow, 385,735 um of
+wire and a fast-corner hold slack of +6.43 ps in the layout's own final
+report. Sign-off run 18 read the same layout again from a clean checkout,
+byte for byte. Of its 3,216 hold cells, the hold pass after the tree
+inserted 1,286 and the pass at global route 1,665. The other 265 came from
+setup repair, which also mends the hold misses that it meets: 159 at
+placement and 106 after the tree. The route figures and the two hold
+checks read as below.
 
 ::
 
-   [INFO RSZ-0032] Inserted 1286 hold buffers.          (tree stage, misses only)
-   [INFO RSZ-0032] Inserted 1665 hold buffers.          (global route, 7 ps margin)
-   Total wire length = 385735 um.
    router_violations 0
-   worst slack min 6.43
+   wiring_faults 0
    PASS hold_buffers: 3216 hold buffers in build/flow/final/cid.def, at most 4700
    PASS hold_agreement: worst loss 2.51 ps within the margin of 7.0 ps
 
@@ -179,14 +187,14 @@ alone asked for are mostly single HB1xp67 cells on the weights and
 broadcast copies between gated branches, where the global-route estimate
 read the slack before the cell just under 7 ps. A further cut there would
 need a tree that balances gated branches more tightly than run 16 reached,
-or a routed-layout step that removes cells where extraction shows room;
-neither was tried.
+or a routed-layout step that removes cells where extraction shows room.
+Neither was tried.
 
 5 Not Checked
 =============
 
 - The slack before the cells is the slack less the cells' own delay on the
-  worst path; the wire that a cell splits is not put back, and another
+  worst path. The wire that a cell splits is not put back, and another
   path may become the worst once a cell is gone.
 - The tree-stage slack comes from a scratch rerun of release 1.0's tree
   stage, which is not part of the flow.

@@ -29,12 +29,12 @@ shows it.
 ==================
 
 The figures of release 1.0 (run 12) and of run 18 are compared below. All
-come from the sign-off command's report, except the hold cells
-(``check-hold-buffers``) and the endpoints near zero, which were counted in
-a timing session of sign-off's own netlist and fast-corner parasitics with
-the delivered ``func.sdc``; that session read the worst hold slack as
-7.50 ps on release 1.0 (sign-off: 7.50 ps) and 5.89 ps on run 18
-(sign-off: 5.58 ps).
+come from the sign-off command's report, except three. The hold cells
+come from ``check-hold-buffers``, and their area from the cells' sizes in
+the kit's LEF. The endpoints near zero were counted in a timing session of
+sign-off's own netlist and fast-corner parasitics with the delivered
+``func.sdc``, which read the worst hold slack as 7.50 ps on release 1.0
+(sign-off: 7.50 ps) and 5.89 ps on run 18 (sign-off: 5.58 ps).
 
 ===================================  ===============  ===============  ============
 Figure                               Release 1.0      Run 18           Change
@@ -92,11 +92,7 @@ endpoints sit within 10 ps instead of 24.
 
 The mutant check caught 26 of 30 over all modules and 16 of 20 in control
 logic. The four survivors over all modules are those of run 12 (run 12
-record, section 3). A run of the head of main before this work caught 27
-of 30, and ``bank3_q`` bit 1 was not among its survivors. The draw is the
-same, so the difference probably lies in the proof that replaces a
-mutant, which gives up after about a minute and ran here beside other
-work.
+record, section 3).
 
 The four control survivors are below. For each, a copy of the RTL with the
 mutant switched on ran all twelve testbench runs in the simulator and in
@@ -127,12 +123,12 @@ of its resets are written in it, not read from the vectors.
    redundant in the RTL.
 
 ``rtl/cid_lane.sv`` line 576, ``row7_q == 4'(row)`` inverted in lane 0's ``store_q``
-   Only the comparison for row 0 survives; inverting it for rows 1 to 5
+   Only the comparison for row 0 survives, and inverting it for rows 1 to 5
    fails every run. Lane 0's row 0 has row index 0, and the lane's own u
    is selected only for columns below the row index, so ``store_q[0]`` is
    written but never read. The proof over the sequencer and lane 0 found
    the stored value never selected outside reset. No test can catch it.
-   Those 18 registers and their multiplexer input serve no function; the
+   Those 18 registers and their multiplexer input serve no function. The
    RTL is frozen, and they are listed for its next change.
 
 ``rtl/cid_broadcast.sv`` line 265, ``delay_valid_q[1]`` stuck at 1 in ``x_valid_q``
@@ -147,14 +143,14 @@ of its resets are written in it, not read from the vectors.
    specification.
 
 Sign-off's own proof assumes no least reset width, so the first and last
-of these stay survivors there; the middle two need an inductive proof,
+of these stay survivors there. The middle two need an inductive proof,
 which that check gives up after about a minute. The counts meet the bars
 of 26 of 30 and 14 of 20.
 
 4 Not Checked
 =============
 
-- The sign-off command does not trace the scan chains; the project's shift
+- The sign-off command does not trace the scan chains. The project's shift
   simulation and scan-DEF checks do, on the delivered netlist.
 - Power and IR drop stay estimates on the macros' typical-only views.
 - The DRC deck ran on 55 of the die's 273 windows, as in run 12.

@@ -7,8 +7,8 @@ an empty build folder. It rebuilt synthesis, the layout and the views, and
 applied the release bars (``signoff run --release``), under which nothing
 may be open. The routed DEF is byte for byte the one of run 18 (and of
 flow run 15). It took 3,873 s with four cores, beside a CI run of the same
-commit, and ended SIGNOFF PASS, with the record check passing 18 of 18
-figures against ``runs/signoff.csv`` from run 18.
+commit, and ended SIGNOFF PASS. Its record check passed 18 of 18 items,
+which hold all 16 figures of ``runs/signoff.csv`` from run 18.
 
 ::
 
