@@ -21,11 +21,11 @@ cells and changes no RTL. Release 1.0 is commit a478b0a
 
 ## Targets and results
 
-The table gives each target of the specification, and the hold cell
-target of release 1.1, against its measured figure. Figures come from sign-off run 18 (`runs/run18_signoff.rst`), the
-whole sign-off of commit b5cc263 rebuilt from a clean checkout, unless the
-row names another source. Its layout is byte for byte the one of flow run
-15.
+The table gives each target of the specification, and the hold cell target
+of release 1.1, against its measured figure. Figures come from sign-off
+run 18 (`runs/run18_signoff.rst`), the whole sign-off of commit b5cc263
+rebuilt from a clean checkout, unless the row names another source. Its
+layout is byte for byte the one of flow run 15.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
