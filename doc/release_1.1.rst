@@ -44,6 +44,7 @@ Command                             Verdict                 Record
 ==================================  ======================  ====================================
 ``make signoff`` (b5cc263)          SIGNOFF PASS            run 18 record
 ``make signoff-release`` (e69c769)  SIGNOFF PASS (release)  run 19 record
+``make signoff`` (841be49)          SIGNOFF PASS            run 20 record, new machine
 ==================================  ======================  ====================================
 
 The figures of release 1.0 and 1.1 are compared below (run 18 record,

@@ -49,6 +49,8 @@ Run   Change                             Reached         WNS (ps)   TNS (ps)   H
       checkout, commit b5cc263
 19    release bars on a clean checkout   sign-off        +25.1      0          +5.6     0         0 (deck)     11,566
       of commit e69c769
+20    whole sign-off of commit 841be49   sign-off        +25.1      0          +5.6     0         0 (deck)     11,566
+      on a new machine, clean checkout
 ====  =================================  ==============  =========  =========  =======  ========  ===========  ==================
 
 The layout tool's logs of runs 1 to 8 were not kept, so those rows carry
@@ -57,8 +59,9 @@ the figures that were read at the time, without report excerpts. Runs 9 and
 runs 12 and 13 (``runs/run12_signoff.rst``, ``runs/run13_release.rst``),
 whose rows give the sign-off command's figures. Runs 14 to 17 share one
 record (``runs/run14_hold_recovery.rst``); the databases of run 16 were
-overwritten by run 17, so its figures are lost. Runs 18 and 19 have their
-own (``runs/run18_signoff.rst``, ``runs/run19_release.rst``).
+overwritten by run 17, so its figures are lost. Runs 18, 19 and 20 have
+their own (``runs/run18_signoff.rst``, ``runs/run19_release.rst``,
+``runs/run20_signoff.rst``).
 
 2 Decisions of Runs 1 to 8
 ==========================

@@ -56,7 +56,9 @@ The RTL and the outline are frozen (specification, section 7.1), and the
 testbench is locked: `tb/pending` lists no failing bench item. Sign-off
 run 18 passed every check, and nothing stands in a pending list. Its
 figures are recorded in `runs/signoff.csv`, and the release sign-off of
-run 19 matched all of them. Four mutants of the draw
+run 19 matched all of them, as did run 20, the whole sign-off of commit
+841be49 from a clean checkout on a new machine of the same kind
+(`runs/run20_signoff.rst`). Four mutants of the draw
 survive over all modules and four in control logic, within the bars, and
 the run records give the reason for each (run 12 record, section 3; run
 18 record, section 3).
