@@ -92,7 +92,7 @@ registers are listed below.
 ======  ==========  ======  ============  ===============================================
 Offset  Name        Access  Reset         Fields
 ======  ==========  ======  ============  ===============================================
-0x000   ID          RO      0xC1D0_01LL   31:16 block code 0xC1D0, 15:8 version 0x01,
+0x000   ID          RO      0xC1D0_02LL   31:16 block code 0xC1D0, 15:8 version 0x02,
                                           7:0 LANES
 0x004   CTRL        WO      0             0 INIT, 1 CLEAR; reads as 0
 0x008   LAMBDA      RW      8             3:0 m, 6 to 12
@@ -103,6 +103,7 @@ Offset  Name        Access  Reset         Fields
 0x01C   UPDATES     RO      0             updates completed since init or clear
 0x020   WINDOWS     RO      0             windows written to the queue since clear
 0x024   DROPS       RO      0             windows dropped at a full queue since clear
+0x028   HOLD        RW      0             0 HOLD (1 stops window capture), 31:1 reserved
 ======  ==========  ======  ============  ===============================================
 
 The fields of STATUS are listed below.
@@ -115,12 +116,13 @@ Bits   Name         Meaning
 2      CORE_READY   the core is out of reset and holds the configuration
 3      CMD_PEND     a command has been written and not yet acknowledged
 4      CFG_PEND     a configuration write has not yet reached the core
+5      HELD         the core's copy of HOLD
 13:8   STICKY       saturation flags: 8 P, 9 u, 10 g, 11 e, 12 w, 13 alpha clamp
 22:16  LEVEL        windows held in the queue, 0 to 64
 =====  ===========  =============================================================
 
-STATUS bits 0, 1, 13:8 and 22:16 and the three counters are a copy that the
-core sends over the status handshake. The copy is renewed every 18
+STATUS bits 0, 1, 5, 13:8 and 22:16 and the three counters are a copy that
+the core sends over the status handshake. The copy is renewed every 18
 pclk cycles, and a read returns the newest copy. After a core reset the
 copy reads zero until the first transfer completes. The sticky flags and
 ``UPDATES`` are cleared by init, and the sticky flags and all counters by
@@ -135,7 +137,7 @@ case below.
 =============================================  ====================================
 Case                                           Register
 =============================================  ====================================
-offset above 0x024, or ``apb_paddr[1:0]``      any
+offset above 0x028, or ``apb_paddr[1:0]``      any
 not zero
 write to a read-only register                  ID, STATUS, counters
 m outside 6 to 12                              LAMBDA
@@ -146,8 +148,8 @@ a command while CORE_READY is low or CMD_PEND  CTRL
 is high
 =============================================  ====================================
 
-Reserved bits of SKEW and LAMBDA are ignored on writes and read as zero. A
-write of zero to CTRL is accepted and does nothing.
+Reserved bits of SKEW, LAMBDA and HOLD are ignored on writes and read as
+zero. A write of zero to CTRL is accepted and does nothing.
 
 5 Ordering
 ==========
@@ -169,6 +171,20 @@ m written during a pass                   takes effect at the next lambda add; t
                                           flight keeps its m
 skew or decimation written while          the core applies it as a break; the window in assembly
 streaming                                 is lost
+HOLD changed while streaming              the core applies it as a break, and no window is taken
+                                          while its copy is 1; a window taken before the change
+                                          reached the core is written, or dropped and counted at
+                                          a full queue
+HOLD set during a pass                    the pass completes, and so does every update whose
+                                          window and next window are queued; the last window
+                                          waits in the broadcast unit for the first window after
+                                          HOLD is cleared
+HOLD set with the queue full              no window reaches the queue and DROPS stays; the queued
+                                          windows are applied and LEVEL falls as they leave
+HOLD and init                             init acts as without HOLD, with the HOLD that reached
+                                          the core with it or before it; with HOLD at 1 no window
+                                          is taken, so the prime pass waits for the first window
+                                          after HOLD is cleared
 init written during a pass                acts once the pass in flight has drained; the update
                                           in flight completes, and its kernel is sent only if a
                                           snapshot took it before init acted
@@ -181,10 +197,31 @@ two commands in one CTRL write            clear acts at once, init when the pass
 core reset alone                          queue emptied, engine stopped, weights cleared, P
                                           invalid, krn_valid low; APB stays accessible and
                                           commands get PSLVERR until CORE_READY is high again
+core reset with HOLD at 1                 HOLD keeps its value; the core's copy and HELD read 0
+                                          until the configuration arrives again, and no window
+                                          is taken either way, since P is invalid until init
 APB reset alone                           registers return to their reset values; the engine runs
                                           on with its own copy; nothing is sent to the core
+APB reset with HOLD at 1                  HOLD reads 0, but the core keeps holding and HELD reads
+                                          1 until the next configuration write reaches the core
 transfer in the first pclk cycle after    apb_pready stays low until the slave's synchronized
 presetn rises                             reset has ended, then the transfer completes
 samples in the first clk_core cycle       ignored, since P is invalid until the next init
 after rst_core_n rises
 ========================================  ==========================================================
+
+6 Revision History
+==================
+
+The changes of the interface in each release are listed below.
+
+=======  ==========================================================================
+Release  Change
+=======  ==========================================================================
+1.0      first release
+1.1      none
+1.2      register ``HOLD`` at 0x028 and ``STATUS`` bit 5 ``HELD`` (section 4),
+         ``ID`` version 0x02, ``apb_pslverr`` above offset 0x028 instead of
+         0x024, and the ordering of ``HOLD`` against streaming, passes, a full
+         queue, init and resets (section 5)
+=======  ==========================================================================

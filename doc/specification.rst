@@ -297,13 +297,15 @@ a sample from before a break. The count restarts at zero on each of these
 events:
 
 - a cycle with ``smp_valid`` low,
-- a change of either skew or of the decimation reaching the core,
+- a change of either skew, of the decimation or of ``HOLD`` reaching the
+  core,
 - an init command, which also drops the window held in the assembly
   register,
 - the end of a core reset.
 
-Capture writes windows only while P is valid. Decisions and targets are
-taken as they arrive, and the window order is the sample order.
+Capture takes windows only while P is valid and the core's copy of
+``HOLD`` is 0 (section 3.4). Decisions and targets are taken as they
+arrive, and the window order is the sample order.
 
 3.3 Queue
 ---------
@@ -315,6 +317,36 @@ reads take precedence, and a window waits in the assembly register until
 the port is free. Windows arrive at most once in 16 cycles and reads occur
 at most twice an update, so the wait is at most one cycle. A window that
 meets a full queue is dropped and counted in ``DROPS``.
+
+3.4 Adaptation hold
+-------------------
+
+The register ``HOLD`` stops adaptation across servo fields and media
+defects without losing P or the weights. While the core's copy of
+``HOLD`` is 1, capture takes no window, so none is written to the queue or
+counted in ``WINDOWS`` or ``DROPS``. The windows already queued are
+processed, and P, the weights, the kernel stream and the commands work as
+in normal operation.
+
+``HOLD`` is configuration. It reaches the core by the configuration
+handshake (section 6.3), ``CFG_PEND`` covers it, and the ordering rules of
+section 5 apply to it. Each change of the core's copy is a break (section
+3.2), so the first window after a hold is taken once F samples have
+followed its end. A write that leaves ``HOLD`` at its value changes
+nothing in capture. A window that capture took before the change reached
+the core is still in the assembly register and goes to the queue as
+usual, or is dropped and counted at a full queue.
+
+An update pass needs its window and the next one (section 2.5). The last
+window taken before a hold therefore stays in the broadcast unit until the
+first window after the hold arrives, and its update uses that window as
+x(n+1). The sequencer does not wait on ``HOLD`` itself.
+
+``STATUS`` bit 5 (``HELD``) is the core's copy of ``HOLD``, sent with the
+status copy. A core reset returns the core's copy to 0 until the
+configuration arrives again, and an APB reset leaves it as it is (section
+6.2). With ``HOLD`` at 0 the block behaves as release 1.1, apart from the
+register itself and the version in ``ID``.
 
 4 Weights and Kernel Stream
 ===========================
@@ -337,10 +369,10 @@ one, and the engine never waits for the stream.
 5 Configuration and Commands
 ============================
 
-The APB registers hold the master copy of the configuration (m, decimation,
-skews, delta). A write to any of them sends the whole configuration to the
-core, and each command (init, clear) travels with the configuration that
-was current when it was written. Init uses the delta, skews and decimation
+The APB registers hold the master copy of the configuration (m,
+decimation, skews, delta, hold). A write to any of them sends the whole
+configuration to the core, and each command (init, clear) travels with the
+configuration that was current when it was written. Init uses the delta, skews and decimation
 that the core holds when init acts. A configuration written after a
 command and before CMD_PEND falls, or before a pending init acts, may
 therefore reach the core first and be applied by that init, so software
@@ -354,6 +386,8 @@ m              at the next lambda add (step 1), so the first update that uses
                it is the one whose alpha is formed after its arrival
 skew, decim    at once in capture, as a break (section 3.2)
 delta          read only by the next init pass
+hold           at once in capture, as a break (section 3.2), and windows
+               stop or resume there (section 3.4)
 init           once the pass in flight has drained (after its last write-back
                and its last u), or at once when no pass runs; it drops the
                queued windows, the held window and the window in assembly,
@@ -484,6 +518,8 @@ above 63%. The margin between core and die is 2.16 um on every side.
 The RTL and this outline are frozen: the die is 200.826 x 125.280 um
 (25,159.5 um2) and the core 196.506 x 120.960 um (23,769.4 um2). A later
 RTL change needs a reason from a report, a review or a failing test.
+Release 1.2 changes the RTL for the adaptation hold (section 3.4) and keeps
+this outline.
 
 7.2 Regions
 -----------
@@ -600,3 +636,19 @@ with its own parasitics around it, can read hold inside the block a few
 picoseconds worse, and should keep its own allowance for that
 (integration notes, section 3.3).
 
+10 Revision History
+===================
+
+The releases of this specification are listed below.
+
+=======  ==========================================================================
+Release  Change
+=======  ==========================================================================
+1.0      first release
+1.1      hold closure added (section 9): scan chain order by clock leaf and the
+         hold repair margin. Function, ports and registers are unchanged
+1.2      adaptation hold (section 3.4): register ``HOLD`` at 0x028, ``STATUS``
+         bit 5 ``HELD``, ``ID`` version 0x02, and a change of ``HOLD`` as a
+         break (section 3.2). Lane 0 no longer stores the u of row 0, which
+         no column reads. With ``HOLD`` at 0 the function is that of 1.1
+=======  ==========================================================================
