@@ -64,7 +64,7 @@ module cid #(
     // ----------------------------------------------------------------------
     // Registers and crossings
     // ----------------------------------------------------------------------
-    logic [63:0] cfg_word;
+    logic [64:0] cfg_word;
     logic        cfg_written;
     logic        cmd_init_p;
     logic        cmd_clear_p;
@@ -73,6 +73,7 @@ module cid #(
     logic        cfg_pending;
     logic        status_p_valid;
     logic        status_busy;
+    logic        status_held;
     logic [5:0]  status_sticky;
     logic [6:0]  status_level;
     logic [31:0] status_updates;
@@ -84,6 +85,7 @@ module cid #(
     logic [5:0]  cfg_skew0;
     logic [5:0]  cfg_skew1;
     logic [31:0] cfg_delta;
+    logic        cfg_hold;
     logic        cfg_ready;
     logic        cmd_init;
     logic        cmd_clear;
@@ -120,6 +122,7 @@ module cid #(
         .cfg_pending    (cfg_pending),
         .status_p_valid (status_p_valid),
         .status_busy    (status_busy),
+        .status_held    (status_held),
         .status_sticky  (status_sticky),
         .status_level   (status_level),
         .status_updates (status_updates),
@@ -139,6 +142,7 @@ module cid #(
         .cfg_pending    (cfg_pending),
         .status_p_valid (status_p_valid),
         .status_busy    (status_busy),
+        .status_held    (status_held),
         .status_sticky  (status_sticky),
         .status_level   (status_level),
         .status_updates (status_updates),
@@ -151,6 +155,7 @@ module cid #(
         .cfg_skew0      (cfg_skew0),
         .cfg_skew1      (cfg_skew1),
         .cfg_delta      (cfg_delta),
+        .cfg_hold       (cfg_hold),
         .cfg_ready      (cfg_ready),
         .cmd_init       (cmd_init),
         .cmd_clear      (cmd_clear),
@@ -184,6 +189,7 @@ module cid #(
         .skew0      (cfg_skew0),
         .skew1      (cfg_skew1),
         .decim      (cfg_decim),
+        .hold       (cfg_hold),
         .win_valid  (win_valid),
         .win_data   (win_data),
         .win_taken  (win_taken)

@@ -12,6 +12,7 @@ module cid_capture (
     input  logic [5:0]   skew0,
     input  logic [5:0]   skew1,
     input  logic [15:0]  decim,
+    input  logic         hold,
     output logic         win_valid,
     output logic [231:0] win_data,
     input  logic         win_taken
@@ -68,17 +69,19 @@ module cid_capture (
     logic [5:0]  skew0_q;
     logic [5:0]  skew1_q;
     logic [15:0] decim_q;
+    logic        hold_q;
 
     always_ff @(posedge clk) begin
         skew0_q <= skew0;
         skew1_q <= skew1;
         decim_q <= decim;
+        hold_q  <= hold;
     end
 
     logic settings_changed;
     logic sequence_break;
 
-    assign settings_changed = (skew0 != skew0_q) || (skew1 != skew1_q) || (decim != decim_q);
+    assign settings_changed = (skew0 != skew0_q) || (skew1 != skew1_q) || (decim != decim_q) || (hold != hold_q);
     assign sequence_break   = restart || !smp_valid_q || settings_changed;
 
     // ----------------------------------------------------------------------
@@ -157,7 +160,7 @@ module cid_capture (
 
     // position_q numbers the cycles of the current interval from 1.
     assign window_due = !sequence_break && (position_q == limit_q);
-    assign take       = window_due && enable;
+    assign take       = window_due && enable && !hold;
 
     always_ff @(posedge clk) begin
         if (rst || sequence_break) begin

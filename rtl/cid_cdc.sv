@@ -5,7 +5,7 @@
 module cid_cdc (
     input  logic        pclk,
     input  logic        prst,
-    input  logic [63:0] cfg_word,
+    input  logic [64:0] cfg_word,
     input  logic        cfg_written,
     input  logic        cmd_init_p,
     input  logic        cmd_clear_p,
@@ -14,6 +14,7 @@ module cid_cdc (
     output logic        cfg_pending,
     output logic        status_p_valid,
     output logic        status_busy,
+    output logic        status_held,
     output logic [5:0]  status_sticky,
     output logic [6:0]  status_level,
     output logic [31:0] status_updates,
@@ -26,6 +27,7 @@ module cid_cdc (
     output logic [5:0]  cfg_skew0,
     output logic [5:0]  cfg_skew1,
     output logic [31:0] cfg_delta,
+    output logic        cfg_hold,
     output logic        cfg_ready,
     output logic        cmd_init,
     output logic        cmd_clear,
@@ -38,7 +40,7 @@ module cid_cdc (
     input  logic [31:0] st_drops
 );
 
-    localparam int STATUS_BITS = 111;
+    localparam int STATUS_BITS = 112;
 
     localparam logic [3:0]  M_RESET     = 4'd8;
     localparam logic [15:0] DECIM_RESET = 16'd1024;
@@ -130,7 +132,7 @@ module cid_cdc (
     logic        cfg_carried_q;
     logic        init_pending_q;
     logic        clear_pending_q;
-    logic [63:0] held_word_q;
+    logic [64:0] held_word_q;
     logic        held_init_q;
     logic        held_clear_q;
     logic        cfg_work;
@@ -216,6 +218,7 @@ module cid_cdc (
             cfg_skew0   <= '0;
             cfg_skew1   <= '0;
             cfg_delta   <= DELTA_RESET;
+            cfg_hold    <= 1'b0;
             cfg_ready_q <= 1'b0;
         end else if (cfg_take) begin
             cfg_m       <= held_word_q[3:0];
@@ -223,6 +226,7 @@ module cid_cdc (
             cfg_skew1   <= held_word_q[15:10];
             cfg_decim   <= held_word_q[31:16];
             cfg_delta   <= held_word_q[63:32];
+            cfg_hold    <= held_word_q[64];
             cfg_ready_q <= 1'b1;
         end
     end
@@ -275,7 +279,7 @@ module cid_cdc (
     // Held data without a reset, as for the configuration
     always_ff @(posedge clk_core) begin
         if (status_start) begin
-            snapshot_q <= {st_p_valid, st_busy, st_sticky, st_level, st_updates, st_windows, st_drops};
+            snapshot_q <= {cfg_hold, st_p_valid, st_busy, st_sticky, st_level, st_updates, st_windows, st_drops};
         end
     end
 
@@ -307,6 +311,6 @@ module cid_cdc (
         end
     end
 
-    assign {status_p_valid, status_busy, status_sticky, status_level, status_updates, status_windows, status_drops} = copy_q;
+    assign {status_held, status_p_valid, status_busy, status_sticky, status_level, status_updates, status_windows, status_drops} = copy_q;
 
 endmodule

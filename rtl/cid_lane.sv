@@ -36,6 +36,10 @@ module cid_lane #(
     localparam int BANKS = 12 / LANES;
     localparam int BASE  = INDEX * ROWS;
 
+    // The own u serves only the columns below its row. Row 0 has none, so
+    // lane 0 stores no u for it.
+    localparam int FIRST_STORED = (BASE == 0) ? 1 : 0;
+
     localparam logic [1:0] KIND_INIT   = 2'd0;
     localparam logic [1:0] KIND_PRIME  = 2'd1;
     localparam logic [1:0] KIND_UPDATE = 2'd2;
@@ -131,7 +135,7 @@ module cid_lane #(
     logic [63:0]       write_q;
     logic [43:0]       accumulator_sum_q;
     logic [43:0]       accumulator_carry_q;
-    logic [17:0]       store_q [ROWS];
+    logic [17:0]       store_q [FIRST_STORED:ROWS-1];
 
     logic              u_valid_q;
     logic              u_first_q;
@@ -200,7 +204,7 @@ module cid_lane #(
 
     always_comb begin
         stored_u = '0;
-        for (int row = 0; row < ROWS; row++) begin
+        for (int row = FIRST_STORED; row < ROWS; row++) begin
             if (row1_q == 4'(row)) begin
                 stored_u = store_q[row];
             end
@@ -572,7 +576,7 @@ module cid_lane #(
         if (u_done) begin
             u_q <= u_result;
             x_q <= own_x_q;
-            for (int row = 0; row < ROWS; row++) begin
+            for (int row = FIRST_STORED; row < ROWS; row++) begin
                 if (row7_q == 4'(row)) begin
                     store_q[row] <= u_result;
                 end

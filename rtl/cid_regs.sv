@@ -17,7 +17,7 @@ module cid_regs #(
     output logic [31:0] apb_prdata,
     output logic        apb_pready,
     output logic        apb_pslverr,
-    output logic [63:0] cfg_word,
+    output logic [64:0] cfg_word,
     output logic        cfg_written,
     output logic        cmd_init,
     output logic        cmd_clear,
@@ -26,6 +26,7 @@ module cid_regs #(
     input  logic        cfg_pending,
     input  logic        status_p_valid,
     input  logic        status_busy,
+    input  logic        status_held,
     input  logic [5:0]  status_sticky,
     input  logic [6:0]  status_level,
     input  logic [31:0] status_updates,
@@ -46,6 +47,7 @@ module cid_regs #(
     localparam logic [3:0] UPDATES = 4'd7;
     localparam logic [3:0] WINDOWS = 4'd8;
     localparam logic [3:0] DROPS   = 4'd9;
+    localparam logic [3:0] HOLD    = 4'd10;
 
     localparam logic [3:0]  M_RESET     = 4'd8;
     localparam logic [15:0] DECIM_RESET = 16'd1024;
@@ -65,6 +67,7 @@ module cid_regs #(
     logic [5:0]  skew0_q;
     logic [5:0]  skew1_q;
     logic [31:0] delta_q;
+    logic        hold_q;
 
     logic [31:0] lambda_word;
     logic [31:0] decim_word;
@@ -74,7 +77,7 @@ module cid_regs #(
     assign lambda_word = {28'd0, m_q};
     assign decim_word  = {16'd0, decim_q};
     assign skew_word   = {18'd0, skew1_q, 2'd0, skew0_q};
-    assign status_word = {9'd0, status_level, 2'd0, status_sticky, 3'd0, cfg_pending, cmd_pending, core_ready, status_busy, status_p_valid};
+    assign status_word = {9'd0, status_level, 2'd0, status_sticky, 2'd0, status_held, cfg_pending, cmd_pending, core_ready, status_busy, status_p_valid};
 
     // ----------------------------------------------------------------------
     // Decode and checks
@@ -86,19 +89,21 @@ module cid_regs #(
     logic [31:0] skew_merged;
     logic [31:0] delta_merged;
     logic [31:0] ctrl_merged;
+    logic        hold_merged;
     logic        value_ok;
     logic        write_error;
     logic        error;
     logic [31:0] read_word;
 
     assign index  = apb_paddr[5:2];
-    assign mapped = (apb_paddr[11:6] == 6'd0) && (apb_paddr[1:0] == 2'd0) && (index <= DROPS);
+    assign mapped = (apb_paddr[11:6] == 6'd0) && (apb_paddr[1:0] == 2'd0) && (index <= HOLD);
 
     assign lambda_merged = merge(lambda_word, apb_pwdata, apb_pstrb);
     assign decim_merged  = merge(decim_word, apb_pwdata, apb_pstrb);
     assign skew_merged   = merge(skew_word, apb_pwdata, apb_pstrb);
     assign delta_merged  = merge(delta_q, apb_pwdata, apb_pstrb);
     assign ctrl_merged   = merge(32'd0, apb_pwdata, apb_pstrb);
+    assign hold_merged   = apb_pstrb[0] ? apb_pwdata[0] : hold_q;
 
     always_comb begin
         case (index)
@@ -107,6 +112,7 @@ module cid_regs #(
             DECIM:   value_ok = (decim_merged >= 32'd64) && (decim_merged <= 32'd65532) && (decim_merged[1:0] == 2'd0);
             SKEW:    value_ok = 1'b1;
             DELTA:   value_ok = (delta_merged != 32'd0) && !delta_merged[31];
+            HOLD:    value_ok = 1'b1;
             default: value_ok = 1'b0;
         endcase
     end
@@ -116,7 +122,7 @@ module cid_regs #(
 
     always_comb begin
         case (index)
-            ID:      read_word = {16'hC1D0, 8'h01, 8'(LANES)};
+            ID:      read_word = {16'hC1D0, 8'h02, 8'(LANES)};
             LAMBDA:  read_word = lambda_word;
             DECIM:   read_word = decim_word;
             SKEW:    read_word = skew_word;
@@ -125,6 +131,7 @@ module cid_regs #(
             UPDATES: read_word = status_updates;
             WINDOWS: read_word = status_windows;
             DROPS:   read_word = status_drops;
+            HOLD:    read_word = {31'd0, hold_q};
             default: read_word = 32'd0;
         endcase
     end
@@ -175,6 +182,7 @@ module cid_regs #(
             skew0_q <= '0;
             skew1_q <= '0;
             delta_q <= DELTA_RESET;
+            hold_q  <= 1'b0;
         end else if (write_ok) begin
             case (index)
                 LAMBDA: begin
@@ -190,14 +198,17 @@ module cid_regs #(
                 DELTA: begin
                     delta_q <= delta_merged;
                 end
+                HOLD: begin
+                    hold_q <= hold_merged;
+                end
                 default: begin
                 end
             endcase
         end
     end
 
-    assign cfg_word    = {delta_q, decim_q, skew1_q, skew0_q, m_q};
-    assign cfg_written = write_ok && (index >= LAMBDA) && (index <= DELTA);
+    assign cfg_word    = {hold_q, delta_q, decim_q, skew1_q, skew0_q, m_q};
+    assign cfg_written = write_ok && (((index >= LAMBDA) && (index <= DELTA)) || (index == HOLD));
     assign cmd_init    = write_ok && (index == CTRL) && ctrl_merged[0];
     assign cmd_clear   = write_ok && (index == CTRL) && ctrl_merged[1];
 
