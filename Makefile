@@ -4,6 +4,14 @@
 
 .DEFAULT_GOAL := all
 
+# Release 1.2 is an ECO on the release 1.1 layout; FLOW_MODE=full lays the
+# RTL out from the floorplan.
+FLOW_MODE ?= eco
+ifneq ($(FLOW_MODE),full)
+CHECK_PLACED_DEF    = build/flow/eco_patch.def
+CHECK_PLACED_CHAINS = build/flow/scan_chains.tsv
+endif
+
 include tools/tools.mk
 include checks/checks.mk
 include checks/lanes.mk
@@ -20,7 +28,7 @@ SYNTH_DIR := $(FLOW)/synth
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts groute route finish gds views images ci flow-ci model-test \
+.PHONY: compare frozen-table check-frozen-table all base synth floorplan place cts groute route finish gds views images ci flow-ci model-test \
         signoff-function signoff-early signoff signoff-release equiv picture clean-flow FORCE
 
 comma := ,
@@ -87,6 +95,36 @@ $(SYNTH_DIR)/cid.v: $(FLOW)/stamps/synth.sha
 	@$(LOG_CHECK) $(FLOW)/logs/synth.log
 
 # --------------------------------------------------------------------------
+# Release 1.1 layout, the start of the ECO
+# --------------------------------------------------------------------------
+# The start is rebuilt from the files of the release commit by that
+# commit's own Makefile, at the thread count that it was released with, so
+# that it is byte for byte the signed-off layout.
+BASE_COMMIT  := e69c7695602ec1bb3d115bbce997dc5d41f8d2e1
+BASE_THREADS := 8
+BASE         := $(BUILD)/base
+BASE_FLOW    := $(BASE)/src/build/flow
+
+base: $(BASE_FLOW)/final/cid.odb
+
+$(BASE)/stamp.sha: FORCE
+	@mkdir -p $(dir $@)
+	@echo '$(BASE_COMMIT) $(BASE_THREADS) $(SYNTH_VERSION) $(LAYOUT_VERSION)' | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+$(BASE_FLOW)/final/cid.odb: $(BASE)/stamp.sha
+	@echo "stage base (release 1.1 from commit $(BASE_COMMIT))"
+	@git cat-file -e $(BASE_COMMIT)^{commit} 2> /dev/null \
+	   || { echo "commit $(BASE_COMMIT) is not in this clone; fetch the full history"; exit 1; }
+	@rm -rf $(BASE)/src && mkdir -p $(BASE)/src
+	@git archive $(BASE_COMMIT) | tar -x -C $(BASE)/src
+	@start=$$(date +%s); \
+	 env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) -C $(BASE)/src finish FLOW_THREADS=$(BASE_THREADS) \
+	   > $(BASE)/build.log 2>&1; status=$$?; \
+	 mkdir -p $(FLOW)/logs; echo "base $$(( $$(date +%s) - start )) s" >> $(FLOW)/logs/times.txt; \
+	 if [ $$status -ne 0 ]; then tail -n 20 $(BASE)/build.log; exit $$status; fi
+
+# --------------------------------------------------------------------------
 # Floorplan, scan swap and power grid
 # --------------------------------------------------------------------------
 floorplan: $(FLOW)/floorplan.odb
@@ -131,15 +169,54 @@ $(FLOW)/groute.odb: $(FLOW)/stamps/groute.sha
 	$(call run_stage,groute)
 
 # --------------------------------------------------------------------------
-# Detailed route
+# Detailed route, or the ECO on the release 1.1 layout
 # --------------------------------------------------------------------------
+ECO := $(FLOW)/eco
+
 route: $(FLOW)/route.odb
 
+ifeq ($(FLOW_MODE),full)
 $(FLOW)/stamps/route.sha: $(FLOW)/groute.odb FORCE
 	$(call stamp,$< $(LAYOUT_COMMON) flow/droute.tcl,$(LAYOUT_VERSION) $(FLOW_THREADS))
 
 $(FLOW)/route.odb: $(FLOW)/stamps/route.sha
 	$(call run_stage,droute)
+else
+# The patch copies the fan-in cones of new and changed registers and ports
+# from the new netlist, and takes every gate whose cone the old netlist
+# already had from the layout.
+$(FLOW)/stamps/eco_diff.sha: $(SYNTH_DIR)/cid.v $(BASE_FLOW)/final/cid.odb FORCE
+	$(call stamp,$< $(BASE_FLOW)/synth/cid.v $(BASE_FLOW)/final/cid.v flow/eco_diff.py checks/netlist.py checks/kit.py,)
+
+$(ECO)/patch.tcl: $(FLOW)/stamps/eco_diff.sha
+	@mkdir -p $(ECO) $(FLOW)/logs
+	@echo "stage eco_diff"
+	@start=$$(date +%s); \
+	 python3 flow/eco_diff.py --old $(BASE_FLOW)/synth/cid.v --new $(SYNTH_DIR)/cid.v \
+	   --layout $(BASE_FLOW)/final/cid.v --lib $(SLOW_CELL_LIBS) --work $(ECO)/miter \
+	   --out $(ECO)/patch.json --tcl $@ > $(FLOW)/logs/eco_diff.log 2>&1; status=$$?; \
+	 echo "eco_diff $$(( $$(date +%s) - start )) s" >> $(FLOW)/logs/times.txt; \
+	 if [ $$status -ne 0 ]; then tail -n 20 $(FLOW)/logs/eco_diff.log; rm -f $@; exit $$status; fi
+
+$(FLOW)/stamps/route.sha: $(ECO)/patch.tcl FORCE
+	$(call stamp,$< $(BASE_FLOW)/route.odb $(BASE_FLOW)/scan_chains.tsv $(LAYOUT_COMMON) flow/eco.tcl,$(LAYOUT_VERSION) $(FLOW_THREADS))
+
+$(FLOW)/route.odb: $(FLOW)/stamps/route.sha
+	$(call run_stage,eco,ECO_START=$(abspath $(BASE_FLOW)/route.odb) ECO_PATCH=$(abspath $(ECO)/patch.tcl) \
+	  ECO_CHAINS_IN=$(abspath $(BASE_FLOW)/scan_chains.tsv))
+
+# The outline and the bit-slice sites are release 1.1's.
+$(FLOW)/floorplan.def $(FLOW)/slices.tsv: $(FLOW)/%: $(BASE_FLOW)/final/cid.odb
+	@mkdir -p $(FLOW)
+	@cp $(BASE_FLOW)/$* $@
+endif
+
+# The new RTL laid out from the floorplan to global route, for comparison
+# with the ECO only.
+FULL := $(BUILD)/full
+
+compare:
+	$(MAKE) FLOW_MODE=full FLOW=$(FULL) groute
 
 # --------------------------------------------------------------------------
 # Finish: fill, parasitics, netlist and GDS
@@ -186,7 +263,7 @@ define hold_slack
 	@$(LOG_CHECK) $(FLOW)/logs/hold_$(1).log
 endef
 
-$(FLOW)/reports/hold_groute.tsv: $(FLOW)/groute.odb flow/hold_agreement.tcl
+$(FLOW)/reports/hold_groute.tsv: $(if $(filter full,$(FLOW_MODE)),$(FLOW)/groute.odb,$(FLOW)/route.odb) flow/hold_agreement.tcl
 	$(call hold_slack,groute)
 
 $(FLOW)/reports/hold_final.tsv: $(FINAL)/cid.odb flow/hold_agreement.tcl
@@ -234,7 +311,7 @@ $(VIEWS)/cid_%.lib: $(MODEL_SDC) $(VIEW_INPUTS)
 $(VIEWS)/cid.lef: $(VIEW_INPUTS)
 	$(call run_view,abstract,VIEW_STEP=abstract)
 
-$(VIEWS)/cid_scan.def: $(FLOW)/place.odb $(VIEW_INPUTS)
+$(VIEWS)/cid_scan.def: $(FLOW)/route.odb $(VIEW_INPUTS)
 	$(call run_view,scan,VIEW_STEP=scan)
 
 $(VIEWS)/cid.v: $(FINAL)/cid.odb
@@ -249,7 +326,7 @@ $(VIEWS)/cid.gds: $(FINAL)/cid.gds
 	@mkdir -p $(VIEWS)
 	@cp $< $@
 
-$(VIEWS)/scan_chains.tsv: $(FLOW)/cts.odb
+$(VIEWS)/scan_chains.tsv: $(FLOW)/route.odb
 	@mkdir -p $(VIEWS)
 	@cp $(FLOW)/scan_chains.tsv $@
 
@@ -308,17 +385,34 @@ model-test:
 signoff-function:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function -j $(SIGNOFF_JOBS)
 
-signoff-early: $(FLOW)/place.odb
-	$(SIGNOFF) --early $(FLOW)/place.def --out $(SIGNOFF_OUT)/early -j $(SIGNOFF_JOBS)
+# The ECO's early view is the patched layout before its repair and routing.
+EARLY_DEF := $(if $(filter full,$(FLOW_MODE)),$(FLOW)/place.def,$(FLOW)/eco_patch.def)
+
+signoff-early: $(if $(filter full,$(FLOW_MODE)),$(FLOW)/place.odb,$(FLOW)/route.odb)
+	$(SIGNOFF) --early $(EARLY_DEF) --out $(SIGNOFF_OUT)/early -j $(SIGNOFF_JOBS)
+
+# The sign-off table of what the ECO changes is generated from the ECO's
+# record and committed; a stale copy stops the sign-off.
+FROZEN_TABLE := signoff/cid.eco.toml
+
+$(ECO)/frozen.toml: $(FLOW)/route.odb flow/eco_frozen.py
+	@python3 flow/eco_frozen.py --changes $(ECO)/changes.tsv --start $(BASE_FLOW)/route.def --out $@
+
+frozen-table: $(ECO)/frozen.toml
+	@cp $< $(FROZEN_TABLE)
+
+check-frozen-table: $(ECO)/frozen.toml
+	@if cmp -s $< $(FROZEN_TABLE); then echo "PASS frozen table: $(FROZEN_TABLE) matches the ECO"; \
+	 else echo "FAIL frozen table: $(FROZEN_TABLE) differs from $<, run make frozen-table"; exit 1; fi
 
 # Every level from a clean checkout to GDS, the whole sign-off, and the
 # project's own checks.
-signoff: finish views
+signoff: finish views check-frozen-table
 	$(SIGNOFF) --out $(SIGNOFF_OUT)/cid -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) checks
 
 # The release bars, on the same build: nothing may stay open.
-signoff-release: finish views
+signoff-release: finish views check-frozen-table
 	$(SIGNOFF) --release --out $(SIGNOFF_OUT)/release -j $(SIGNOFF_JOBS)
 
 # --------------------------------------------------------------------------
