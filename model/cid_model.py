@@ -2,6 +2,8 @@
 # cid_model.py: bit-exact reference model of the identifier
 # ============================================================================
 
+from functools import lru_cache
+
 import numpy as np
 
 TAPS = 36
@@ -185,26 +187,42 @@ def pack_cycle(valid, samples):
     return int(bool(valid)) << 136 | data
 
 
+# Captures of one stream with different breaks unpack the same words again.
+@lru_cache(maxsize=1 << 17)
 def unpack_cycle(word):
     return bool(word >> 136 & 1), [Sample.unpack(word >> (34 * index)) for index in range(4)]
 
 
-def capture(cycles, skew0, skew1, decimation, restarts=()):
+def held_cycles(holds):
+    """Stream cycles that a list of holds covers, both ends included."""
+    cycles = set()
+    for first, last in holds:
+        if last < first:
+            raise ValueError(f"hold from cycle {first} to {last}")
+        cycles.update(range(first, last + 1))
+    return cycles
+
+
+def capture(cycles, skew0, skew1, decimation, restarts=(), holds=()):
     """Windows of a stream, as (cycle, x, d) in stream order.
 
     cycles is a list of packed stream cycles. The count restarts before each
     cycle listed in restarts, as at a configuration change or an init.
+    holds lists (first, last) pairs: HOLD reaches capture in cycle first
+    and its release in cycle last. Both are breaks and no window is taken
+    in between, so the cycles of a hold count as cycles without smp_valid.
     """
     if not 64 <= decimation <= 65532 or decimation % 4:
         raise ValueError(f"decimation {decimation} outside the register's range")
     fill = fill_length(skew0, skew1)
     restarts = set(restarts)
+    held = held_cycles(holds)
     history, count, windows = [], 0, []
     for index, word in enumerate(cycles):
         if index in restarts:
             history, count = [], 0
         valid, samples = unpack_cycle(word)
-        if not valid:
+        if not valid or index in held:
             history, count = [], 0
             continue
         history.extend(samples)

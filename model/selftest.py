@@ -121,6 +121,19 @@ check("restart", [window[0] for window in model.capture(cycles, 2, 7, 64, restar
 check("pack round trip", model.pack_cycle(*model.unpack_cycle(cycles[7])), cycles[7])
 
 # ----------------------------------------------------------------------------
+# Adaptation hold
+# ----------------------------------------------------------------------------
+# HOLD from cycle 10 to 25: the window due at 20 is not taken, and the
+# release restarts the count, so the next window needs five cycles after 25.
+held = model.capture(cycles, 2, 7, 64, holds=[(10, 25)])
+restarted = model.capture(cycles, 2, 7, 64, restarts=[26])
+check("hold windows", [window[0] for window in held][:4], [4, 30, 46, 62])
+check("hold contents", held[1:4] == restarted[2:5], True)
+check("hold of one cycle", [window[0] for window in model.capture(cycles, 2, 7, 64, holds=[(6, 6)])][:3], [4, 11, 27])
+gap = [model.pack_cycle(False, samples[0:4])] * 16
+check("hold as a gap", held == model.capture(cycles[:10] + gap + cycles[26:], 2, 7, 64), True)
+
+# ----------------------------------------------------------------------------
 # Symmetry of P over a long run
 # ----------------------------------------------------------------------------
 rng = np.random.default_rng(11)
@@ -150,6 +163,7 @@ def rejected(action):
 check("m 13 rejected", rejected(lambda: model.Engine(1 << 22).update([0] * 36, [0, 0], [0] * 36, 13)), True)
 check("delta 0 rejected", rejected(lambda: model.Engine(0)), True)
 check("decimation 62 rejected", rejected(lambda: model.capture(cycles, 0, 0, 62)), True)
+check("reversed hold rejected", rejected(lambda: model.capture(cycles, 0, 0, 64, holds=[(9, 8)])), True)
 
 # The symmetry check itself must see one flipped LSB.
 engine.P[3, 5] += 1
