@@ -181,6 +181,18 @@ class UpdateOverflow(model.Engine):
         return result
 
 
+def capture_stopped(cycles, skews, decimation, hold):
+    """Windows of a capture that stops while held and goes on without a break.
+
+    Its count and sample lines stand still from first to last, so it sees
+    the stream with those cycles cut out.
+    """
+    first, last = hold
+    cut = last + 1 - first
+    windows = model.capture(cycles[:first] + cycles[last + 1:], *skews, decimation)
+    return [(index + cut if index >= first else index, x, d) for index, x, d in windows]
+
+
 def expose(case, windows, delta, lambdas, reference, *faults):
     """Require every fault to change at least one kernel of reference."""
     for fault in faults:
@@ -203,6 +215,7 @@ class Case:
         self.stream, self.kernels, self.sequences, self.experiments = [], [], [], []
         self.notes = []
         self.exposed = set()
+        self.fixed = {}
 
     def segment(self, cycles):
         first = len(self.stream)
@@ -285,6 +298,20 @@ def init_prime():
         _, kernels = model.run(windows, delta, m)
         expose(case, windows, delta, m, kernels[:1], PrimeForgets)
         expose(case, windows, delta, m, kernels, UBeforeForgetting)
+
+    # init while HOLD is 1: samples that would give windows, then the
+    # stream after the release, whose first window takes the prime pass
+    skews, decimation, m = (5, 9), 64, 10
+    held = random_cycles(case.rng, cycles_for(5, skews, decimation), skews=skews)
+    first, count = case.segment(held)
+    case.experiment(LAMBDA=m, DECIM=decimation, SKEW=skew_register(*skews), DELTA=DEFAULT_DELTA, FIRST=first,
+                    CYCLES=count, WINDOWS=len(model.capture(held, *skews, decimation)))
+    _, windows, _ = case.simple(random_cycles(case.rng, cycles_for(6, skews, decimation), skews=skews),
+                                m, decimation, skews)
+    if any(window[1:] == old[1:] for window in windows for old in model.capture(held, *skews, decimation)):
+        raise AssertionError("init_prime: a window after the hold repeats one of the held stream")
+    case.notes.append(f"experiment {len(case.experiments) - 2} is played while HOLD is 1 after init, "
+                      f"experiment {len(case.experiments) - 1} after its release")
     return case
 
 
@@ -338,24 +365,163 @@ def windows_run():
     skews = (5, 2)
     gaps = [0, 5, 22, 23, 60, 61, 62, 63, 96, 130]
     case.simple(random_cycles(case.rng, 260, gaps=gaps, skews=skews), 10, 68, skews, delta=0x00200000)
+
+    hold_while_streaming(case)
     return case
 
 
-def overflow():
-    case = Case("overflow", 105)
-    skews = (1, 4)
-    total = 100
-    cycles = random_cycles(case.rng, cycles_for(total, skews, 64), skews=skews)
+# The bench writes HOLD at a stream cycle. The write spends two pclk cycles
+# on the bus after up to one of alignment, and then crosses to the core, so
+# the vectors let it reach capture from 8 to 48 stream cycles after the
+# bench starts it. A later arrival matches no candidate and fails the run.
+HOLD_EARLIEST, HOLD_LATEST = 8, 48
 
-    # Windows from the 65th on are equal, so any choice of dropped windows
-    # leaves the same sequence and every kernel stays exact.
-    distinct = 64
-    windows = model.capture(cycles, *skews, 64)
-    start = windows[distinct][0] - 8
-    cycles = repeat_from(cycles, start, 16)
-    _, windows, _ = case.simple(cycles, 9, 64, skews, MINIMUM=distinct)
+
+def hold_while_streaming(case):
+    """HOLD set after window 6 and cleared 2,600 cycles later, on a gap-free stream.
+
+    The set reaches capture between two windows wherever it lands in its
+    range, so the windows before the hold are fixed. The release is a
+    break, and there is one candidate sequence for each cycle in which it
+    can take effect. A gap in smp_valid eight cycles before the release
+    fixes the count of a capture that ignores the break, so that its
+    windows match no candidate. A write that leaves HOLD at 0 follows 223
+    cycles after the release and must change nothing.
+
+    The kernels depend on every window but the last, so a wrong capture is
+    told from the candidates by those windows.
+    """
+    skews, decimation, m = (63, 40), 512, 8
+    before, after = 6, 6
+    fill = model.fill_length(*skews) // 4
+    step = decimation // 4
+    hold_write = fill - 1 + (before - 1) * step + 4
+    release_write = hold_write + 2600
+    same_write = release_write + 223
+    length = release_write + HOLD_EARLIEST + fill + after * step - 8
+    cycles = random_cycles(case.rng, length, gaps=[release_write - 8], skews=skews)
+    first, count = case.segment(cycles)
+
+    def used(windows):
+        return tuple((tuple(x), tuple(d)) for _, x, d in windows[:-1])
+
+    # the set lands between windows 6 and 7
+    arrivals = range(hold_write + HOLD_EARLIEST, hold_write + HOLD_LATEST + 1)
+    releases = range(release_write + HOLD_EARLIEST, release_write + HOLD_LATEST + 1)
+    earliest = model.capture(cycles, *skews, decimation, holds=[(arrivals[0], releases[0])])
+    latest = model.capture(cycles, *skews, decimation, holds=[(arrivals[-1], releases[0])])
+    if earliest != latest or len([w for w in earliest if w[0] < hold_write]) != before:
+        raise AssertionError("windows: the hold's arrival range meets a window")
+
+    # one candidate for each cycle of the release
+    candidates, keys = [], {}
+    for release in releases:
+        windows = model.capture(cycles, *skews, decimation, holds=[(arrivals[0], release)])
+        if len(windows) != before + after:
+            raise AssertionError(f"windows: {len(windows)} windows with the release at cycle {release}")
+        engine, kernels = model.run(windows, DEFAULT_DELTA, m)
+        if not engine.symmetric():
+            raise AssertionError("windows: P lost its symmetry")
+        if any(not differs(kernels, case.kernels[case.sequences[other][0]:][:len(kernels)]) for other in candidates):
+            raise AssertionError(f"windows: the release at cycle {release} repeats another candidate's kernels")
+        keys[used(windows)] = release
+        candidates.append(case.sequence(kernels, engine.flags))
+
+    # A capture that ignores HOLD, one that takes no window while held but
+    # counts on without a break, and one that stops while held, all match
+    # no candidate.
+    unheld = model.capture(cycles, *skews, decimation)
+    if used(unheld) in keys:
+        raise AssertionError("windows: a capture that ignores HOLD matches a candidate")
+    for arrival in arrivals:
+        for release in releases:
+            running = [window for window in unheld if not arrival <= window[0] <= release]
+            stopped = capture_stopped(cycles, skews, decimation, (arrival, release))
+            if used(running) in keys or used(stopped) in keys:
+                raise AssertionError(f"windows: a hold from {arrival} to {release} without breaks matches a candidate")
+    case.exposed.add("a hold that is ignored, or whose release is no break")
+
+    # A break at the write that leaves HOLD at 0 changes the windows, where
+    # it lands within 16 cycles of the release's own delay.
+    for release in releases:
+        delay = release - release_write
+        for extra in range(same_write + delay - 16, same_write + delay + 17):
+            windows = model.capture(cycles, *skews, decimation, holds=[(arrivals[0], release), (extra, extra)])
+            if used(windows) in keys:
+                raise AssertionError(f"windows: a break at cycle {extra} with the release at {release} goes unseen")
+    case.exposed.add("a break at a write that leaves HOLD as it is")
+
+    case.experiment(LAMBDA=m, DECIM=decimation, SKEW=skew_register(*skews), DELTA=DEFAULT_DELTA,
+                    FIRST=first, CYCLES=count, SEQ=candidates[0], SEQS=len(candidates), WINDOWS=before + after,
+                    AFTER=before, OFFSET=hold_write, VALUE=release_write, VALUE2=same_write,
+                    UPDATES=before + after - 1, MINIMUM=HOLD_EARLIEST)
+    case.fixed[len(case.experiments) - 1] = "its HOLD writes fall at stream cycles"
+    case.notes.append(f"experiment {len(case.experiments) - 1}: HOLD set at stream cycle {hold_write}, cleared at "
+                      f"{release_write} and written unchanged at {same_write}; {len(candidates)} candidates for "
+                      f"the release, from {HOLD_EARLIEST} to {HOLD_LATEST} cycles after its write")
+
+
+def queue_drops(arrivals, interval, capacity=64):
+    """Windows dropped by an engine that retires one every interval cycles.
+
+    An update can start once two windows are queued, because it needs the
+    next window's x.
+    """
+    level, drops, free, ready = 0, 0, 0, 0
+    for arrival in arrivals:
+        while level >= 2 and max(free, ready) + interval <= arrival:
+            free = max(free, ready) + interval
+            level -= 1
+        if level >= capacity:
+            drops += 1
+            continue
+        level += 1
+        if level == 2:
+            ready = arrival
+    return drops
+
+
+def overflow():
+    """A queue filled by windows every 16 cycles, then HOLD while it is full.
+
+    Every stream cycle from window 65 on is the same, so every later window
+    is the same window whatever its phase, and any choice of dropped or
+    held windows leaves the same sequence. HOLD is written once the queue
+    drops windows at any lane count, for an engine as fast as one pass.
+    The bench's status poller shares the bus, so the write may reach the
+    core up to 200 cycles late, and AFTER and VALUE2 bound the windows
+    taken before it. HOLD is released 1,000 cycles later in a gap of 300
+    cycles, so WINDOWS gives exactly the windows that follow.
+    """
+    case = Case("overflow", 105)
+    skews, decimation = (1, 4), 64
+    distinct, total, late = 64, 212, 200
+    cycles = random_cycles(case.rng, cycles_for(total, skews, decimation), skews=skews)
+    windows = model.capture(cycles, *skews, decimation)
+    cycles = repeat_from(cycles, windows[distinct][0] - 8, 1)
+    ends = [index for index, _, _ in model.capture(cycles, *skews, decimation)]
+
+    # the queue drops windows before the hold at every lane count
+    hold_write = ends[110] + 4
+    release_write = hold_write + 1000
+    for lanes in pacing.LANE_COUNTS:
+        drops = queue_drops([arrival for arrival in ends if arrival < hold_write], pacing.pass_cycles(lanes))
+        if drops < 5:
+            raise AssertionError(f"overflow: {drops} windows dropped before the hold at {lanes} lanes")
+    gap = range(release_write - 50, release_write + late + 50)
+    cycles = [model.pack_cycle(False, model.unpack_cycle(word)[1]) if index in gap else word
+              for index, word in enumerate(cycles)]
+
+    # windows taken before the hold, over its arrival range, and after it
+    after = len([index for index, _, _ in model.capture(cycles, *skews, decimation) if index > gap[-1]])
+    before = {len(model.capture(cycles, *skews, decimation, holds=[(arrival, gap[-1])])) - after
+              for arrival in range(hold_write + HOLD_EARLIEST, hold_write + late + 1)}
+    _, windows, _ = case.simple(cycles, 9, decimation, skews, MINIMUM=distinct, OFFSET=hold_write,
+                                VALUE=release_write, AFTER=min(before), VALUE2=max(before), WINDOWS=after)
     if windows[distinct][1:] != windows[-1][1:] or windows[distinct - 1][1:] == windows[distinct][1:]:
         raise AssertionError("overflow windows are not distinct then equal")
+    case.notes.append(f"HOLD written at stream cycle {hold_write} after {min(before)} to {max(before)} windows, "
+                      f"released at {release_write} in a gap, {after} windows after it, {len(windows)} without it")
     return case
 
 

@@ -164,6 +164,8 @@ def pace(case, lanes, fields):
         if paced is not None:
             if case.name in STREAM_EVENTS:
                 raise ValueError(f"{case.name} needs pacing at {lanes} lanes, but {STREAM_EVENTS[case.name]}")
+            if index in case.fixed:
+                raise ValueError(f"{case.name} experiment {index} needs pacing at {lanes} lanes, but {case.fixed[index]}")
             cycles, experiment[column["DECIM"]], note = paced
             case.notes.append(f"paced for {lanes} lanes: experiment {index}, {note}")
             changed = True

@@ -18,12 +18,14 @@ module cid_tb;
   localparam logic [11:0] A_UPDATES = 12'h01C;
   localparam logic [11:0] A_WINDOWS = 12'h020;
   localparam logic [11:0] A_DROPS   = 12'h024;
+  localparam logic [11:0] A_HOLD    = 12'h028;
 
   localparam int S_P_VALID    = 0;
   localparam int S_BUSY       = 1;
   localparam int S_CORE_READY = 2;
   localparam int S_CMD_PEND   = 3;
   localparam int S_CFG_PEND   = 4;
+  localparam int S_HELD       = 5;
 
   localparam int F_LAMBDA  = 0;
   localparam int F_DECIM   = 1;
@@ -420,6 +422,7 @@ module cid_tb;
   bit apb_lock = 1'b0;
   int apb_waits = 0;
   bit apb_aborted = 1'b0;
+  int apb_done_index = 0;
   logic [2:0] prot_count = '0;
 
   task automatic apb(input bit write, input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
@@ -444,7 +447,10 @@ module cid_tb;
         apb_aborted = 1'b1;
         break;
       end
-      if (apb_pready === 1'b1) break;
+      if (apb_pready === 1'b1) begin
+        apb_done_index = play_index;
+        break;
+      end
       if (apb_pready !== 1'b0) error($sformatf("apb_pready unknown in a transfer to %03h", address));
       waits++;
       if (waits > 400) fatal($sformatf("apb_pready stayed low for 400 pclk cycles at %03h", address));
@@ -495,12 +501,14 @@ module cid_tb;
   logic [31:0] shadow_decim  = 32'd1024;
   logic [31:0] shadow_skew   = 32'd0;
   logic [31:0] shadow_delta  = 32'h0040_0000;
+  logic [31:0] shadow_hold   = 32'd0;
 
   task automatic reset_shadow();
     shadow_lambda = 32'd8;
     shadow_decim  = 32'd1024;
     shadow_skew   = 32'd0;
     shadow_delta  = 32'h0040_0000;
+    shadow_hold   = 32'd0;
   endtask
 
   task automatic set_lambda(input logic [31:0] value);
@@ -523,6 +531,11 @@ module cid_tb;
     shadow_delta = value;
   endtask
 
+  task automatic set_hold(input logic [31:0] value);
+    write_reg(A_HOLD, value);
+    shadow_hold = {31'd0, value[0]};
+  endtask
+
   // writes only what differs from the registers
   task automatic configure(input int experiment);
     if (shadow_lambda != field(experiment, F_LAMBDA)) set_lambda(field(experiment, F_LAMBDA));
@@ -539,6 +552,7 @@ module cid_tb;
     expect_reg(A_DECIM, shadow_decim, "configuration");
     expect_reg(A_SKEW, shadow_skew, "configuration");
     expect_reg(A_DELTA, shadow_delta, "configuration");
+    expect_reg(A_HOLD, shadow_hold, "configuration");
   endtask
 
   // --------------------------------------------------------------------------
@@ -621,6 +635,7 @@ module cid_tb;
     logic [31:0] value;
     settle(1'b1, what);
     if (status[13:8] !== flags[5:0]) error($sformatf("%s: STATUS sticky flags %06b, the model has %06b", what, status[13:8], flags[5:0]));
+    if (status[S_HELD] !== shadow_hold[0]) error($sformatf("%s: STATUS HELD %b with HOLD at %0d", what, status[S_HELD], shadow_hold[0]));
     if (status[22:16] > 7'd1) error($sformatf("%s: STATUS LEVEL %0d after the stream drained", what, status[22:16]));
     read_reg(A_UPDATES, value);
     if (value != updates) error($sformatf("%s: UPDATES %0d, expected %0d", what, value, updates));
@@ -640,7 +655,7 @@ module cid_tb;
   task automatic check_id(input bit may_wait);
     logic [31:0] value;
     read_reg(A_ID, value, 1'b0, may_wait);
-    if (value[31:8] !== 24'hC1D0_01) error($sformatf("ID reads %08h", value));
+    if (value[31:8] !== 24'hC1D0_02) error($sformatf("ID reads %08h", value));
     lanes = int'(value[7:0]);
     if (!(lanes inside {3, 4, 6, 12})) fatal($sformatf("ID gives %0d lanes", lanes));
     $display("FIGURE lanes %0d", lanes);
@@ -672,6 +687,7 @@ module cid_tb;
     expect_reg(A_DECIM, 32'd1024, what);
     expect_reg(A_SKEW, 32'h0, what);
     expect_reg(A_DELTA, 32'h0040_0000, what);
+    expect_reg(A_HOLD, 32'h0, what);
     read_status();
     if (status[S_CMD_PEND] !== 1'b0 || status[S_CFG_PEND] !== 1'b0) error($sformatf("%s: STATUS %08h has a pending transfer after the APB reset", what, status));
     reset_shadow();
@@ -723,6 +739,8 @@ module cid_tb;
   // --------------------------------------------------------------------------
   bit poll_on = 1'b0;
   bit poll_done = 1'b1;
+  bit config_moving = 1'b0;
+  bit held_allowed = 1'b0;
   int level_max = 0;
   int busy_reads = 0;
   logic [31:0] updates_seen = '0;
@@ -740,8 +758,10 @@ module cid_tb;
       read_status();
       if (int'(status[22:16]) > level_max) level_max = int'(status[22:16]);
       if (status[S_BUSY] === 1'b1) busy_reads++;
-      if (status[S_P_VALID] !== 1'b1 || status[S_CORE_READY] !== 1'b1 || status[S_CMD_PEND] !== 1'b0 || status[S_CFG_PEND] !== 1'b0)
+      if (status[S_P_VALID] !== 1'b1 || status[S_CORE_READY] !== 1'b1 || status[S_CMD_PEND] !== 1'b0
+          || (status[S_CFG_PEND] !== 1'b0 && !config_moving))
         error($sformatf("STATUS %08h while streaming, P_VALID and CORE_READY high and nothing pending expected", status));
+      if (status[S_HELD] !== 1'b0 && !held_allowed) error($sformatf("STATUS %08h shows HELD while streaming without HOLD", status));
       earlier = starts;
       read_reg(A_UPDATES, value);
       if (value < updates_seen) error($sformatf("UPDATES fell from %0d to %0d", updates_seen, value));
@@ -813,6 +833,38 @@ module cid_tb;
     if (value != 0) error($sformatf("UPDATES %0d after init", value));
     cycles(300);
     if (starts != seq_count(field(0, F_SEQ)) + seq_count(field(1, F_SEQ))) error("a kernel appeared after an init without windows");
+    hold_across_init(2);
+  endtask
+
+  // HOLD set with the queue empty, then init, samples while held, and the
+  // stream after the release, whose first window takes the prime pass
+  task automatic hold_across_init(input int experiment);
+    logic [31:0] windows_before, value;
+    int earlier;
+    string what = "init while HOLD is 1";
+    configure(experiment);
+    set_hold(32'h1);
+    settle(1'b1, what);
+    if (status[S_HELD] !== 1'b1) error($sformatf("%s: STATUS HELD low with HOLD at 1", what));
+    expect_configured(experiment);
+    init_engine(what);
+    read_reg(A_WINDOWS, windows_before);
+    earlier = starts;
+    play(experiment);
+    cycles(300);
+    settle(1'b1, what);
+    if (status[S_HELD] !== 1'b1) error($sformatf("%s: STATUS HELD low with HOLD at 1", what));
+    if (status[22:16] !== 7'd0) error($sformatf("%s: LEVEL %0d after samples while held", what, status[22:16]));
+    read_reg(A_WINDOWS, value);
+    if (value != windows_before) error($sformatf("%s: WINDOWS rose by %0d while held, the stream gives %0d", what,
+                                                 value - windows_before, field(experiment, F_WINDOWS)));
+    read_reg(A_DROPS, value);
+    if (value != 0) error($sformatf("%s: DROPS %0d while held", what, value));
+    if (starts != earlier) error($sformatf("%s: a kernel was sent while held", what));
+    set_hold(32'h0);
+    settle(1'b1, {what, ", released"});
+    if (status[S_HELD] !== 1'b0) error($sformatf("%s: STATUS HELD high with HOLD at 0", what));
+    stream_after_init(experiment + 1, {what, ", then the stream after the release"});
   endtask
 
   // --------------------------------------------------------------------------
@@ -855,13 +907,125 @@ module cid_tb;
     simple(0, "skews 0 and 63, decimation 64, gaps");
     simple(1, "skews 63 and 0, decimation 65532");
     simple(2, "skews 5 and 2, decimation 68, gaps");
+    hold_while_streaming(3);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // HOLD set and cleared while streaming
+  // --------------------------------------------------------------------------
+  // HOLD is set at stream cycle OFFSET, after window AFTER, cleared at
+  // VALUE and written unchanged at VALUE2. Candidate k of the plan is the
+  // release taking effect in stream cycle VALUE + MINIMUM + k.
+  task automatic hold_while_streaming(input int experiment);
+    logic [31:0] windows_before, windows_held, value;
+    int from, chosen, release_done, release_cycle;
+    string what = "HOLD set and cleared while streaming";
+    configure(experiment);
+    expect_configured(experiment);
+    init_engine(what);
+    read_reg(A_WINDOWS, windows_before);
+    from = got_count;
+    fork
+      play(experiment);
+      begin
+        wait (play_active && play_index >= field(experiment, F_OFFSET));
+        set_hold(32'h1);
+
+        // the queued updates complete, then the last window waits
+        settle(1'b1, {what, ", held"});
+        quiet(200, 4000, what);
+        if (status[S_HELD] !== 1'b1) error($sformatf("%s: STATUS HELD low with HOLD at 1", what));
+        if (status[22:16] > 7'd1) error($sformatf("%s: LEVEL %0d with the engine idle", what, status[22:16]));
+        if (got_count - from != field(experiment, F_AFTER) - 1)
+          error($sformatf("%s: %0d kernels while held, the %0d windows before the hold give %0d", what,
+                          got_count - from, field(experiment, F_AFTER), field(experiment, F_AFTER) - 1));
+        read_reg(A_WINDOWS, windows_held);
+        if (windows_held - windows_before != field(experiment, F_AFTER))
+          error($sformatf("%s: WINDOWS rose by %0d before the hold, expected %0d", what, windows_held - windows_before, field(experiment, F_AFTER)));
+
+        // samples that would give windows pass while held
+        cycles(400);
+        read_reg(A_WINDOWS, value);
+        if (value != windows_held) error($sformatf("%s: WINDOWS went from %0d to %0d while held", what, windows_held, value));
+        read_reg(A_DROPS, value);
+        if (value != 0) error($sformatf("%s: DROPS %0d while held", what, value));
+        if (got_count - from != field(experiment, F_AFTER) - 1) error($sformatf("%s: a kernel was sent while held and idle", what));
+        if (play_index + 40 > field(experiment, F_VALUE)) fatal($sformatf("%s: the checks while held ran to stream cycle %0d", what, play_index));
+
+        wait (play_index >= field(experiment, F_VALUE));
+        set_hold(32'h0);
+        release_done = apb_done_index;
+
+        // reserved bits only, so HOLD stays 0 and capture must not break
+        wait (play_index >= field(experiment, F_VALUE2));
+        write_reg(A_HOLD, 32'hFFFF_FFFE);
+      end
+    join
+    drain(from + field(experiment, F_UPDATES), 20000, what);
+    expect_one_candidate(from, experiment, chosen, what);
+    if (chosen >= 0) begin
+      release_cycle = field(experiment, F_VALUE) + field(experiment, F_MINIMUM) + chosen;
+      note($sformatf("%s: the release took effect in stream cycle %0d, %0d after its write completed", what, release_cycle,
+                     release_cycle - release_done));
+      check_counters(field(experiment, F_UPDATES), field(experiment, F_WINDOWS), windows_before, 0,
+                     seq_flags(field(experiment, F_SEQ) + chosen), what);
+    end
   endtask
 
   // --------------------------------------------------------------------------
   // Queue overflow
   // --------------------------------------------------------------------------
+  // HOLD at stream cycle OFFSET while the queue drops windows, released in
+  // the gap at VALUE. The status poller runs throughout.
+  task automatic hold_full_queue(input int from, input logic [31:0] windows_before, output logic [31:0] windows_held,
+                                 output logic [31:0] drops_held);
+    logic [31:0] drops_early, value;
+    int level_held, kernels_held;
+    string what = "HOLD with the queue full";
+    wait (play_active && play_index >= field(0, F_OFFSET) - 150);
+    read_reg(A_DROPS, drops_early);
+    wait (play_index >= field(0, F_OFFSET));
+    read_reg(A_DROPS, value);
+    if (value == 0 || value == drops_early) error($sformatf("%s: DROPS %0d and %0d just before the hold, the queue is not full", what, drops_early, value));
+    held_allowed  = 1'b1;
+    config_moving = 1'b1;
+    set_hold(32'h1);
+    wait_status(S_CFG_PEND, 1'b0, 400, what);
+    config_moving = 1'b0;
+
+    // a copy taken after the hold reached the core
+    repeat (64) @(posedge pclk);
+    read_status();
+    if (status[S_HELD] !== 1'b1) error($sformatf("%s: STATUS HELD low with HOLD at 1", what));
+    level_held = int'(status[22:16]);
+    kernels_held = got_count;
+    read_reg(A_WINDOWS, windows_held);
+    read_reg(A_DROPS, drops_held);
+    windows_held = windows_held - windows_before;
+
+    // 400 cycles would bring 25 windows to a full queue
+    cycles(400);
+    read_status();
+    if (int'(status[22:16]) >= level_held) error($sformatf("%s: LEVEL went from %0d to %0d while held", what, level_held, status[22:16]));
+    if (got_count == kernels_held) error($sformatf("%s: no kernel while the queued windows were applied", what));
+    read_reg(A_WINDOWS, value);
+    if (value - windows_before != windows_held) error($sformatf("%s: WINDOWS rose by %0d while held", what, value - windows_before - windows_held));
+    read_reg(A_DROPS, value);
+    if (value != drops_held) error($sformatf("%s: DROPS went from %0d to %0d while held", what, drops_held, value));
+    note($sformatf("%s: LEVEL %0d, WINDOWS %0d and DROPS %0d when held", what, level_held, windows_held, drops_held));
+    if (play_index >= field(0, F_VALUE)) fatal($sformatf("%s: the checks while held ran to stream cycle %0d", what, play_index));
+
+    wait (play_index >= field(0, F_VALUE));
+    config_moving = 1'b1;
+    set_hold(32'h0);
+    wait_status(S_CFG_PEND, 1'b0, 400, what);
+    config_moving = 1'b0;
+    wait_status(S_HELD, 1'b0, 400, what);
+    held_allowed = 1'b0;
+  endtask
+
   task automatic run_overflow();
-    logic [31:0] windows, drops, updates, windows_before;
+    logic [31:0] windows, drops, updates, windows_before, windows_held, drops_held;
     int from, length, worst;
     configure(0);
     expect_configured(0);
@@ -872,7 +1036,10 @@ module cid_tb;
     fork
       poller(1'b0);
       begin
-        play(0);
+        fork
+          play(0);
+          hold_full_queue(from, windows_before, windows_held, drops_held);
+        join
         poll_on = 1'b0;
       end
     join
@@ -883,7 +1050,15 @@ module cid_tb;
     read_reg(A_DROPS, drops);
     windows = windows - windows_before;
     note($sformatf("windows %0d, drops %0d, updates %0d, highest level read %0d", windows, drops, updates, level_max));
-    if (windows + drops != field(0, F_WINDOWS)) error($sformatf("WINDOWS %0d and DROPS %0d do not add up to the %0d windows sent", windows, drops, field(0, F_WINDOWS)));
+
+    // every window is written, dropped or held: those before the hold
+    // within the plan's range, and those after its release exactly
+    if (windows + drops - windows_held - drops_held != field(0, F_WINDOWS))
+      error($sformatf("WINDOWS %0d and DROPS %0d rose by %0d after the hold, the %0d windows sent after it",
+                      windows, drops, windows + drops - windows_held - drops_held, field(0, F_WINDOWS)));
+    if (windows_held + drops_held < field(0, F_AFTER) || windows_held + drops_held > field(0, F_VALUE2))
+      error($sformatf("WINDOWS %0d and DROPS %0d when held, %0d to %0d windows were sent before the hold", windows_held,
+                      drops_held, field(0, F_AFTER), field(0, F_VALUE2)));
     if (drops == 0) error("no window was dropped");
     if (level_max != 64) error($sformatf("the highest queue LEVEL read was %0d, not 64", level_max));
     if (busy_reads == 0) error("BUSY never read high while the engine ran");
@@ -1002,6 +1177,22 @@ module cid_tb;
     if (starts != earlier) error($sformatf("%s: a kernel was sent while P is not valid", what));
   endtask
 
+  // samples with P valid while HOLD is 1 give no window and no kernel
+  task automatic held_samples(input string what);
+    logic [31:0] windows_before, value;
+    int earlier = starts;
+    read_reg(A_WINDOWS, windows_before);
+    junk_valid = 1'b1;
+    cycles(300);
+    junk_valid = 1'b0;
+    cycles(100);
+    read_reg(A_WINDOWS, value);
+    if (value != windows_before) error($sformatf("%s: WINDOWS rose by %0d while held", what, value - windows_before));
+    read_status();
+    if (status[22:16] !== 7'd0) error($sformatf("%s: LEVEL %0d while held", what, status[22:16]));
+    if (starts != earlier) error($sformatf("%s: a kernel was sent while held", what));
+  endtask
+
   task automatic run_core_reset();
     int from, length;
     bit init_done;
@@ -1049,16 +1240,31 @@ module cid_tb;
     end
     simple(1, "run after the reset in mid-pass");
 
-    // two more writes, then a reset while idle
+    // four more writes, the last two to HOLD, then a reset while idle
     set_skew(field(2, F_SKEW));
     set_delta(field(2, F_DELTA));
+    set_hold(32'h1);
+    set_hold(32'h3);
     settle(1'b1, "before the idle core reset");
+    if (status[S_HELD] !== 1'b1) error("STATUS HELD low with HOLD at 1 before the idle core reset");
     #0.37;
     core_reset(120.0);
     recover_core(init_done, "after the idle core reset");
-    if (!init_done) expect_core_cleared("after the idle core reset");
+    if (!init_done) begin
+      expect_core_cleared("after the idle core reset");
+      if (status[S_HELD] !== 1'b1) error("STATUS HELD low once the core holds the configuration again, with HOLD at 1");
+    end
     read_status();
     if (status[S_CFG_PEND] !== 1'b0) error("CFG_PEND high after the core took the configuration");
+
+    // HOLD kept its value and came back to the core with the configuration,
+    // so samples after init give no window
+    expect_reg(A_HOLD, 32'h1, "HOLD after the idle core reset");
+    if (init_done) settle(1'b1, "init after the idle core reset");
+    else init_engine("init after the idle core reset");
+    if (status[S_HELD] !== 1'b1) error("STATUS HELD low after the core reset with HOLD at 1");
+    held_samples("after the idle core reset with HOLD at 1");
+    set_hold(32'h0);
     simple(2, "run after the idle reset");
   endtask
 
@@ -1114,6 +1320,27 @@ module cid_tb;
     drain(from + field(0, F_UPDATES), 20000, "APB reset");
     expect_sequence(from, field(0, F_SEQ), "engine through two APB resets");
     check_counters(field(0, F_UPDATES), field(0, F_WINDOWS), windows_before, 0, field(0, F_FLAGS), "APB reset");
+
+    // the core keeps holding after an APB reset, until a configuration
+    // write reaches it
+    set_hold(32'h1);
+    settle(1'b1, "before the APB reset with HOLD at 1");
+    if (status[S_HELD] !== 1'b1) error("STATUS HELD low with HOLD at 1");
+    apb_reset_pulse("APB reset with HOLD at 1");
+    repeat (64) @(posedge pclk);
+    read_status();
+    if (status[S_HELD] !== 1'b1) error("STATUS HELD low after an APB reset, with the core still holding");
+    held_samples("after the APB reset with HOLD at 1");
+    set_decim(32'd64);
+    settle(1'b1, "a configuration write after the APB reset");
+    if (status[S_HELD] !== 1'b0) error("STATUS HELD high after a configuration write with HOLD at 0");
+    read_reg(A_WINDOWS, windows_before);
+    junk_valid = 1'b1;
+    cycles(300);
+    junk_valid = 1'b0;
+    cycles(100);
+    read_reg(A_WINDOWS, value);
+    if (value == windows_before) error("no window after the configuration write ended the hold");
   endtask
 
   // --------------------------------------------------------------------------
@@ -1177,6 +1404,7 @@ module cid_tb;
     expect_reg(A_DECIM, shadow_decim, what);
     expect_reg(A_SKEW, shadow_skew, what);
     expect_reg(A_DELTA, shadow_delta, what);
+    expect_reg(A_HOLD, shadow_hold, what);
   endtask
 
   task automatic run_apb_errors();
@@ -1187,13 +1415,15 @@ module cid_tb;
     read_reg(A_ID, id);
 
     // addresses
-    read_reg(12'h028, value, 1'b1);
+    read_reg(12'h02C, value, 1'b1);
+    read_reg(12'h03C, value, 1'b1);
     read_reg(12'hFFC, value, 1'b1);
     read_reg(12'h009, value, 1'b1);
     read_reg(12'h001, value, 1'b1);
     read_reg(12'h416, value, 1'b1);
-    rejected(12'h028, 32'd6, 4'hF, "write above 0x024");
-    rejected(12'h808, 32'd6, 4'hF, "write above 0x024");
+    rejected(12'h02C, 32'd6, 4'hF, "write above 0x028");
+    rejected(12'h02C, 32'd1, 4'h1, "write above 0x028");
+    rejected(12'h808, 32'd6, 4'hF, "write above 0x028");
     rejected(12'h00A, 32'd6, 4'hF, "unaligned write");
     rejected(12'h00D, 32'd64, 4'hF, "unaligned write");
     rejected(12'h017, 32'd1, 4'hF, "unaligned write");
@@ -1229,6 +1459,27 @@ module cid_tb;
     expect_reg(A_SKEW, 32'h0, "reserved SKEW bits");
     expect_reg(A_CTRL, 32'h0, "CTRL reads as 0");
     write_reg(A_CTRL, 32'h0);
+
+    // HOLD: reserved bits, strobes, CFG_PEND and HELD
+    expect_reg(A_HOLD, 32'h0, "HOLD at reset");
+    read_status();
+    if (status[S_HELD] !== 1'b0) error("STATUS HELD high with HOLD at reset");
+    write_reg(A_HOLD, 32'hFFFF_FFFF, 4'hF, 1'b0, 1'b0, 1'b1);
+    shadow_hold = 32'h1;
+    read_status();
+    if (status[S_CFG_PEND] !== 1'b1) error("CFG_PEND low just after a HOLD write");
+    expect_reg(A_HOLD, 32'h1, "reserved HOLD bits");
+    settle(1'b0, "HOLD set");
+    if (status[S_HELD] !== 1'b1) error("STATUS HELD low with HOLD at 1");
+    write_reg(A_HOLD, 32'h0000_0000, 4'b1110);
+    expect_reg(A_HOLD, 32'h1, "HOLD byte 0 not strobed");
+    write_reg(A_HOLD, 32'hFFFF_FF00, 4'b0001);
+    shadow_hold = 32'h0;
+    expect_reg(A_HOLD, 32'h0, "HOLD byte 0 strobed");
+    settle(1'b0, "HOLD cleared");
+    if (status[S_HELD] !== 1'b0) error("STATUS HELD high with HOLD at 0");
+    rejected(A_HOLD + 12'h1, 32'h1, 4'hF, "unaligned write to HOLD");
+    read_reg(A_HOLD + 12'h2, value, 1'b1);
 
     // byte strobes, each merged word checked as a whole
     set_delta(32'h0040_0000);
