@@ -225,3 +225,62 @@ are also cleared by init (no window between, at six and twelve lanes).
   ``signoff/pending`` were not compared.
 - As in run 11, the simulator of ``tools/`` alone ran three, four and twelve
   lanes.
+
+6 The Adaptation Hold at Other Lane Counts
+==========================================
+
+Release 1.2 adds HOLD to the RTL and its checks to the ``windows``,
+``overflow``, ``init_prime``, ``core_reset``, ``apb_reset`` and
+``apb_errors`` runs (Testbench Vectors, section 4). The target was run on
+commit 0a849e5 with the command below and passed at every count.
+
+::
+
+   make lanes
+
+The results by lane count are listed below. The pacing is the one of
+section 2. No hold experiment needed pacing at any count.
+
+=====  ===========  ========  =====  ==================================
+Lanes  Runs passed  Interval  Bound  Runs paced for the count
+=====  ===========  ========  =====  ==================================
+3      12 of 12     236       258    ``apb_reset``, ``rounding``
+4      12 of 12     182       204    ``apb_reset``, ``rounding``
+12     12 of 12     74        96     ``workload``
+=====  ===========  ========  =====  ==================================
+
+The hold checks printed the figures below. The six-lane row comes from the
+bench of the sign-off run ``--only lock,design,bench,mutants,coverage`` on
+commit e13e008, which has the same testbench and vectors. The release is
+counted in stream cycles from the completion of the write of HOLD = 0 to
+the cycle of the one candidate that matched. The vectors allow it 8 to 48
+cycles from the start of the write, and it came 17 to 18 cycles after the
+start at every count. The overflow columns give STATUS LEVEL, WINDOWS and
+DROPS read while held, with the queue full when HOLD was written.
+
+=====  =======  ==========  ======================  ===========  ================
+Lanes  Release  LEVEL held  WINDOWS and DROPS held  DROPS total  Longest interval
+=====  =======  ==========  ======================  ===========  ================
+3      7        63          72 and 41               57           236
+4      8        62          74 and 39               53           182
+6      8        62          79 and 34               45           128
+12     8        60          89 and 24               26           74
+=====  =======  ==========  ======================  ===========  ================
+
+While held, WINDOWS and DROPS stood still at every count. After the
+release they rose by exactly the 23 windows that the stream sends after
+it, and before it they added up to 113, within the plan's range of 111
+to 123.
+
+6.1 Not Checked
+---------------
+
+- The simulator of ``tools/`` alone ran three, four and twelve lanes, as
+  in run 11.
+- The window of 8 to 48 cycles in which a HOLD write must reach capture is
+  the testbench's allowance for the bus and the configuration handshake.
+  The specification states no such latency. A slower design fails the
+  ``windows`` run with no matching candidate.
+- The generator's checks that a wrong capture matches no candidate depend
+  only on the stream, not on the lane count, and were not repeated per
+  count.
