@@ -176,6 +176,8 @@ ECO := $(FLOW)/eco
 route: $(FLOW)/route.odb
 
 ifeq ($(FLOW_MODE),full)
+START_FILES :=
+
 $(FLOW)/stamps/route.sha: $(FLOW)/groute.odb FORCE
 	$(call stamp,$< $(LAYOUT_COMMON) flow/droute.tcl,$(LAYOUT_VERSION) $(FLOW_THREADS))
 
@@ -206,6 +208,8 @@ $(FLOW)/route.odb: $(FLOW)/stamps/route.sha
 	  ECO_CHAINS_IN=$(abspath $(BASE_FLOW)/scan_chains.tsv))
 
 # The outline and the bit-slice sites are release 1.1's.
+START_FILES := $(FLOW)/floorplan.def $(FLOW)/slices.tsv
+
 $(FLOW)/floorplan.def $(FLOW)/slices.tsv: $(FLOW)/%: $(BASE_FLOW)/final/cid.odb
 	@mkdir -p $(FLOW)
 	@cp $(BASE_FLOW)/$* $@
@@ -223,7 +227,7 @@ compare:
 # --------------------------------------------------------------------------
 FINAL := $(FLOW)/final
 
-finish: $(FINAL)/cid.gds
+finish: $(FINAL)/cid.gds $(START_FILES)
 
 $(FLOW)/stamps/finish.sha: $(FLOW)/route.odb FORCE
 	$(call stamp,$< $(LAYOUT_COMMON) flow/finish.tcl,$(LAYOUT_VERSION) $(FLOW_THREADS))

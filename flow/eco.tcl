@@ -150,9 +150,17 @@ proc reference_net {reference} {
             return $net
         }
         port {
+            # Logic reads an input behind its port buffer.
             set bterm [$::block findBTerm $first]
             if {$bterm eq "NULL"} { error "no port $first" }
-            return [$bterm getNet]
+            set net [$bterm getNet]
+            foreach load [loads_of $net] {
+                set inst [$load getInst]
+                if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+                    return [[find_iterm $inst Y] getNet]
+                }
+            }
+            error "input $first has no port buffer"
         }
         const {
             return [tie_net $first]
