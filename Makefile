@@ -274,13 +274,20 @@ $(IMAGES)/final.png: $(FINAL)/cid.odb flow/image.tcl
 $(IMAGES)/%.png: $(FLOW)/%.odb flow/image.tcl
 	$(call draw,$(FLOW)/$*.def)
 
-# The small picture of the README, committed with each run record.
-picture: $(FINAL)/cid.odb flow/image.tcl
-	@mkdir -p doc/images
+# The README's layout and floorplan pictures, committed with each run
+# record. The floorplan picture needs Qt's fonts, which KLayout loads only
+# with its GUI application, so it runs with -z on the offscreen platform
+# rather than with -zz.
+picture: $(FINAL)/cid.odb flow/image.tcl flow/floorplan_image.py
+	@mkdir -p doc/images $(FLOW)/logs
 	@FLOW_BUILD_DIR=$(abspath $(FLOW)) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=$(FLOW_THREADS) \
 	 IMAGE_DEF=$(FINAL)/cid.def IMAGE_FILE=doc/images/cid_layout.png IMAGE_RESOLUTION=0.4 QT_QPA_PLATFORM=offscreen \
 	 openroad -exit flow/image.tcl > $(FLOW)/logs/image_picture.log 2>&1 \
 	 || { tail -n 20 $(FLOW)/logs/image_picture.log; exit 1; }
+	@QT_QPA_PLATFORM=offscreen klayout -z -r flow/floorplan_image.py \
+	   -rd def_file=$(FINAL)/cid.def -rd lefs="$(GDS_LEFS)" \
+	   -rd out=doc/images/cid_floorplan.png > $(FLOW)/logs/image_floorplan.log 2>&1 \
+	   || { tail -n 20 $(FLOW)/logs/image_floorplan.log; exit 1; }
 
 # --------------------------------------------------------------------------
 # Flow criteria
