@@ -333,9 +333,9 @@ handshake (section 6.3), ``CFG_PEND`` covers it, and the ordering rules of
 section 5 apply to it. Each change of the core's copy is a break (section
 3.2), so the first window after a hold is taken once F samples have
 followed its end. A write that leaves ``HOLD`` at its value changes
-nothing in capture. A window that capture took before the change reached
-the core is still in the assembly register and goes to the queue as
-usual, or is dropped and counted at a full queue.
+nothing in capture. A window that capture took in the cycles before the
+change reached the core may still be in the assembly register, and it goes
+to the queue as usual, or is dropped and counted at a full queue.
 
 An update pass needs its window and the next one (section 2.5). The last
 window taken before a hold therefore stays in the broadcast unit until the
@@ -636,7 +636,66 @@ with its own parasitics around it, can read hold inside the block a few
 picoseconds worse, and should keep its own allowance for that
 (integration notes, section 3.3).
 
-10 Revision History
+10 ECO of Release 1.2
+=====================
+
+10.1 Start
+----------
+
+Release 1.2 is laid into the routed layout of release 1.1 (commit
+e69c769) as a functional ECO, so that the closed layout is not laid out
+again. The start database is rebuilt from that commit's own files and
+Makefile at eight threads, which gives the signed-off layout byte for
+byte. The outline, the pins and their order, the place of every start
+cell and the clock tree are kept, and the sign-off command's frozen check
+holds them against the start.
+
+10.2 Patch
+----------
+
+The old and the new RTL are synthesized with the same settings. Every
+input of a register, clock gate, macro and output port that both netlists
+have is compared in one combinational miter, with the registers, macros
+and ports as shared free inputs, and SAT sweeping proves which inputs are
+equal. Random simulation at several densities of ones is not enough for
+this: it missed 209 of the 272 changed inputs, whose difference shows for
+one address or one value of ``HOLD`` alone.
+
+Each changed input, and each input of a new register, takes its cone from
+the new netlist. A gate of that cone whose output a second miter proves
+equal to a net of the layout is taken from the layout, and every other
+gate is copied. The layout's own netlist is searched rather than the old
+synthesized one, because repair has moved inverters across some of the
+synthesized gates. A changed input is cut where its old logic ends, so
+buffers that serve only that input stay in front of it. Logic that then
+drives nothing is removed. The registers keep their names, and the
+equivalence of the final netlist with the new synthesized netlist,
+register by register, is the test that the patch took the whole change.
+
+10.3 Placement, clocks and scan
+-------------------------------
+
+A new cell is first placed at the centre of the cells that it connects to,
+and then legalized into free sites with every start cell locked. A new
+register becomes a scan flop. Its clock comes from the leaf net of the
+nearest flop on its own branch of the tree (its clock port or clock gate),
+its scan enable from the net of that same flop, and it joins that flop's
+chain right behind it. A removed register leaves its chain, and its
+successor takes its scan input. The chains keep their clocks, and the 15
+clk_core chains stay within 5% of one another in length.
+
+10.4 Repair and routing
+-----------------------
+
+The patch is applied inside an incremental global route. Design rule,
+setup and hold repair then work on the patched nets alone: every start
+cell is marked as not to be touched and stays locked, so repair may only
+resize patch cells and buffer patched nets. The margins are those of the
+full flow (10 ps setup, 7 ps hold, section 9.2). Nets whose pins changed
+lose their wires and are routed again, and every other net keeps its
+wires. Fill, extraction and the GDS follow as in the full flow.
+
+11 Revision History
 ===================
 
 The releases of this specification are listed below.
@@ -650,5 +709,6 @@ Release  Change
 1.2      adaptation hold (section 3.4): register ``HOLD`` at 0x028, ``STATUS``
          bit 5 ``HELD``, ``ID`` version 0x02, and a change of ``HOLD`` as a
          break (section 3.2). Lane 0 no longer stores the u of row 0, which
-         no column reads. With ``HOLD`` at 0 the function is that of 1.1
+         no column reads. With ``HOLD`` at 0 the function is that of 1.1.
+         Laid into the release 1.1 layout by ECO (section 10)
 =======  ==========================================================================
