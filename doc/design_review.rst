@@ -221,3 +221,58 @@ four, six and twelve lanes.
      - low
      - The specification's wording was corrected (section 5).
      - not applicable
+
+4 Review of Release 1.2
+=======================
+
+The adaptation hold of release 1.2 was reviewed the same way, apart from
+the RTL's authors, from the requirements, the customer's request and the
+documents. The RTL with ``HOLD`` at 0 ran beside release 1.1's RTL on
+random APB traffic to every other offset, both resets, gaps in the sample
+stream and kernel stalls (nine seeds of 200 to 400 us), and every output
+agreed apart from the version in ``ID``. A copy that also removed the
+unread store from every lane, not only lane 0, failed that comparison, so
+it can fail. The cases below were simulated. None needs an RTL change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 30 12
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - H1
+     - HOLD at 1, an APB reset, then CLEAR alone: the command carries the
+       whole configuration, now with HOLD at 0, so the core stops holding,
+       while the ordering table said that only a configuration write does.
+     - low
+     - The interface specification's ordering row now names a command too
+       (section 5). The RTL keeps release 1.1's rule that commands carry
+       the configuration.
+     - not covered by a testbench run
+   * - H2
+     - The first STATUS read after an APB reset returns a zero copy, so
+       HELD reads 0 while the core still holds.
+     - low
+     - The interface specification now says that the copy reads zero after
+       either reset until the first status transfer (section 4).
+     - not covered; ``apb_reset`` reads STATUS after 64 pclk cycles
+   * - H3
+     - After a HOLD write, the read that first shows CFG_PEND low can still
+       show HELD at 0, for up to one status renewal.
+     - low
+     - The interface specification now says so, and that software polls
+       HELD itself (section 4).
+     - not covered by a testbench run
+   * - H4
+     - A design that drops the window in assembly when HOLD rises, instead
+       of writing it, passes every run. The case needs HOLD to reach the
+       core within a cycle or two of a take, which an APB write through the
+       crossing cannot aim at.
+     - low
+     - None in the RTL, which writes the window (specification, section
+       3.4). A sweep of the write's offset against the takes would cover
+       it.
+     - not covered; listed as a gap of the testbench

@@ -123,8 +123,10 @@ Bits   Name         Meaning
 
 STATUS bits 0, 1, 5, 13:8 and 22:16 and the three counters are a copy that
 the core sends over the status handshake. The copy is renewed every 18
-pclk cycles, and a read returns the newest copy. After a core reset the
-copy reads zero until the first transfer completes. The sticky flags and
+pclk cycles, and a read returns the newest copy. After a core reset or an
+APB reset the copy reads zero until the first transfer completes. HELD
+follows CFG_PEND's fall within one renewal, so software that waits for the
+hold to act polls HELD itself. The sticky flags and
 ``UPDATES`` are cleared by init, and the sticky flags and all counters by
 CLEAR and by a core reset.
 
@@ -202,8 +204,10 @@ core reset with HOLD at 1                 HOLD keeps its value; the core's copy 
                                           is taken either way, since P is invalid until init
 APB reset alone                           registers return to their reset values; the engine runs
                                           on with its own copy; nothing is sent to the core
-APB reset with HOLD at 1                  HOLD reads 0, but the core keeps holding and HELD reads
-                                          1 until the next configuration write reaches the core
+APB reset with HOLD at 1                  HOLD reads 0, but the core keeps holding until the next
+                                          configuration write or command reaches the core, since
+                                          a command carries the whole configuration; HELD reads 1
+                                          from the first status transfer after the reset
 transfer in the first pclk cycle after    apb_pready stays low until the slave's synchronized
 presetn rises                             reset has ended, then the transfer completes
 samples in the first clk_core cycle       ignored, since P is invalid until the next init
