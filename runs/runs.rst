@@ -51,6 +51,14 @@ Run   Change                             Reached         WNS (ps)   TNS (ps)   H
       of commit e69c769
 20    whole sign-off of commit 841be49   sign-off        +25.1      0          +5.6     0         0 (deck)     11,566
       on a new machine, clean checkout
+21    release 1.2 by ECO on release      finish, views   +19.3      0          +6.5     0         0            11,564
+      1.1's routed layout
+22    release 1.2 RTL laid out from the  global route    +19.9 est  0          +8.7     0         not run      11,684
+      floorplan, for comparison
+23    whole sign-off from a clean        sign-off        +24.8      0          +5.8     0         0 (deck)     11,564
+      checkout, commit 78d4fc0
+24    release bars on the build of run   sign-off        see        see        see      0         see record   11,564
+      23, commit of release 1.2                          record     record     record
 ====  =================================  ==============  =========  =========  =======  ========  ===========  ==================
 
 The layout tool's logs of runs 1 to 8 were not kept, so those rows carry
@@ -61,7 +69,9 @@ whose rows give the sign-off command's figures. Runs 14 to 17 share one
 record (``runs/run14_hold_recovery.rst``); the databases of run 16 were
 overwritten by run 17, so its figures are lost. Runs 18, 19 and 20 have
 their own (``runs/run18_signoff.rst``, ``runs/run19_release.rst``,
-``runs/run20_signoff.rst``).
+``runs/run20_signoff.rst``). Runs 21 to 23, the ECO of release 1.2, its
+comparison and its sign-off, share one record (``runs/run21_eco.rst``),
+and run 24 has its own (``runs/run24_release.rst``).
 
 2 Decisions of Runs 1 to 8
 ==========================
