@@ -8,9 +8,11 @@ cid: Integration Notes
 ``cid`` is delivered as one hardened block for the read-channel top. It is
 placed flat on ASAP7, with twelve 64 x 64 register files and one 64 x 256
 RAM inside, and has no power domain or level of hierarchy of its own. The
-outline is 200.826 x 125.280 um. The views come from the layout of flow
-run 15, which sign-off run 18 rebuilt byte for byte from a clean checkout
-and signed off (SIGNOFF PASS). That layout is release 1.1's.
+outline is 200.826 x 125.280 um. The views come from the layout of ECO
+run 21, which sign-off run 23 rebuilt byte for byte from a clean checkout
+and signed off (SIGNOFF PASS). That layout is release 1.2's: release
+1.1's routed layout with the adaptation hold laid in, with the same
+outline, pins and clock tree.
 
 The ports are listed below with their clocks, sides, pin layers and
 budgets. Budgets count from the mean clock arrival at the block's
@@ -68,7 +70,9 @@ File                   Content and origin
 
 ``make check-views`` holds the views to the netlist, the layout and flat
 timing (Project Checks, section 1). Its results on the views of run 15's
-layout are quoted in the sections below.
+layout (release 1.1) are quoted in the sections below. On the views of
+release 1.2 it passed again after sign-off run 23, and those figures were
+not copied here.
 
 2.1 Layout and Abstract
 -----------------------
@@ -190,18 +194,18 @@ since that would remove those bounds.
 
 The insertion delay is the mean clock arrival at the block's registers,
 from the clock port, with the macros, clock gates and dividers left out
-as sinks. Sign-off run 18 measured it as below, the same in both modes.
+as sinks. Sign-off run 23 measured it as below, the same in both modes.
 
 ========  ========  ========  ========
 Clock     SS        TT        FF
 ========  ========  ========  ========
-clk_core  262.6 ps  195.8 ps  158.1 ps
-pclk      104.2 ps  76.6 ps   60.5 ps
+clk_core  262.8 ps  195.9 ps  158.2 ps
+pclk      104.8 ps  77.0 ps   60.8 ps
 ========  ========  ========  ========
 
-The views session of ``make views`` measured 262.6, 195.5 and 157.6 ps
-for ``clk_core`` and 105.2, 77.2 and 60.9 ps for ``pclk`` on the flow's
-own extraction. Run 18 read a clock skew of 14.9 ps on ``clk_core``.
+The views session of ``make views`` measured 262.8, 195.6 and 157.7 ps
+for ``clk_core`` and 105.8, 77.6 and 61.2 ps for ``pclk`` on the flow's
+own extraction. Run 23 read a clock skew of 15.0 ps on ``clk_core``.
 
 The port budgets count from this arrival. Data may reach ``smp_*`` up to
 482 ps after the clock edge at the block's registers, which is 482 ps
@@ -210,7 +214,7 @@ plus the insertion delay after the edge at the ``clk_core`` pin, and
 clock should therefore reach its own registers on these interfaces about
 one insertion delay later than the block's clock pin, or the difference
 comes out of the top's own share of the cycle. The models carry the
-delay as clock tree arcs, 245.1 ps (earliest) to 276.3 ps (latest) at SS
+delay as clock tree arcs, 245.2 ps (earliest) to 276.5 ps (latest) at SS
 with 40 ps of slew at the pin.
 
 3.3 Hold inside the Block
@@ -219,8 +223,7 @@ with 40 ps of slew at the pin.
 Hold repair pads every fast-corner endpoint to 7 ps on its global-route
 estimates, a margin that covers the largest loss seen between those
 estimates and the extracted layout (specification, section 9.2). Sign-off
-run 18 read +5.6 ps on the worst path, from the input ``smp_data[33]``,
-with 82 endpoints under 10 ps. The margin covers the
+run 23 read +5.8 ps on the worst path. The margin covers the
 block's own analysis only. A top that times the block flat, with its own
 wires around and over it, can read hold inside the block a few
 picoseconds worse and should keep an allowance of its own, or time the
@@ -300,7 +303,7 @@ VDD and VSS are the block's M9 straps: 1.6 um wide at a pitch of 10.8 um,
 running north to south over the whole core (18 for VDD, 19 for VSS). The
 top must connect to them on M9 or from the Pad layer above.
 
-Sign-off run 18 read a static IR drop of 0.36% (2.5 mV) of 0.63 V at
+Sign-off run 23 read a static IR drop of 0.36% (2.5 mV) of 0.63 V at
 100.2 mW, the power of the testbench's workload at the typical corner
 with the specified 1.5 mW for each bank and 2.0 mW for the queue. The
 limit is 3% per rail. The drop was read with every M9 pin shape held at
