@@ -9,7 +9,7 @@
 module cdc_reset_proof (
     input logic         pclk,
     input logic         prst,
-    input logic [63:0]  cfg_word,
+    input logic [64:0]  cfg_word,
     input logic         cfg_written,
     input logic         cmd_init_p,
     input logic         cmd_clear_p,
@@ -50,6 +50,7 @@ module cdc_reset_proof (
         logic         cfg_pending;
         logic         status_p_valid;
         logic         status_busy;
+        logic         status_held;
         logic [5:0]   status_sticky;
         logic [6:0]   status_level;
         logic [31:0]  status_updates;
@@ -60,6 +61,7 @@ module cdc_reset_proof (
         logic [5:0]   cfg_skew0;
         logic [5:0]   cfg_skew1;
         logic [31:0]  cfg_delta;
+        logic         cfg_hold;
         logic         cfg_ready;
         logic         cmd_init;
         logic         cmd_clear;
@@ -81,6 +83,7 @@ module cdc_reset_proof (
         .cfg_pending    (gold_crossing.cfg_pending),
         .status_p_valid (gold_crossing.status_p_valid),
         .status_busy    (gold_crossing.status_busy),
+        .status_held    (gold_crossing.status_held),
         .status_sticky  (gold_crossing.status_sticky),
         .status_level   (gold_crossing.status_level),
         .status_updates (gold_crossing.status_updates),
@@ -93,6 +96,7 @@ module cdc_reset_proof (
         .cfg_skew0      (gold_crossing.cfg_skew0),
         .cfg_skew1      (gold_crossing.cfg_skew1),
         .cfg_delta      (gold_crossing.cfg_delta),
+        .cfg_hold       (gold_crossing.cfg_hold),
         .cfg_ready      (gold_crossing.cfg_ready),
         .cmd_init       (gold_crossing.cmd_init),
         .cmd_clear      (gold_crossing.cmd_clear),
@@ -117,6 +121,7 @@ module cdc_reset_proof (
         .cfg_pending    (mutant_crossing.cfg_pending),
         .status_p_valid (mutant_crossing.status_p_valid),
         .status_busy    (mutant_crossing.status_busy),
+        .status_held    (mutant_crossing.status_held),
         .status_sticky  (mutant_crossing.status_sticky),
         .status_level   (mutant_crossing.status_level),
         .status_updates (mutant_crossing.status_updates),
@@ -129,6 +134,7 @@ module cdc_reset_proof (
         .cfg_skew0      (mutant_crossing.cfg_skew0),
         .cfg_skew1      (mutant_crossing.cfg_skew1),
         .cfg_delta      (mutant_crossing.cfg_delta),
+        .cfg_hold       (mutant_crossing.cfg_hold),
         .cfg_ready      (mutant_crossing.cfg_ready),
         .cmd_init       (mutant_crossing.cmd_init),
         .cmd_clear      (mutant_crossing.cmd_clear),

@@ -10,14 +10,18 @@ PROOF_PYTHON   = PYTHONDONTWRITEBYTECODE=1 python3
 proof_comma := ,
 proof_space := $(subst x, ,x)
 
-PROOFS := cdc_reset sequencer_start lane_store broadcast_valid
+# Release 1.1, whose lane 0 still has store_q[0]
+PROOF_RELEASE := e69c769
+
+PROOFS := cdc_reset sequencer_start lane_store lane_release broadcast_valid
 
 .PHONY: proofs proof-runs
 
 # --------------------------------------------------------------------------
 # Sources of each proof
 # --------------------------------------------------------------------------
-# Files in compile order, then the arguments that make the second copy.
+# Files in compile order, then the arguments that make the second copy. A
+# proof with a commit takes its RTL from that commit.
 PROOF_FILES_cdc_reset := rtl/cid_sync.sv rtl/cid_cdc.sv rtl/cid_sequencer.sv proofs/clock_gate_cell.sv \
                          rtl/cid_clock_gate.sv sim/fakeram7_64x256.v rtl/cid_queue_ram.sv rtl/cid_queue.sv
 PROOF_COPY_cdc_reset  := --mutation cdc_reset --rename cid_cdc_mutant
@@ -25,11 +29,16 @@ PROOF_COPY_cdc_reset  := --mutation cdc_reset --rename cid_cdc_mutant
 PROOF_FILES_sequencer_start := rtl/cid_sequencer.sv
 PROOF_COPY_sequencer_start  := --mutation sequencer_start --rename cid_sequencer_mutant
 
-PROOF_FILES_lane_store := proofs/clock_gate_cell.sv rtl/cid_clock_gate.sv proofs/register_file_cut.sv rtl/cid_bank.sv \
-                          rtl/cid_booth.sv rtl/cid_compress.sv rtl/cid_sequencer.sv rtl/cid_lane.sv \
-                          proofs/lane_miter.svh
-PROOF_COPY_lane_store  := --mutation lane_store --rename cid_lane_mutant
-PROOF_TASKS_lane_store := prove prove_control prove_reset reject
+PROOF_FILES_lane_store  := proofs/clock_gate_cell.sv rtl/cid_clock_gate.sv proofs/register_file_cut.sv rtl/cid_bank.sv \
+                           rtl/cid_booth.sv rtl/cid_compress.sv rtl/cid_sequencer.sv rtl/cid_lane.sv \
+                           proofs/lane_miter.svh
+PROOF_COMMIT_lane_store := $(PROOF_RELEASE)
+PROOF_COPY_lane_store   := --mutation lane_store --commit $(PROOF_RELEASE) --rename cid_lane_mutant
+PROOF_TASKS_lane_store  := prove prove_control prove_reset reject
+
+PROOF_FILES_lane_release := $(PROOF_FILES_lane_store)
+PROOF_COPY_lane_release  := --source rtl/cid_lane.sv --module cid_lane --commit $(PROOF_RELEASE) --rename cid_lane_release
+PROOF_TASKS_lane_release := prove prove_control prove_reset reject
 
 PROOF_FILES_broadcast_valid := proofs/clock_gate_cell.sv rtl/cid_clock_gate.sv rtl/cid_booth.sv rtl/cid_compress.sv \
                                rtl/cid_sequencer.sv rtl/cid_broadcast.sv
@@ -41,7 +50,11 @@ PROOF_COPY_broadcast_valid  := --mutation broadcast_valid --rename cid_broadcast
 # The folder is made again on every run, so that the copy follows the RTL.
 $(PROOF_BUILD)/%/src/files.f: FORCE
 	@rm -rf $(PROOF_BUILD)/$* && mkdir -p $(PROOF_BUILD)/$*/src
-	@cp $(PROOF_FILES_$*) proofs/$*.sv $(PROOF_BUILD)/$*/src/
+	@cp proofs/$*.sv $(filter proofs/%,$(PROOF_FILES_$*)) $(PROOF_BUILD)/$*/src/
+	@for file in $(filter-out proofs/%,$(PROOF_FILES_$*)); do \
+	   $(if $(PROOF_COMMIT_$*),git show $(PROOF_COMMIT_$*):$$file,cat $$file) \
+	     > $(PROOF_BUILD)/$*/src/$$(basename $$file) || exit 1; \
+	 done
 	@$(PROOF_PYTHON) proofs/mutate.py $(PROOF_COPY_$*) --out-dir $(PROOF_BUILD)/$*/src > $(PROOF_BUILD)/$*/copy.txt
 	@cat $(PROOF_BUILD)/$*/copy.txt
 	@{ echo "-I ."; \
