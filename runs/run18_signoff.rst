@@ -98,9 +98,12 @@ The four control survivors are below. For each, a copy of the RTL with the
 mutant switched on ran all twelve testbench runs in the simulator and in
 Verilator, and a bounded and inductive proof compared the mutated logic
 with the original under free inputs. Each proof was also run once with a
-false property added, which it rejected. None of the four can be caught by
-new vectors for an existing run: the testbench is locked and the lengths
-of its resets are written in it, not read from the vectors.
+false property added, which it rejected. Proofs of the four, each with
+its false property, are now kept in ``proofs/`` and rerun by ``make -f
+proofs/proofs.mk proofs``. The Mutant Proofs page, section 1, gives their
+results on release 1.1 and on release 1.2's RTL. None of the four can be
+caught by new vectors for an existing run: the testbench is locked and
+the lengths of its resets are written in it, not read from the vectors.
 
 ``rtl/cid_cdc.sv`` line 231, the core reset stuck at 1 in the logic of ``cmd_init``
    The two command registers lose their reset and keep loading
@@ -154,5 +157,6 @@ of 26 of 30 and 14 of 20.
   simulation and scan-DEF checks do, on the delivered netlist.
 - Power and IR drop stay estimates on the macros' typical-only views.
 - The DRC deck ran on 55 of the die's 273 windows, as in run 12.
-- The mutant proofs of section 3 ran outside the project, in a scratch
-  folder; their scripts are not kept.
+- The mutant proofs of section 3 first ran in a scratch folder. They
+  were written again in ``proofs/``, and the Mutant Proofs page, section
+  2, lists what they leave out.
