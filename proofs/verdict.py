@@ -67,7 +67,8 @@ def main():
     if failures:
         lines.append("PROOFS FAIL: %d of %d proofs not closed" % (failures, len(args.proofs)))
     else:
-        lines.append("PROOFS PASS: %d proofs closed, each with its false property rejected" % len(args.proofs))
+        lines.append("PROOFS PASS: %d of %d proofs closed, each with its false property rejected"
+                     % (len(args.proofs), len(args.proofs)))
 
     with open(args.summary, "w") as out:
         out.write("\n".join(lines) + "\n")
