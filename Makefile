@@ -15,6 +15,7 @@ endif
 include tools/tools.mk
 include checks/checks.mk
 include checks/lanes.mk
+include proofs/proofs.mk
 
 LANES        ?= 6
 FLOW_THREADS ?= 8
