@@ -2,13 +2,14 @@
 cid: Release 1.2
 ==========================================================
 
-Release 1.2 of ``cid`` adds the adaptation hold: the register ``HOLD``
-stops window capture across servo fields and media defects without losing
-P or the weights (specification, section 3.4). The change was laid into
-the routed layout of release 1.1 (commit e69c769) as a functional ECO, so
-that no cell of release 1.1 moved or changed size (specification, section
-10). It is signed off by sign-off run 23 and by the release sign-off run
-24.
+Release 1.2 of ``cid`` is commit 20caee0. It adds the adaptation hold: the
+register ``HOLD`` stops window capture across servo fields and media
+defects without losing P or the weights (specification, section 3.4). The
+change was laid into the routed layout of release 1.1 (commit e69c769) as
+a functional ECO, so that no cell of release 1.1 moved or changed size
+(specification, section 10). It is signed off by sign-off run 23 and by
+the release sign-off run 24. Later commits add records, the kept mutant
+proofs and corrections of the documents only.
 
 1 Changes
 =========
@@ -29,6 +30,8 @@ model and testbench             ``model/``, ``tests/cases/``, ``tb/cid_tb.sv``; 
 ECO on the release 1.1 layout   ``make base``, ``flow/eco_diff.py``, ``flow/eco.tcl``,
                                 ``flow/eco_frozen.py``; frozen table ``signoff/cid.eco.toml``
 floorplan picture               ``flow/floorplan_image.py``, ``doc/images/cid_floorplan.png``
+mutant survivor proofs          ``proofs/``, ``make proofs``: five proofs, each with a false
+                                property that must be rejected, on release 1.1's and 1.2's RTL
 review of the change            design review, section 4 (H1 to H4)
 ==============================  ================================================================
 
@@ -39,13 +42,15 @@ Run 23 is the whole sign-off of commit 78d4fc0 from a clean checkout,
 which holds every change of the RTL, the bench and the layout. It wrote
 the figures of ``runs/signoff.csv``. The commits after it change only
 records, documents and pictures. Run 24 is the release sign-off on the
-release commit. Their verdicts are given below.
+release commit, in the same clone. A clean clone of the release commit
+also passed ``.ci/run``. Their verdicts are given below.
 
 ==================================  ======================  ====================================
 Command                             Verdict                 Record
 ==================================  ======================  ====================================
 ``make signoff`` (78d4fc0)          SIGNOFF PASS            run 21 record, section 3 (run 23)
-``make signoff-release``            see run 24 record       run 24 record
+``make signoff-release`` (20caee0)  SIGNOFF PASS (release)  run 24 record
+``.ci/run`` (20caee0)               pass, 2,834 s           run 24 record
 ==================================  ======================  ====================================
 
 The figures of release 1.1 and 1.2 are compared below (run 21 record,
@@ -92,10 +97,15 @@ or limits of what was checked.
   core. The testbench allows 8 to 48 stream cycles for ``HOLD``.
 - The router moved wires of 507 nets beside the 1,391 whose pins changed,
   so the wire length grew by 2.4%. The shift-mode setup slack fell by
-  30.3 ps, and its cause was not analysed.
+  30.3 ps, because the patch added six loads to the port buffer of
+  ``apb_paddr[2]``, which the ECO may not resize (run 21 record, section
+  3).
 - The three control-logic mutant survivors cannot be caught by the
   testbench: one changes no output, and two act only under a core reset
-  shorter than the specified 64 ns (run 18 record, section 3).
+  shorter than the specified 64 ns (run 18 record, section 3). Their
+  proofs are kept in ``proofs/`` and pass on both releases. Lane 0's
+  equality with release 1.1 is proved only with no core reset after
+  power-up (``proofs/README.rst``).
 - Power and IR drop rest on the macros' typical-only views, and the DRC
   deck ran on 55 of the die's 273 windows.
 - Only six lanes are hardened. The testbench runs at 3, 4 and 12 lanes on

@@ -163,7 +163,11 @@ The sign-off command counts 1,898 nets rerouted, more than the 1,391 whose
 pins changed, because the router also moved wires of neighbouring nets to
 fit the new ones. That is also why the wire length grew by 2.4% while the
 cells grew by 70. The shift-mode setup slack fell by 30.3 ps and stays
-large. Its worst path was not traced.
+large. Its worst path is the same in both releases, from ``apb_paddr[2]``
+to ``u_regs.prdata_q[11]``. The patched decode reads ``apb_paddr[2]``
+behind its port buffer ``input5``, which now drives 16 loads (10.29 fF)
+instead of 10 (6.73 fF), and its slower edge costs every path from that
+input. Design rule repair left the buffer alone, since it is a start cell.
 
 The mutant draw changed with the RTL. The lane 0 survivor of run 18
 (``store_q[0]``) is gone with those registers, so control logic catches 17
@@ -178,8 +182,6 @@ record, section 3).
   equiv`` and in the sign-off command's equiv and rtl checks.
 - A patch that the miter cannot decide is copied rather than reused, so
   an undecided point costs cells, not correctness.
-- The cause of the 30.3 ps loss of shift-mode setup slack was not
-  analysed.
 - Power and IR drop stay estimates on the macros' typical-only views, and
   the DRC deck ran on 55 of the die's 273 windows.
 - Run 22's figures come from the flow's own timing at global route, not

@@ -57,8 +57,8 @@ Run   Change                             Reached         WNS (ps)   TNS (ps)   H
       floorplan, for comparison
 23    whole sign-off from a clean        sign-off        +24.8      0          +5.8     0         0 (deck)     11,564
       checkout, commit 78d4fc0
-24    release bars on the build of run   sign-off        see        see        see      0         see record   11,564
-      23, commit of release 1.2                          record     record     record
+24    release bars on the build of run   sign-off        +24.8      0          +5.8     0         0 (deck)     11,564
+      23, commit 20caee0 (release 1.2)
 ====  =================================  ==============  =========  =========  =======  ========  ===========  ==================
 
 The layout tool's logs of runs 1 to 8 were not kept, so those rows carry

@@ -24,7 +24,9 @@ which adds the adaptation hold (register `HOLD`, specification section
 (specification, section 10): 526 cells added, 456 removed, none of release
 1.1's cells moved or resized. The whole sign-off run 23, on commit 78d4fc0
 from a clean checkout, ended SIGNOFF PASS with the frozen check passing
-(`runs/run21_eco.rst`). Release 1.1 is commit e69c769
+(`runs/run21_eco.rst`). Release 1.2 is commit 20caee0, and the release
+sign-off run 24 on it ended SIGNOFF PASS under the release bars
+(`runs/run24_release.rst`). Release 1.1 is commit e69c769
 (`doc/release_1.1.rst`) and release 1.0 commit a478b0a
 (`doc/release_1.0.rst`).
 
@@ -68,7 +70,7 @@ Release 1.2 changes the RTL for the adaptation hold and keeps the outline
 release and holds the hold's checks; `tb/pending` lists no failing bench
 item. Sign-off run 23 passed every check, and nothing stands in a pending
 list. Its figures are recorded in `runs/signoff.csv`, and the release
-sign-off of run 24 is recorded in `runs/run24_release.rst`. Four mutants
+sign-off of run 24 matched all of them. Four mutants
 of the draw survive over all modules and three in control logic, within
 the bars (run 12 record, section 3; run 18 record, section 3). A review
 of the change found four low faults of the documents and the testbench,
@@ -114,6 +116,7 @@ those four tools; the rest of the project is tool-neutral.
 | `make signoff` | everything from a clean checkout, the whole sign-off run and the project's own checks |
 | `make signoff-release` | the whole sign-off under the release bars, on the same build; an open item fails it |
 | `make checks` | the project's own checks (`checks/README.rst`) |
+| `make proofs` | the proofs behind the control-logic mutant survivors, each with a false property that must be rejected (`proofs/README.rst`) |
 | `make lanes` | every testbench run on the RTL at 3, 4 and 12 lanes, with vectors paced for each count, and the update interval against its bound; outside CI |
 
 `build/` is made by the first command; make it a link to a cache folder to
