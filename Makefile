@@ -142,7 +142,8 @@ $(FLOW)/floorplan.odb: $(FLOW)/stamps/floorplan.sha
 place: $(FLOW)/place.odb
 
 $(FLOW)/stamps/place.sha: $(FLOW)/floorplan.odb FORCE
-	$(call stamp,$< $(LAYOUT_COMMON) flow/place.tcl flow/slices.tcl flow/scan_common.tcl flow/scan_stitch.tcl,$(LAYOUT_VERSION) $(FLOW_THREADS))
+	$(call stamp,$< $(LAYOUT_COMMON) flow/place.tcl flow/slices.tcl flow/scan_common.tcl flow/scan_stitch.tcl \
+	  flow/spares.tcl flow/spare_plan.py flow/spare_mix.tsv,$(LAYOUT_VERSION) $(FLOW_THREADS))
 
 $(FLOW)/place.odb: $(FLOW)/stamps/place.sha
 	$(call run_stage,place)

@@ -33,6 +33,12 @@ estimate_parasitics -placement
 repair_design -case_ports
 repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_L/H
+
+# --------------------------------------------------------------------------
+# Spare groups
+# --------------------------------------------------------------------------
+source $flow_dir/spares.tcl
+
 detailed_placement
 repair_timing -setup -setup_margin $setup_margin -skip_vt_swap
 detailed_placement

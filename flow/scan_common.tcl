@@ -45,6 +45,7 @@ proc scan_flops {} {
     set apb  {}
     foreach inst [$::block getInsts] {
         if {![string match SDF* [[$inst getMaster] getName]]} continue
+        if {[string match $::spare_prefix* [$inst getName]]} continue
         set clock [clock_port [[$inst findITerm CLK] getNet]]
         set box [$inst getBBox]
         set entry [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]

@@ -93,6 +93,21 @@ set slice_columns {
     bcast_x_q 0.88
 }
 
+# Spare groups: a lattice at spare_pitch, then groups where control-unit
+# cells are beyond spare_control_reach, then wherever a site is beyond
+# spare_reach. Groups keep spare_pin_clearance from macro pins and
+# spare_column_clearance from the bit-slice columns.
+set spare_prefix           spare_
+set spare_mix              $flow_dir/spare_mix.tsv
+set spare_tie              TIELOx1_ASAP7_75t_L
+set spare_reach            15.0
+set spare_pitch            15.0
+set spare_control_reach    13.0
+set spare_control_units    {u_regs u_cdc u_sequencer u_capture u_scalar}
+set spare_rows             3
+set spare_pin_clearance    5.0
+set spare_column_clearance 1.08
+
 # --------------------------------------------------------------------------
 # Clock tree
 # --------------------------------------------------------------------------
