@@ -179,7 +179,9 @@ proc read_constraints {tree_built} {
     # The specification caps SLVT at 28% of the cells. Synthesis sets the
     # mix, sizing keeps each cell's threshold and new buffers are LVT, so
     # only the threshold swaps of setup repair after the tree add SLVT.
-    set_dont_use {BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL HB*_ASAP7_75t_SL}
+    # Clock gates keep synthesis's LVT: a gate swapped to SLVT clocks its
+    # branch earlier than its neighbours, and the skew costs hold cells.
+    set_dont_use {BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL HB*_ASAP7_75t_SL ICG*_ASAP7_75t_SL}
     set_opt_config -keep_sizing_vt 1
 }
 
