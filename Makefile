@@ -4,9 +4,9 @@
 
 .DEFAULT_GOAL := all
 
-# Release 1.2 is an ECO on the release 1.1 layout; FLOW_MODE=full lays the
-# RTL out from the floorplan.
-FLOW_MODE ?= eco
+# The RTL is laid out from synthesis to GDS. FLOW_MODE=eco lays a changed
+# RTL into the routed layout of the release at BASE_COMMIT instead.
+FLOW_MODE ?= full
 ifneq ($(FLOW_MODE),full)
 CHECK_PLACED_DEF    = build/flow/eco_patch.def
 CHECK_PLACED_CHAINS = build/flow/scan_chains.tsv
@@ -29,7 +29,7 @@ SYNTH_DIR := $(FLOW)/synth
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
 
 .DELETE_ON_ERROR:
-.PHONY: compare frozen-table check-frozen-table all base synth floorplan place cts groute route finish gds views images ci flow-ci model-test \
+.PHONY: frozen-table check-frozen-table all base synth floorplan place cts groute route finish gds views images ci flow-ci model-test \
         signoff-function signoff-early signoff signoff-release equiv picture clean-flow FORCE
 
 comma := ,
@@ -96,13 +96,15 @@ $(SYNTH_DIR)/cid.v: $(FLOW)/stamps/synth.sha
 	@$(LOG_CHECK) $(FLOW)/logs/synth.log
 
 # --------------------------------------------------------------------------
-# Release 1.1 layout, the start of the ECO
+# Start layout of an ECO
 # --------------------------------------------------------------------------
-# The start is rebuilt from the files of the release commit by that
-# commit's own Makefile, at the thread count that it was released with, so
-# that it is byte for byte the signed-off layout.
-BASE_COMMIT  := e69c7695602ec1bb3d115bbce997dc5d41f8d2e1
-BASE_THREADS := 8
+# The start is rebuilt from the files of a release commit by that commit's
+# own Makefile, at the thread count that it was released with, so that it
+# is byte for byte the signed-off layout. Release 1.2 used release 1.1
+# (e69c7695602ec1bb3d115bbce997dc5d41f8d2e1); a change after release 1.3
+# starts from release 1.3's commit.
+BASE_COMMIT  ?=
+BASE_THREADS ?= 8
 BASE         := $(BUILD)/base
 BASE_FLOW    := $(BASE)/src/build/flow
 
@@ -114,7 +116,8 @@ $(BASE)/stamp.sha: FORCE
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 
 $(BASE_FLOW)/final/cid.odb: $(BASE)/stamp.sha
-	@echo "stage base (release 1.1 from commit $(BASE_COMMIT))"
+	@test -n "$(BASE_COMMIT)" || { echo "set BASE_COMMIT to the release commit whose layout the ECO starts from"; exit 1; }
+	@echo "stage base (release layout from commit $(BASE_COMMIT))"
 	@git cat-file -e $(BASE_COMMIT)^{commit} 2> /dev/null \
 	   || { echo "commit $(BASE_COMMIT) is not in this clone; fetch the full history"; exit 1; }
 	@rm -rf $(BASE)/src && mkdir -p $(BASE)/src
@@ -171,7 +174,7 @@ $(FLOW)/groute.odb: $(FLOW)/stamps/groute.sha
 	$(call run_stage,groute)
 
 # --------------------------------------------------------------------------
-# Detailed route, or the ECO on the release 1.1 layout
+# Detailed route, or an ECO on a release layout
 # --------------------------------------------------------------------------
 ECO := $(FLOW)/eco
 
@@ -209,20 +212,13 @@ $(FLOW)/route.odb: $(FLOW)/stamps/route.sha
 	$(call run_stage,eco,ECO_START=$(abspath $(BASE_FLOW)/route.odb) ECO_PATCH=$(abspath $(ECO)/patch.tcl) \
 	  ECO_CHAINS_IN=$(abspath $(BASE_FLOW)/scan_chains.tsv))
 
-# The outline and the bit-slice sites are release 1.1's.
+# The outline and the bit-slice sites are the start release's.
 START_FILES := $(FLOW)/floorplan.def $(FLOW)/slices.tsv
 
 $(FLOW)/floorplan.def $(FLOW)/slices.tsv: $(FLOW)/%: $(BASE_FLOW)/final/cid.odb
 	@mkdir -p $(FLOW)
 	@cp $(BASE_FLOW)/$* $@
 endif
-
-# The new RTL laid out from the floorplan to global route, for comparison
-# with the ECO only.
-FULL := $(BUILD)/full
-
-compare:
-	$(MAKE) FLOW_MODE=full FLOW=$(FULL) groute
 
 # --------------------------------------------------------------------------
 # Finish: fill, parasitics, netlist and GDS
@@ -404,8 +400,9 @@ EARLY_DEF := $(if $(filter full,$(FLOW_MODE)),$(FLOW)/place.def,$(FLOW)/eco_patc
 signoff-early: $(if $(filter full,$(FLOW_MODE)),$(FLOW)/place.odb,$(FLOW)/route.odb)
 	$(SIGNOFF) --early $(EARLY_DEF) --out $(SIGNOFF_OUT)/early -j $(SIGNOFF_JOBS)
 
-# The sign-off table of what the ECO changes is generated from the ECO's
-# record and committed; a stale copy stops the sign-off.
+# The sign-off table of what an ECO changes is generated from the ECO's
+# record and committed, and the sign-off configuration includes it for that
+# release only; a stale copy stops the sign-off.
 FROZEN_TABLE := signoff/cid.eco.toml
 
 $(ECO)/frozen.toml: $(FLOW)/route.odb flow/eco_frozen.py
@@ -419,13 +416,15 @@ check-frozen-table: $(ECO)/frozen.toml
 	 else echo "FAIL frozen table: $(FROZEN_TABLE) differs from $<, run make frozen-table"; exit 1; fi
 
 # Every level from a clean checkout to GDS, the whole sign-off, and the
-# project's own checks.
-signoff: finish views check-frozen-table
+# project's own checks. An ECO's frozen table must match its record.
+SIGNOFF_NEEDS := finish views $(if $(filter eco,$(FLOW_MODE)),check-frozen-table)
+
+signoff: $(SIGNOFF_NEEDS)
 	$(SIGNOFF) --out $(SIGNOFF_OUT)/cid -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) checks
 
 # The release bars, on the same build: nothing may stay open.
-signoff-release: finish views check-frozen-table
+signoff-release: $(SIGNOFF_NEEDS)
 	$(SIGNOFF) --release --out $(SIGNOFF_OUT)/release -j $(SIGNOFF_JOBS)
 
 # --------------------------------------------------------------------------
