@@ -203,7 +203,7 @@ def held_cycles(holds):
     return cycles
 
 
-def capture(cycles, skew0, skew1, decimation, restarts=(), holds=()):
+def capture(cycles, skew0, skew1, decimation, restarts=(), holds=(), decimations=()):
     """Windows of a stream, as (cycle, x, d) in stream order.
 
     cycles is a list of packed stream cycles. The count restarts before each
@@ -211,16 +211,21 @@ def capture(cycles, skew0, skew1, decimation, restarts=(), holds=()):
     holds lists (first, last) pairs: HOLD reaches capture in cycle first
     and its release in cycle last. Both are breaks and no window is taken
     in between, so the cycles of a hold count as cycles without smp_valid.
+    decimations lists (cycle, value) pairs: the decimation changes to value
+    before that cycle, which is a break too.
     """
-    if not 64 <= decimation <= 65532 or decimation % 4:
-        raise ValueError(f"decimation {decimation} outside the register's range")
+    changes = dict(decimations)
+    for value in [decimation, *changes.values()]:
+        if not 64 <= value <= 65532 or value % 4:
+            raise ValueError(f"decimation {value} outside the register's range")
     fill = fill_length(skew0, skew1)
-    restarts = set(restarts)
+    restarts = set(restarts) | set(changes)
     held = held_cycles(holds)
     history, count, windows = [], 0, []
     for index, word in enumerate(cycles):
         if index in restarts:
             history, count = [], 0
+            decimation = changes.get(index, decimation)
         valid, samples = unpack_cycle(word)
         if not valid or index in held:
             history, count = [], 0

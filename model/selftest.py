@@ -118,6 +118,8 @@ gapped = list(cycles)
 gapped[10] = model.pack_cycle(False, samples[40:44])
 check("gap restarts count", [window[0] for window in model.capture(gapped, 2, 7, 64)][:3], [4, 15, 31])
 check("restart", [window[0] for window in model.capture(cycles, 2, 7, 64, restarts=[30])][:4], [4, 20, 34, 50])
+check("decimation change", [window[0] for window in model.capture(cycles, 2, 7, 64, decimations=[(30, 100)])][:4],
+      [4, 20, 34, 59])
 check("pack round trip", model.pack_cycle(*model.unpack_cycle(cycles[7])), cycles[7])
 
 # ----------------------------------------------------------------------------
@@ -163,6 +165,7 @@ def rejected(action):
 check("m 13 rejected", rejected(lambda: model.Engine(1 << 22).update([0] * 36, [0, 0], [0] * 36, 13)), True)
 check("delta 0 rejected", rejected(lambda: model.Engine(0)), True)
 check("decimation 62 rejected", rejected(lambda: model.capture(cycles, 0, 0, 62)), True)
+check("changed decimation 66 rejected", rejected(lambda: model.capture(cycles, 0, 0, 64, decimations=[(5, 66)])), True)
 check("reversed hold rejected", rejected(lambda: model.capture(cycles, 0, 0, 64, holds=[(9, 8)])), True)
 
 # The symmetry check itself must see one flipped LSB.
