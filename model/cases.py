@@ -367,6 +367,7 @@ def windows_run():
     case.simple(random_cycles(case.rng, 260, gaps=gaps, skews=skews), 10, 68, skews, delta=0x00200000)
 
     hold_while_streaming(case)
+    hold_sweep(case)
     return case
 
 
@@ -459,6 +460,101 @@ def hold_while_streaming(case):
     case.notes.append(f"experiment {len(case.experiments) - 1}: HOLD set at stream cycle {hold_write}, cleared at "
                       f"{release_write} and written unchanged at {same_write}; {len(candidates)} candidates for "
                       f"the release, from {HOLD_EARLIEST} to {HOLD_LATEST} cycles after its write")
+
+
+# At the bench's 1 ps resolution clk_core runs at 740 ps, so pclk (4.0 ns)
+# meets it in the same phase every 200 cycles (148 ns). HOLD writes started
+# a multiple of that apart, with the crossing idle, reach capture equally
+# late.
+PHASE_CYCLES = 200
+SWEEP_RESIDUES = range(-6, 10)
+SWEEP_OPEN, SWEEP_HELD = 200, 600
+
+
+def hold_sweep(case):
+    """HOLD released and set again, closer to a window take in each pulse.
+
+    The experiment starts held. Pulse k releases HOLD at stream cycle v_k
+    and sets it at v_k + 200, and DECIM for the next pulse is written while
+    held. The release is a break, so the segment's windows fall due F/4 and
+    F/4 + N_k/4 cycles after it reaches capture, and the set reaches capture
+    200 - F/4 - N_k/4 cycles after the second one falls due, however late
+    both writes arrive. The stream is constant in each segment, so the
+    windows do not depend on the delay either. N_k steps down by one cycle
+    from pulse to pulse, so the set sweeps across the second window: before
+    it falls due, in its own cycle, while it waits in the assembly register,
+    and after it is written.
+    """
+    skews, m = (26, 51), 11
+    fill = model.fill_length(*skews) // 4
+    pulses = len(SWEEP_RESIDUES)
+    period = SWEEP_OPEN + SWEEP_HELD
+    releases = [2 * PHASE_CYCLES + period * pulse for pulse in range(pulses)]
+    sets = [release + SWEEP_OPEN for release in releases]
+    decimations = [4 * (SWEEP_OPEN - fill - residue) for residue in SWEEP_RESIDUES]
+    if any(write % PHASE_CYCLES != releases[0] % PHASE_CYCLES for write in releases + sets):
+        raise AssertionError("windows: a HOLD write of the sweep falls in another phase of pclk")
+
+    # random while held, one repeated cycle from each release to past the
+    # latest arrival of the set that follows
+    length = sets[-1] + 400
+    cycles = random_cycles(case.rng, length, skews=skews)
+    for release, hold_set in zip(releases, sets):
+        cycles[release:hold_set + HOLD_LATEST + 13] = [cycles[release]] * (hold_set + HOLD_LATEST + 13 - release)
+    first, count = case.segment(cycles)
+
+    def holds(delay, set_delay=None):
+        set_delay = delay if set_delay is None else set_delay
+        spans = [(0, releases[0] + delay)]
+        spans += [(hold_set + set_delay, release + delay) for hold_set, release in zip(sets, releases[1:])]
+        return spans + [(sets[-1] + set_delay, length - 1)]
+
+    def taken(delay, set_delay=None):
+        changes = [(release + delay, decimation) for release, decimation in zip(releases[1:], decimations[1:])]
+        return model.capture(cycles, *skews, decimations[0], holds=holds(delay, set_delay), decimations=changes)
+
+    def used(windows):
+        return [(tuple(x), tuple(d)) for _, x, d in windows]
+
+    # the same windows for every delay of the crossing
+    windows = taken(HOLD_EARLIEST)
+    for delay in range(HOLD_EARLIEST + 1, HOLD_LATEST + 1):
+        if used(taken(delay)) != used(windows):
+            raise AssertionError(f"windows: the sweep's windows change with a delay of {delay} cycles")
+    counts = [len([index for index, _, _ in windows if start <= index < end])
+              for start, end in zip(releases, releases[1:] + [length])]
+    if counts != [1 + (residue >= 1) for residue in SWEEP_RESIDUES] or sum(counts) != len(windows):
+        raise AssertionError(f"windows: the sweep's segments give {counts} windows")
+    if len(set(used(windows))) != pulses:
+        raise AssertionError("windows: two segments of the sweep give the same window")
+    engine, kernels = model.run(windows, DEFAULT_DELTA, m)
+    if not engine.symmetric():
+        raise AssertionError("windows: P lost its symmetry in the sweep")
+
+    # A capture that loses the window waiting in the assembly register when
+    # HOLD arrives, one or two cycles after its take, and one that takes the
+    # window falling due in the cycle HOLD arrives, both differ.
+    for lost in (1, 2):
+        arrivals = [hold_set + HOLD_EARLIEST for hold_set in sets]
+        kept = [window for window in windows if not any(0 < arrival - window[0] <= lost for arrival in arrivals)]
+        if not differs(model.run(kept, DEFAULT_DELTA, m)[1], kernels):
+            raise AssertionError(f"windows: losing the window taken {lost} cycles before HOLD goes unseen")
+    if not differs(model.run(taken(HOLD_EARLIEST, HOLD_EARLIEST + 1), DEFAULT_DELTA, m)[1], kernels):
+        raise AssertionError("windows: taking the window due as HOLD arrives goes unseen")
+    case.exposed.add("a window in assembly lost when HOLD rises, or one taken as HOLD arrives")
+
+    sequence = case.sequence(kernels, engine.flags)
+    sweep = case.experiment(LAMBDA=m, DECIM=decimations[0], SKEW=skew_register(*skews), DELTA=DEFAULT_DELTA,
+                            FIRST=first, CYCLES=count, SEQ=sequence, SEQS=1, WINDOWS=len(windows), AFTER=pulses,
+                            OFFSET=releases[0], VALUE=SWEEP_OPEN, VALUE2=SWEEP_HELD, UPDATES=len(kernels),
+                            FLAGS=engine.flags)
+    case.fixed[sweep] = "its HOLD writes fall at stream cycles"
+    for release, hold_set, decimation, residue, windows_in in zip(releases, sets, decimations, SWEEP_RESIDUES, counts):
+        case.experiment(LAMBDA=m, DECIM=decimation, SKEW=skew_register(*skews), DELTA=DEFAULT_DELTA,
+                        FIRST=len(case.stream), OFFSET=release, VALUE=hold_set, VALUE2=residue, WINDOWS=windows_in)
+    case.notes.append(f"experiment {sweep}: HOLD swept across a window take in {pulses} pulses, experiments "
+                      f"{sweep + 1} to {sweep + pulses}; the set reaches capture {SWEEP_RESIDUES[0]} to "
+                      f"{SWEEP_RESIDUES[-1]} cycles after the second window of its segment falls due")
 
 
 def queue_drops(arrivals, interval, capacity=64):
