@@ -423,6 +423,7 @@ module cid_tb;
   int apb_waits = 0;
   bit apb_aborted = 1'b0;
   int apb_done_index = 0;
+  realtime apb_done_time = 0.0;
   logic [2:0] prot_count = '0;
 
   task automatic apb(input bit write, input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
@@ -449,6 +450,7 @@ module cid_tb;
       end
       if (apb_pready === 1'b1) begin
         apb_done_index = play_index;
+        apb_done_time = $realtime;
         break;
       end
       if (apb_pready !== 1'b0) error($sformatf("apb_pready unknown in a transfer to %03h", address));
@@ -908,6 +910,7 @@ module cid_tb;
     simple(1, "skews 63 and 0, decimation 65532");
     simple(2, "skews 5 and 2, decimation 68, gaps");
     hold_while_streaming(3);
+    hold_sweep(4);
   endtask
 
   // --------------------------------------------------------------------------
@@ -970,6 +973,74 @@ module cid_tb;
       check_counters(field(experiment, F_UPDATES), field(experiment, F_WINDOWS), windows_before, 0,
                      seq_flags(field(experiment, F_SEQ) + chosen), what);
     end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // HOLD swept across a window take
+  // --------------------------------------------------------------------------
+  // The sweep starts held, and the AFTER experiments that follow it are its
+  // pulses: HOLD = 0 at stream cycle OFFSET, HOLD = 1 at VALUE, then DECIM
+  // of the next pulse while held. The set reaches capture VALUE2 cycles
+  // after the segment's second window falls due only if every HOLD write
+  // takes equally long to arrive, so each must complete at the same time
+  // after its stream cycle, which fixes its phase against clk_core.
+  longint hold_lead_ps = -1;
+
+  task automatic phased_hold(input int stream_cycle, input logic [31:0] value, input string what);
+    longint start_ps, lead_ps;
+    wait (play_active && play_index >= stream_cycle);
+    start_ps = longint'($realtime * 1000.0 + 0.5);
+    if (play_index != stream_cycle) fatal($sformatf("%s: the HOLD write due at stream cycle %0d started at %0d", what, stream_cycle, play_index));
+    set_hold(value);
+    lead_ps = longint'(apb_done_time * 1000.0 + 0.5) - start_ps;
+    if (hold_lead_ps < 0) hold_lead_ps = lead_ps;
+    else if (lead_ps != hold_lead_ps)
+      fatal($sformatf("%s: the HOLD write at stream cycle %0d completed %0d ps after it, the first one %0d ps, so they meet pclk in different phases",
+                      what, stream_cycle, lead_ps, hold_lead_ps));
+  endtask
+
+  task automatic hold_sweep(input int experiment);
+    logic [31:0] windows_before, windows_read, value;
+    int from;
+    string what = "HOLD swept across a window take";
+    configure(experiment);
+    expect_configured(experiment);
+    init_engine(what);
+    set_hold(32'h1);
+    settle(1'b1, {what, ", held"});
+    if (status[S_HELD] !== 1'b1) error($sformatf("%s: STATUS HELD low with HOLD at 1", what));
+    read_reg(A_WINDOWS, windows_before);
+    windows_read = windows_before;
+    from = got_count;
+    hold_lead_ps = -1;
+    fork
+      play(experiment);
+      for (int pulse = 0; pulse < field(experiment, F_AFTER); pulse++) begin
+        int row = experiment + 1 + pulse;
+        phased_hold(field(row, F_OFFSET), 32'h0, what);
+        phased_hold(field(row, F_VALUE), 32'h1, what);
+
+        // the next decimation, then the segment's windows once the status
+        // copy has caught up
+        wait (play_index >= field(row, F_VALUE) + 60);
+        if (pulse + 1 < field(experiment, F_AFTER)) set_decim(field(row + 1, F_DECIM));
+        wait (play_index >= field(row, F_VALUE) + 300);
+        read_reg(A_WINDOWS, value);
+        if (value - windows_read != field(row, F_WINDOWS))
+          error($sformatf("%s: pulse %0d, set %0d cycles after the second window falls due: WINDOWS rose by %0d, the model has %0d",
+                          what, pulse, field(row, F_VALUE2), value - windows_read, field(row, F_WINDOWS)));
+        windows_read = value;
+        read_status();
+        if (status[S_HELD] !== 1'b1) error($sformatf("%s: pulse %0d, STATUS HELD low with HOLD at 1", what, pulse));
+        if (play_index + 150 > field(row, F_OFFSET) + field(experiment, F_VALUE) + field(experiment, F_VALUE2))
+          fatal($sformatf("%s: the checks of pulse %0d ran to stream cycle %0d", what, pulse, play_index));
+      end
+    join
+    set_hold(32'h0);
+    drain(from + field(experiment, F_UPDATES), 20000, what);
+    expect_sequence(from, field(experiment, F_SEQ), what);
+    check_counters(field(experiment, F_UPDATES), field(experiment, F_WINDOWS), windows_before, 0, field(experiment, F_FLAGS), what);
+    note($sformatf("%s: %0d pulses, each HOLD write completed %0d ps after its stream cycle", what, field(experiment, F_AFTER), hold_lead_ps));
   endtask
 
   // --------------------------------------------------------------------------
