@@ -273,6 +273,8 @@ it can fail. The cases below were simulated. None needs an RTL change.
        crossing cannot aim at.
      - low
      - None in the RTL, which writes the window (specification, section
-       3.4). A sweep of the write's offset against the takes would cover
-       it.
-     - not covered; listed as a gap of the testbench
+       3.4). The testbench now sweeps the set across a take. All its HOLD
+       writes meet pclk in one phase, so a set arrives as long after its
+       write as the release that started the windows, and its cycle
+       against the take is known.
+     - ``windows`` (HOLD set from 6 cycles before to 9 cycles after a take, in 16 pulses)
