@@ -636,6 +636,18 @@ with its own parasitics around it, can read hold inside the block a few
 picoseconds worse, and should keep its own allowance for that
 (integration notes, section 3.3).
 
+9.3 Clock gates
+---------------
+
+The 37 clock gates keep the LVT cell that synthesis gives them. Setup
+repair after the tree would otherwise swap most of them to SLVT to meet
+their enable paths, and a faster gate clocks its branch earlier than the
+free branches and the other gated ones. Copies between such branches
+(broadcast ``u_next`` to ``u_current``, weight ``buffer``) then miss hold.
+In the first layout of release 1.3, 30 gates were swapped and global
+route needed 4,718 hold cells; with the gates kept at LVT it needed 4,107,
+and setup stayed met.
+
 10 ECO of Release 1.2
 =====================
 
@@ -695,8 +707,104 @@ full flow (10 ps setup, 7 ps hold, section 9.2). Nets whose pins changed
 lose their wires and are routed again, and every other net keeps its
 wires. Fill, extraction and the GDS follow as in the full flow.
 
-11 Revision History
-===================
+10.5 Later changes
+------------------
+
+The ECO scripts stay in the flow (``FLOW_MODE=eco``) for a change on a
+released layout, with ``BASE_COMMIT`` naming the release whose layout is
+the start. After release 1.3 the start is release 1.3's layout, and a
+change in metal alone takes its cells from the spare groups (section 11)
+rather than adding new ones.
+
+11 Spare Cells
+==============
+
+11.1 Group
+----------
+
+The layout carries groups of unused cells so that a fix after tape-out
+can be made by changing metal and vias only. Every group holds the same
+cells, chosen from the functions that the control units use (``u_regs``,
+``u_cdc``, ``u_sequencer``, ``u_capture`` and ``u_scalar``, 10,215
+synthesized cells). The counts of the most used functions in those units
+are given below, with the spare cells that serve them.
+
+================  =====  =========================  =====================================
+Function          Cells  Spare cell                 Use in a fix
+================  =====  =========================  =====================================
+register          2,564  2 x SDFHx1                 a state bit or a pipeline stage
+inverter          2,588  2 x INVx2                  polarity, a small buffer
+and-or 3-2        1,340  AO32x1                     register load enables
+exclusive or        584  XOR2x1                     compare, parity; XNOR with an inverter
+and-or 2-2          301  AO22x1                     a two-way select
+or                  272  OR2x2                      merge of conditions
+and-or 2-1          241  AO21x1                     a qualified set
+nand, nor           233  NAND2x1, NOR2x1            any small function
+or-and 2-1          127  OA21x2                     a qualified clear
+buffer                   BUFx4                      a long new wire or a split fanout
+================  =====  =========================  =====================================
+
+The adders of the scalar unit (463 full adders) and the three-level
+and-or gates are left out, since a fix there needs more cells than a
+group holds. All spare cells are LVT, the threshold of most of the
+design, at drive strengths 1 and 2 (4 for the buffer). A group holds 13
+cells and one TIELOx1, 14 cells in three rows about 3.3 um wide.
+
+11.2 Placement
+--------------
+
+Groups are placed after global placement, so that their sites are chosen
+among the placed logic, and are locked before detailed placement. They
+are placed in three passes:
+
+1. on every second crossing of a 15 um grid whose lines lie on the core's
+   edges, each on the free sites nearest its point (within 7.5 um);
+2. where a control-unit cell is farther than 13 um from every group, at
+   the spot that brings the most such cells within reach;
+3. where a site of any row is farther than 15 um from every group, in the
+   same way.
+
+Distances are Manhattan, from the centre of a site or cell to the nearest
+cell of a group. After the third pass every standard-cell site is within
+15 um of a group, and the control units have more groups for their cells
+than the rest of the block. A group keeps out of each lane's bit-slice
+columns (their bounding box, with a 1.08 um margin) and at least 5 um from
+the pins of every macro, so that the pin channels stay free for routing.
+
+Each group's inputs are tied low through its own tie cell, whose net
+holds no other pin; the outputs are open. The flops' clock, data, scan
+enable and scan input are tied with the rest, so they are neither clock
+sinks nor part of a scan chain, and they draw no dynamic power. Timing
+repair, the clock tree and hold repair neither use nor move the spares.
+Every spare cell's name begins with ``spare_``, followed by its group
+(``spare_g07``) and its function (``spare_g07_nand2_0``); the tie cell is
+``spare_g07_tie`` and its net ``spare_g07_lo``.
+
+11.3 Use
+--------
+
+A metal-only fix connects spares as follows.
+
+===============  ===========================================================================
+Spare            Change
+===============  ===========================================================================
+logic gate       cut the inputs that the fix uses from the tie net and wire them to their
+                 signals; the output drives the new load. Unused inputs stay tied low,
+                 which removes a term of an and-or gate
+register         wire D, and cut CLK from the tie net and join it to the nearest leaf net
+                 of the register's clock (a leaf buffer's output of the clk_core or pclk
+                 tree). To scan it, join SE to the scan enable net of a neighbouring
+                 register and insert it into that register's chain, between one QN and the
+                 next SI; the chain then inverts once more, and the scan description is
+                 written again
+buffer           cut a long net and drive its far part
+===============  ===========================================================================
+
+The nearest spare of a function is found in the generated list of spare
+cells (integration notes, section 7).
+
+12 Revision History
+====================
 
 The releases of this specification are listed below.
 
@@ -711,4 +819,7 @@ Release  Change
          break (section 3.2). Lane 0 no longer stores the u of row 0, which
          no column reads. With ``HOLD`` at 0 the function is that of 1.1.
          Laid into the release 1.1 layout by ECO (section 10)
+1.3      spare cells (section 11) and clock gates kept at LVT (section 9.3). The
+         RTL of 1.2 is laid out anew from synthesis; function, ports and registers
+         are unchanged
 =======  ==========================================================================
