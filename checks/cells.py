@@ -6,7 +6,7 @@ import argparse
 import re
 from collections import Counter
 
-from kit import CheckError, cell_class, is_slvt, run
+from kit import SPARE_PREFIX, CheckError, cell_class, is_slvt, is_spare, run
 import netlist
 
 SLVT_LIMIT = 0.28
@@ -16,7 +16,7 @@ MACROS = 13
 
 
 def def_masters(path):
-    """Masters of the COMPONENTS section of a DEF, checked against its count."""
+    """Instances and masters of the COMPONENTS section of a DEF, checked against its count."""
     masters = []
     declared = None
     inside = False
@@ -36,7 +36,7 @@ def def_masters(path):
                 break
             match = re.match(r"\s*-\s+(\S+)\s+(\S+)", line)
             if match:
-                masters.append(match.group(2))
+                masters.append((match.group(1), match.group(2)))
     if declared is None:
         raise CheckError("%s has no COMPONENTS section" % path)
     if len(masters) != declared:
@@ -48,7 +48,7 @@ def masters_of(path):
     if path.endswith(".def"):
         return def_masters(path)
     module = netlist.read_verilog(path, "cid")
-    return [master for master, _, _ in module.instances]
+    return [(name, master) for master, name, _ in module.instances]
 
 
 def main():
@@ -60,8 +60,12 @@ def main():
     # SLVT share of the final layout
     classes = Counter()
     slvt = 0
-    for master in masters_of(args.final):
+    spares = Counter()
+    for name, master in masters_of(args.final):
         kind = cell_class(master)
+        if is_spare(name):
+            spares["slvt" if is_slvt(master) else "other"] += 1
+            continue
         classes[kind] += 1
         if kind not in ("physical", "macro") and is_slvt(master):
             slvt += 1
@@ -72,8 +76,11 @@ def main():
     print("cells: final %s: %d cells counted, %d SLVT (%.1f%%); %d fill, tap and decap cells and %d macros left out"
           % (args.final, counted, slvt, 100 * share, classes["physical"], classes["macro"]))
 
+    print("cells: spares: {:,} cells named {}* are not counted here, {} of them SLVT".format(
+        sum(spares.values()), SPARE_PREFIX, spares["slvt"]))
+
     # Size of the synthesized netlist
-    synthesized = Counter(cell_class(master) for master in masters_of(args.synthesized))
+    synthesized = Counter(cell_class(master) for name, master in masters_of(args.synthesized) if not is_spare(name))
     cells = sum(count for kind, count in synthesized.items() if kind not in ("physical", "macro"))
     ratio = cells / PLANNED_CELLS
     print("cells: synthesized %s: %d cells, %d macros, %.3f of the planned %d"

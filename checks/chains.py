@@ -4,7 +4,7 @@
 
 import re
 
-from kit import CheckError, base_cell, cell_class, plain
+from kit import SPARE_PREFIX, CheckError, base_cell, cell_class, is_spare, plain
 
 SCAN_OUT = re.compile(r"^scan_out\[(\d+)\]$")
 FIRST_STAGE = re.compile(r"(^|\.)meta_q(\[\d+\])*(\$|$)")
@@ -119,7 +119,14 @@ def trace_all(graph):
 
 
 def registers_of(graph):
-    return sorted(name for name, master in graph.masters.items() if cell_class(master) == "register")
+    """Registers of the design; the spare groups' flops are left out."""
+    return sorted(name for name, master in graph.masters.items()
+                  if cell_class(master) == "register" and not is_spare(name))
+
+
+def spare_registers_of(graph):
+    return sorted(name for name, master in graph.masters.items()
+                  if cell_class(master) == "register" and is_spare(name))
 
 
 # --------------------------------------------------------------------------
@@ -182,6 +189,12 @@ def check(graph, description_path):
     if extra:
         findings.append("description has chains beyond %d: %s" % (CHAINS - 1, extra))
     registers = registers_of(graph)
+    spares = spare_registers_of(graph)
+    chained = [name for name in spares if name in membership]
+    if chained:
+        findings.append("%d spare registers on a chain, such as %s" % (len(chained), chained[0]))
+    print("chains: spares: {:,} registers named {}* are not counted here, {} of them on a chain".format(
+        len(spares), SPARE_PREFIX, len(chained)))
     missing = [name for name in registers if name not in membership]
     if missing:
         findings.append("%d registers in no chain, such as %s" % (len(missing), missing[0]))

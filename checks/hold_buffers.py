@@ -9,7 +9,7 @@ import re
 import statistics
 
 import timer
-from kit import CheckError, base_cell, cell_class, load_def, plain, run
+from kit import SPARE_PREFIX, CheckError, base_cell, cell_class, is_spare, load_def, plain, run
 
 # Hold repair names every cell that it inserts hold<N>.
 HOLD_NAME = re.compile(r"^hold\d+$")
@@ -115,10 +115,13 @@ class Design:
     def __init__(self, block):
         self.insts = {}
         self.hold = []
+        self.spares = 0
         for inst in block.getInsts():
             name = plain(inst.getName())
             self.insts[name] = inst
-            if HOLD_NAME.match(name):
+            if is_spare(name):
+                self.spares += 1
+            elif HOLD_NAME.match(name):
                 master = inst.getMaster().getName()
                 if not HOLD_MASTER.match(base_cell(master)):
                     raise CheckError("hold cell %s is a %s, not a buffer or delay cell" % (name, master))
@@ -149,6 +152,8 @@ class Design:
             return port_group(startpoint)
         name = plain(end_inst.getName())
         kind = cell_class(end_inst.getMaster().getName())
+        if is_spare(name):
+            return "spare cell"
         if kind == "macro":
             return "macro pin"
         if kind != "register":
@@ -273,6 +278,7 @@ def main():
     previous_in_chain = read_chains(args.chains)
     design = Design(load_def(args.def_path))
     total = len(design.hold)
+    print("hold_buffers: spares: {:,} cells named {}* are not counted here".format(design.spares, SPARE_PREFIX))
     timing = endpoint_timing(args)
 
     # Endpoints whose worst early path runs through each hold cell

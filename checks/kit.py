@@ -46,6 +46,15 @@ def is_std_cell(master):
     return re.search(r"_ASAP7_75t_(R|L|SL)$", master) is not None
 
 
+# The spare groups' cells carry this prefix (spare_prefix of the flow's
+# settings), and the checks of the design's own cells count them apart.
+SPARE_PREFIX = "spare_"
+
+
+def is_spare(name):
+    return plain(name).startswith(SPARE_PREFIX)
+
+
 # --------------------------------------------------------------------------
 # Cell classes
 # --------------------------------------------------------------------------

@@ -10,7 +10,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from kit import CheckError, load_def, plain, run
+from kit import SPARE_PREFIX, CheckError, is_spare, load_def, plain, run
 
 TOLERANCE_UM = 1.0
 LANES = 6
@@ -125,6 +125,8 @@ def main():
         findings.append("scripted registers in lanes %s, not all %d" % (sorted(lanes), LANES))
 
     print("slices: %d scripted registers in %d columns, %d found in %s" % (len(sites), len(columns), len(placed), args.layout))
+    print("slices: spares: {:,} cells named {}* are not counted here".format(
+        sum(1 for name in all_names if is_spare(name)), SPARE_PREFIX))
     for finding in findings:
         print("  - %s" % finding)
     figures = "%d registers in %d columns, largest move %.3f um (limit %.1f um)" % (
