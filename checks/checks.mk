@@ -14,6 +14,7 @@ CHECK_SYNTH_NETLIST ?= $(CHECK_FLOW)/synth/cid.v
 CHECK_SCAN_CHAINS   ?= $(CHECK_FLOW)/scan_chains.tsv
 CHECK_PLACED_CHAINS ?= $(CHECK_FLOW)/scan_chains_placed.tsv
 CHECK_SLICE_SITES   ?= $(CHECK_FLOW)/slices.tsv
+CHECK_SPARE_RECORD  ?= $(CHECK_FLOW)/spares.tsv
 CHECK_SETTINGS      ?= flow/settings.tcl
 CHECK_FINAL_SPEF    ?= $(CHECK_FLOW)/final/cid.spef
 CHECK_VIEWS         ?= $(CHECK_FLOW)/views
@@ -28,10 +29,10 @@ CHECK_ENV          = PYTHONDONTWRITEBYTECODE=1 $(if $(PLATFORM_DIR),PLATFORM_DIR
 CHECK_LAYOUT       = $(CHECK_ENV) timeout $(CHECK_TIMEOUT) openroad -threads 2 -no_splash -exit -python
 CHECK_PYTHON       = $(CHECK_ENV) timeout $(CHECK_TIMEOUT) python3
 
-.PHONY: checks check-floorplan-placed check-floorplan-routed check-slices check-cells check-hold-buffers \
+.PHONY: checks check-floorplan-placed check-floorplan-routed check-slices check-cells check-spares check-hold-buffers \
         check-hold-agreement check-scan-shift check-xprop check-views check-views-sdc check-views-liberty check-views-lef check-views-scan
 
-checks: check-floorplan-placed check-floorplan-routed check-slices check-cells check-hold-buffers \
+checks: check-floorplan-placed check-floorplan-routed check-slices check-cells check-spares check-hold-buffers \
         check-hold-agreement check-scan-shift check-xprop check-views
 
 # --------------------------------------------------------------------------
@@ -78,6 +79,13 @@ check-slices:
 # --------------------------------------------------------------------------
 check-cells:
 	$(call run_check,cells,$(CHECK_PYTHON) checks/cells.py --synthesized $(CHECK_SYNTH_NETLIST) --final $(CHECK_FINAL_DEF))
+
+# --------------------------------------------------------------------------
+# Spare groups
+# --------------------------------------------------------------------------
+check-spares:
+	$(call run_check,spares,$(CHECK_LAYOUT) checks/spares.py --def $(CHECK_FINAL_DEF) --record $(CHECK_SPARE_RECORD) \
+	  --chains $(CHECK_SCAN_CHAINS) --slices $(CHECK_SLICE_SITES) --settings $(CHECK_SETTINGS))
 
 # --------------------------------------------------------------------------
 # Hold buffers
