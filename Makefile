@@ -368,6 +368,11 @@ picture: $(FINAL)/cid.odb flow/image.tcl flow/floorplan_image.py
 	   -rd out=doc/images/cid_floorplan.png > $(FLOW)/logs/image_floorplan.log 2>&1 \
 	   || { tail -n 20 $(FLOW)/logs/image_floorplan.log; exit 1; }
 
+# The spare cells of the final layout, committed with the picture
+.PHONY: spare-list
+spare-list: $(FINAL)/cid.odb flow/spare_list.py
+	@python3 flow/spare_list.py --def $(FINAL)/cid.def --lefs "$(GDS_LEFS)" --out doc/spare_cells.tsv
+
 # --------------------------------------------------------------------------
 # Flow criteria
 # --------------------------------------------------------------------------
