@@ -79,6 +79,11 @@ unit_colours = {
     "u_apb_reset_sync":  "#c000c0",
 }
 spare_colours = ["#7f7f00", "#bcbd22", "#00a080", "#a05000", "#606060"]
+
+# Spare groups are named spare_gNN (spare_prefix of the flow's settings)
+# and are drawn as one box each, in a colour that no unit uses.
+spare_group_pattern = re.compile(r"^spare_(g\d+)_")
+spare_group_colour = "#39ff14"
 top_level = f"top level ({top.name})"
 flow_buffers = "clock tree and repair buffers"
 class_colours = {top_level: "#000000", flow_buffers: "#b0b0b0"}
@@ -91,6 +96,7 @@ def mangled(unit):
 
 
 cell_boxes = {}
+spare_groups = {}
 macros = []
 for instance in top.each_inst():
     name = instance.property("name")
@@ -102,6 +108,10 @@ for instance in top.each_inst():
     box = instance.dcplx_trans * pya.DBox(0, 0, width, height)
     if kind.startswith("BLOCK"):
         macros.append((name, master, box))
+        continue
+    spare = spare_group_pattern.match(name)
+    if spare:
+        spare_groups.setdefault(spare.group(1), []).append(box)
         continue
     match = unit_pattern.match(name)
     unit = match.group(1) if match else None
@@ -131,6 +141,11 @@ order = [unit for unit in unit_colours if unit in cell_boxes] + extra_units
 order += [owner for owner in (top_level, flow_buffers) if owner in cell_boxes]
 class_colours.update(unit_colours)
 class_colours.update(zip(extra_units, itertools.cycle(spare_colours)))
+
+legend = [(class_colours[owner], f"{owner}   {len(cell_boxes[owner]):,} cells") for owner in order]
+spare_cells = sum(len(boxes) for boxes in spare_groups.values())
+if spare_groups:
+    legend.append((spare_group_colour, f"spare groups   {len(spare_groups)} groups, {spare_cells:,} cells"))
 
 # --------------------------------------------------------------------------
 # Pin sides
@@ -179,7 +194,7 @@ scale = (image_width - margin_left - margin_right) / die.width()
 die_pixels_height = round(die.height() * scale)
 legend_top = margin_top + die_pixels_height + 80
 legend_columns = 3
-legend_rows = (len(order) + legend_columns - 1) // legend_columns
+legend_rows = (len(legend) + legend_columns - 1) // legend_columns
 row_pitch = 26
 image_height = legend_top + legend_rows * row_pitch + 60
 
@@ -273,6 +288,18 @@ for name, master, box in macros:
     painter.restore()
 
 # --------------------------------------------------------------------------
+# Spare groups
+# --------------------------------------------------------------------------
+painter.setPen(pen("#000000", 1.0))
+painter.setBrush(pya.QBrush(pya.QColor(spare_group_colour)))
+for group, boxes in sorted(spare_groups.items()):
+    left = min(box.left for box in boxes)
+    right = max(box.right for box in boxes)
+    bottom = min(box.bottom for box in boxes)
+    upper = max(box.top for box in boxes)
+    painter.drawRect(pya.QRectF(to_x(left), to_y(upper), (right - left) * scale, (upper - bottom) * scale))
+
+# --------------------------------------------------------------------------
 # Pins and edge labels
 # --------------------------------------------------------------------------
 stub = 10
@@ -334,12 +361,14 @@ for side, entries in labels.items():
 # --------------------------------------------------------------------------
 painter.setPen(pya.QColor("#000000"))
 painter.setFont(font(22, True))
-painter.drawText(pya.QPointF(margin_left, 36), f"{top.name} floorplan: standard cells by unit, macros and pin sides")
+painter.drawText(pya.QPointF(margin_left, 36),
+                 f"{top.name} floorplan: standard cells by unit, macros, spare groups and pin sides")
 cell_count = sum(len(boxes) for boxes in cell_boxes.values())
 painter.setFont(font(14))
 painter.drawText(pya.QPointF(margin_left, 60),
                  f"Die {die.width():.3f} x {die.height():.3f} um with {len(macros)} macros and {cell_count:,} "
-                 f"standard cells. Fill and tap cells are not drawn.")
+                 f"standard cells{f' besides {spare_cells:,} spare cells' if spare_groups else ''}. "
+                 f"Fill and tap cells are not drawn.")
 
 bar = 20.0
 bar_left = margin_left
@@ -352,14 +381,14 @@ painter.drawText(pya.QPointF(bar_left + bar * scale + 8, bar_y + 5), f"{bar:.0f}
 painter.setFont(font(14))
 legend_left = 60
 column_width = (image_width - 2 * legend_left) // legend_columns
-for index, owner in enumerate(order):
+for index, (colour, text) in enumerate(legend):
     column, row = divmod(index, legend_rows)
     left = legend_left + column * column_width
     upper = legend_top + row * row_pitch
     painter.setPen(pen("#000000", 1.0))
-    painter.setBrush(pya.QBrush(pya.QColor(class_colours[owner])))
+    painter.setBrush(pya.QBrush(pya.QColor(colour)))
     painter.drawRect(pya.QRectF(left, upper, 28, 16))
-    painter.drawText(pya.QPointF(left + 38, upper + 13), f"{owner}   {len(cell_boxes[owner]):,} cells")
+    painter.drawText(pya.QPointF(left + 38, upper + 13), text)
 
 painter.end()
 if not image.save(out, "PNG"):
@@ -368,3 +397,5 @@ if not image.save(out, "PNG"):
 print(f"wrote {out}: {len(macros)} macros, {len(pins)} edge pins")
 for owner in order:
     print(f"{owner:32s} {len(cell_boxes[owner]):7d}")
+if spare_groups:
+    print(f"{'spare groups':32s} {len(spare_groups):7d} groups {spare_cells:7d} cells")
