@@ -27,7 +27,7 @@ SHARE_RANGE = (0.01, 0.02)
 POSITION_TOLERANCE_UM = 0.005
 FIXED = ("FIRM", "LOCKED")
 
-SETTINGS = ("spare_prefix", "spare_mix", "spare_tie", "spare_reach", "spare_control_units",
+SETTINGS = ("spare_prefix", "spare_mix", "spare_tie", "spare_reach", "spare_control_reach", "spare_control_units",
             "spare_pin_clearance", "spare_column_clearance", "macro_halo")
 MEMBER = re.compile(r"^(g\d{2,})_(?:(tie)|([a-z][a-z0-9]*)_(\d+))$")
 LANE = re.compile(r"^g_lane\[(\d+)\]\.")
@@ -55,7 +55,7 @@ def read_settings(path):
             raise CheckError("settings %s: no value for %s" % (path, name))
         values[name] = match.group(1).strip("{}").strip()
     values["spare_mix"] = values["spare_mix"].replace("$flow_dir", os.path.dirname(os.path.abspath(path)))
-    for name in ("spare_reach", "spare_pin_clearance", "spare_column_clearance", "macro_halo"):
+    for name in ("spare_reach", "spare_control_reach", "spare_pin_clearance", "spare_column_clearance", "macro_halo"):
         try:
             values[name] = float(values[name])
         except ValueError:
@@ -449,7 +449,8 @@ def group_units(layout, reach):
     return owners
 
 
-def check_density(layout, control_units, findings):
+def check_density(layout, spare_boxes, settings, findings):
+    control_units = settings["spare_control_units"]
     owners = group_units(layout, REACH_UM)
     cells = Counter(cell[2] for cell in layout.cells)
     control_cells = sum(cells[unit] for unit in control_units)
@@ -461,6 +462,24 @@ def check_density(layout, control_units, findings):
         print("spares: unit {}: {:,} placed cells, {} groups".format(unit, cells[unit], groups))
     if control_cells == 0 or other_cells == 0:
         raise CheckError("no placed cells in the control units or outside them")
+
+    # Reach of the control units' own cells, reported against the plan's
+    boxes = numpy.array([box for _, _, box in spare_boxes], dtype=float)
+    reach = settings["spare_control_reach"]
+    farthest = (-1.0, None)
+    beyond = 0
+    for x, y, unit in layout.cells:
+        if unit not in control_units:
+            continue
+        dx = numpy.maximum(numpy.maximum(boxes[:, 0] - x, x - boxes[:, 2]), 0.0)
+        dy = numpy.maximum(numpy.maximum(boxes[:, 1] - y, y - boxes[:, 3]), 0.0)
+        distance = float((dx + dy).min())
+        beyond += distance > reach
+        farthest = max(farthest, (distance, (x, y, unit)))
+    distance, (x, y, unit) = farthest
+    print("spares: control-unit cells: farthest {:.2f} um from a spare cell ({} at ({:.3f}, {:.3f}) um), "
+          "{} beyond spare_control_reach {:.1f} um".format(distance, unit, x, y, beyond, reach))
+
     control = 1000.0 * control_groups / control_cells
     other = 1000.0 * other_groups / other_cells
     if control <= other:
@@ -622,7 +641,7 @@ def main():
     farthest, _ = check_coverage(layout, spare_boxes, findings)
     near_column, near_pins = check_keepouts(layout, spare_boxes, args.slices, settings, findings)
     share = check_share(layout, spares, findings)
-    control, other = check_density(layout, settings["spare_control_units"], findings)
+    control, other = check_density(layout, spare_boxes, settings, findings)
     masters = Counter(inst.getMaster().getName() for members in layout.groups.values() for inst in members.values())
     leakage = check_leakage(masters)
 
