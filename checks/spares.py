@@ -25,6 +25,8 @@ COLUMN_CLEARANCE_UM = 1.08
 PIN_CLEARANCE_UM = 5.0
 SHARE_RANGE = (0.01, 0.02)
 POSITION_TOLERANCE_UM = 0.005
+
+# A component written as FIXED reads back into the database as FIRM.
 FIXED = ("FIRM", "LOCKED")
 
 SETTINGS = ("spare_prefix", "spare_mix", "spare_tie", "spare_reach", "spare_control_reach", "spare_control_units",
@@ -336,6 +338,9 @@ def check_coverage(layout, spare_boxes, findings):
         dy_all = numpy.maximum(numpy.maximum(boxes[:, 1] - y, y - boxes[:, 3]), 0.0)
         near = dy_all <= window
         distance = numpy.full(xs.shape, numpy.inf)
+
+        # Cells farther than twice the reach are tried only when the nearer
+        # ones leave a site beyond that, so the farthest site stays exact.
         for selection in (near, numpy.ones(len(boxes), dtype=bool)):
             chosen = boxes[selection]
             dx = numpy.maximum(numpy.maximum(chosen[:, 0:1] - xs[None, :], xs[None, :] - chosen[:, 2:3]), 0.0)

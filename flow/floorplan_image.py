@@ -1,5 +1,5 @@
 # ==========================================================================
-# floorplan_image.py : floorplan picture with units, macros and pin sides
+# floorplan_image.py : floorplan picture with units, macros, spares and pins
 # ==========================================================================
 
 import itertools
