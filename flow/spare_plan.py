@@ -75,6 +75,11 @@ class Sites:
             if y < box[3] and box[1] < y + self.height:
                 sites[low:high] = False
 
+    def release(self, box):
+        for y, sites in self.free_sites.items():
+            if y <= box[1] < y + self.height:
+                sites[box[0] // self.site:-(-box[2] // self.site)] = True
+
     def free(self, y, x0, x1):
         sites = self.free_sites.get(y)
         if sites is None or x0 < 0 or x0 % self.site:
@@ -323,10 +328,21 @@ def main():
                 if gain[best] < 0.5:
                     break
                 row, column = divmod(int(best), width)
-                boxes = add_group((column * pixel + pixel // 2, row * pixel + pixel // 2), kind)
-                if boxes is not None:
-                    break
                 refused[best] = True
+                boxes = add_group((column * pixel + pixel // 2, row * pixel + pixel // 2), kind)
+                if boxes is None:
+                    continue
+
+                # A group that lands too far from its spot to cover at least
+                # half of what the spot promised is taken out again, so that
+                # groups do not pile up where the sites are scarce.
+                reached = distance_to_boxes(xs, ys, boxes, distance.copy(), stage_reach)
+                if numpy.count_nonzero(outside & (reached <= stage_reach)) >= gain[best] / 2:
+                    break
+                groups.pop()
+                for box in boxes:
+                    sites.release(box)
+                boxes = None
             if boxes is None and kind == "control":
                 skipped = int(outside.sum())
                 break
