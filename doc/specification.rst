@@ -608,15 +608,18 @@ in the same way.
 9.2 Hold repair margin
 ----------------------
 
-Hold repair pads in two passes. After the clock tree it mends only the
-endpoints that miss, because its wire estimates there come from the
-placement and misjudge hold slack by more than 10 ps either way (release
-1.0: from -16.6 to +15.0 ps against sign-off, on the register endpoints
-that it padded). After global route it pads every endpoint of the fast
-corner to a margin M. The kit's delay cells (HB1xp67 to HB4xp67) are
-allowed in hold repair and nowhere else. Setup repair at placement and
-after the tree also mends the hold misses that it meets, which added 265
-cells of the 3,216 in run 15.
+Hold repair runs once, after global route, and pads every endpoint of the
+fast corner to a margin M. It does not run after the clock tree, because
+the wire estimates there come from the placement and misjudge hold slack
+by more than 10 ps either way (release 1.0: from -16.6 to +15.0 ps against
+sign-off, on the register endpoints that it padded), and a cell put in for
+a miss that the placement estimates alone show stays in the layout.
+Releases 1.1 and 1.2 mended the misses after the tree as well; on the
+first placement of release 1.3 that pass put in 2,575 cells, and dropping
+it took the layout from 4,530 to 4,175 hold cells. The kit's delay cells
+(HB1xp67 to HB4xp67) are allowed in hold repair and nowhere else. Setup
+repair at placement and after the tree also mends the hold misses that it
+meets, which added 265 cells of the 3,216 in run 15.
 
 M covers the loss of hold slack between the global-route estimate and the
 extracted layout, and the difference between the layout's own timing and

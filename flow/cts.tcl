@@ -37,11 +37,8 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 
-# Placement estimates misjudge hold by up to 10 ps here, so this pass
-# mends only the misses. Global route pads to the margin.
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 0 -skip_vt_swap
-set_dont_use $hold_cells
+# Placement estimates misjudge hold by up to 10 ps here, so hold is left
+# to global route, which pads to the margin on better estimates.
 detailed_placement
 check_placement
 
