@@ -91,8 +91,13 @@ set a $core_aspect
 set m $core_margin
 set h [expr {(-(2 * $a - 2) * $m + sqrt(pow((2 * $a - 2) * $m, 2) + 4 * $a * $core_target)) / (2 * $a)}]
 set w [expr {$a * $h + (2 * $a - 2) * $m}]
-set rows  [expr {2 * int(round($h / $row_height / 2.0))}]
-set sites [expr {int(round($w / $site_width))}]
+set derived_rows  [expr {2 * int(round($h / $row_height / 2.0))}]
+set derived_sites [expr {int(round($w / $site_width))}]
+
+# The outline was frozen with the RTL at release 1.0's derivation; a later
+# netlist keeps it, and its own derivation is only recorded.
+set rows  $core_rows
+set sites $core_sites
 
 initialize_floorplan -site $site -rows $rows -sites $sites -core_space $m
 source $platform/openRoad/make_tracks.tcl
@@ -248,6 +253,7 @@ set record [open $build_dir/reports/floorplan.rpt w]
 puts $record [format "cell area         %10.1f um2" $cell_area]
 puts $record [format "macro area        %10.1f um2" $macro_area]
 puts $record [format "core target       %10.1f um2 at %.0f%%" $core_target [expr {100 * $core_utilization}]]
+puts $record [format "derived core      %10d rows, %d sites" $derived_rows $derived_sites]
 puts $record [format "core              %10.3f x %.3f um (%d rows, %d sites)" $core_w $core_h $rows $sites]
 puts $record [format "die               %10.3f x %.3f um, ratio %.3f" $die_w $die_h [expr {$die_w / $die_h}]]
 puts $record [format "utilization       %10.1f %%" [expr {100 * ($cell_area + $macro_area) / ($core_w * $core_h)}]]

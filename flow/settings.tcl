@@ -49,6 +49,8 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* D
 set core_utilization 0.63
 set core_aspect      1.6
 set core_margin      2.16
+set core_rows        448
+set core_sites       3639
 set sample_channel   5.4
 set macro_halo       1.08
 set bank_channel_min 14.0
