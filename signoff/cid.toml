@@ -68,7 +68,11 @@ reason = "status snapshot held stable from the request's rise to the acknowledge
 # ----------------------------------------------------------------------------
 # Structure
 # ----------------------------------------------------------------------------
+# The spare cells (spare_*, specification section 11) need no allowance:
+# their outputs are open, so the check finds no constant output in them, and
+# it refuses an allowance that matches no finding.
 [[allow]]
 what   = "unread_input"
 names  = ["apb_pprot"]
 reason = "the APB protection attributes are not used; the interface specification leaves every access unprotected"
+
