@@ -29,10 +29,10 @@ CHECK_ENV          = PYTHONDONTWRITEBYTECODE=1 $(if $(PLATFORM_DIR),PLATFORM_DIR
 CHECK_LAYOUT       = $(CHECK_ENV) timeout $(CHECK_TIMEOUT) openroad -threads 2 -no_splash -exit -python
 CHECK_PYTHON       = $(CHECK_ENV) timeout $(CHECK_TIMEOUT) python3
 
-.PHONY: checks check-floorplan-placed check-floorplan-routed check-slices check-cells check-spares check-hold-buffers \
+.PHONY: checks check-floorplan-placed check-floorplan-routed check-slices check-cells check-spares check-spare-list check-hold-buffers \
         check-hold-agreement check-scan-shift check-xprop check-views check-views-sdc check-views-liberty check-views-lef check-views-scan
 
-checks: check-floorplan-placed check-floorplan-routed check-slices check-cells check-spares check-hold-buffers \
+checks: check-floorplan-placed check-floorplan-routed check-slices check-cells check-spares check-spare-list check-hold-buffers \
         check-hold-agreement check-scan-shift check-xprop check-views
 
 # --------------------------------------------------------------------------
@@ -86,6 +86,20 @@ check-cells:
 check-spares:
 	$(call run_check,spares,$(CHECK_LAYOUT) checks/spares.py --def $(CHECK_FINAL_DEF) --record $(CHECK_SPARE_RECORD) \
 	  --chains $(CHECK_SCAN_CHAINS) --slices $(CHECK_SLICE_SITES) --settings $(CHECK_SETTINGS))
+
+# The committed spare list is written again from the final layout and must
+# come out the same.
+CHECK_SPARE_LIST ?= doc/spare_cells.tsv
+CHECK_LEFS       ?= $(GDS_LEFS)
+
+check-spare-list:
+	$(call run_check,spare_list,$(CHECK_PYTHON) flow/spare_list.py --def $(CHECK_FINAL_DEF) --lefs "$(CHECK_LEFS)" \
+	  --out $(CHECKS_BUILD)/spare_list/spare_cells.tsv && \
+	 if cmp -s $(CHECKS_BUILD)/spare_list/spare_cells.tsv $(CHECK_SPARE_LIST); then \
+	   echo "PASS spare_list: $(CHECK_SPARE_LIST) matches the final layout"; \
+	 else \
+	   echo "FAIL spare_list: $(CHECK_SPARE_LIST) differs from the final layout (make spare-list writes it)"; \
+	 fi)
 
 # --------------------------------------------------------------------------
 # Hold buffers
