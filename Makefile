@@ -123,7 +123,8 @@ $(BASE_FLOW)/final/cid.odb: $(BASE)/stamp.sha
 	@rm -rf $(BASE)/src && mkdir -p $(BASE)/src
 	@git archive $(BASE_COMMIT) | tar -x -C $(BASE)/src
 	@start=$$(date +%s); \
-	 env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) -C $(BASE)/src finish FLOW_THREADS=$(BASE_THREADS) \
+	 env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u FLOW_MODE -u BASE_COMMIT -u BASE_THREADS \
+	   $(MAKE) -C $(BASE)/src finish FLOW_THREADS=$(BASE_THREADS) \
 	   > $(BASE)/build.log 2>&1; status=$$?; \
 	 mkdir -p $(FLOW)/logs; echo "base $$(( $$(date +%s) - start )) s" >> $(FLOW)/logs/times.txt; \
 	 if [ $$status -ne 0 ]; then tail -n 20 $(BASE)/build.log; exit $$status; fi
@@ -212,10 +213,11 @@ $(FLOW)/route.odb: $(FLOW)/stamps/route.sha
 	$(call run_stage,eco,ECO_START=$(abspath $(BASE_FLOW)/route.odb) ECO_PATCH=$(abspath $(ECO)/patch.tcl) \
 	  ECO_CHAINS_IN=$(abspath $(BASE_FLOW)/scan_chains.tsv))
 
-# The outline and the bit-slice sites are the start release's.
-START_FILES := $(FLOW)/floorplan.def $(FLOW)/slices.tsv
+# The outline, the bit-slice sites and the spare groups are the start
+# release's.
+START_FILES := $(FLOW)/floorplan.def $(FLOW)/slices.tsv $(FLOW)/spares.tsv
 
-$(FLOW)/floorplan.def $(FLOW)/slices.tsv: $(FLOW)/%: $(BASE_FLOW)/final/cid.odb
+$(START_FILES): $(FLOW)/%: $(BASE_FLOW)/final/cid.odb
 	@mkdir -p $(FLOW)
 	@cp $(BASE_FLOW)/$* $@
 endif
