@@ -715,9 +715,13 @@ wires. Fill, extraction and the GDS follow as in the full flow.
 
 The ECO scripts stay in the flow (``FLOW_MODE=eco``) for a change on a
 released layout, with ``BASE_COMMIT`` naming the release whose layout is
-the start. After release 1.3 the start is release 1.3's layout, and a
-change in metal alone takes its cells from the spare groups (section 11)
-rather than adding new ones.
+the start; after release 1.3 the start is release 1.3's layout. As they
+stand they place new cells, which changes the base layers, and the ECO's
+sign-off configuration must include its frozen table, as release 1.2's
+did. A change in metal alone takes its cells from the spare groups
+instead (section 11.3). No script maps a patch onto spares yet, and the
+spare check and list take every spare as unused, so such a change must
+also record the spares that it uses.
 
 11 Spare Cells
 ==============
@@ -745,13 +749,15 @@ and-or 2-1          241  AO21x1                     a qualified set
 nand, nor           233  NAND2x1, NOR2x1            any small function
 or-and 2-1          127  OA21x2                     a qualified clear
 buffer                   BUFx4                      a long new wire or a split fanout
+constant 1               TIEHIx1                    an input held high
 ================  =====  =========================  =====================================
 
 The adders of the scalar unit (463 full adders) and the three-level
 and-or gates are left out, since a fix there needs more cells than a
 group holds. All spare cells are LVT, the threshold of most of the
 design, at drive strengths 1 and 2 (4 for the buffer). A group holds 13
-cells and one TIELOx1, 14 cells in three rows about 3.3 um wide.
+cells, a TIEHIx1 and a TIELOx1, 15 cells in three rows about 3.3 um wide.
+Together the spares are to make 1% to 2% of the placed standard cells.
 
 11.2 Placement
 --------------
@@ -774,8 +780,8 @@ than the rest of the block. A group keeps out of each lane's bit-slice
 columns (their bounding box, with a 1.08 um margin) and at least 5 um from
 the pins of every macro, so that the pin channels stay free for routing.
 
-Each group's inputs are tied low through its own tie cell, whose net
-holds no other pin; the outputs are open. The flops' clock, data, scan
+Each group's inputs are tied low through its own TIELOx1, whose net holds
+no other pin; the outputs, the TIEHIx1's among them, are open. The flops' clock, data, scan
 enable and scan input are tied with the rest, so they are neither clock
 sinks nor part of a scan chain, and they draw no dynamic power. Timing
 repair, the clock tree and hold repair neither use nor move the spares.
@@ -792,14 +798,16 @@ A metal-only fix connects spares as follows.
 Spare            Change
 ===============  ===========================================================================
 logic gate       cut the inputs that the fix uses from the tie net and wire them to their
-                 signals; the output drives the new load. Unused inputs stay tied low,
-                 which removes a term of an and-or gate
-register         wire D, and cut CLK from the tie net and join it to the nearest leaf net
-                 of the register's clock (a leaf buffer's output of the clk_core or pclk
-                 tree). To scan it, join SE to the scan enable net of a neighbouring
-                 register and insert it into that register's chain, between one QN and the
-                 next SI; the chain then inverts once more, and the scan description is
-                 written again
+                 signals; the output drives the new load. An unused input of an or
+                 term stays low; an unused input of an and term (NAND2, an and-or
+                 gate's product, the and input of OA21) moves to the group's TIEHIx1
+register         wire D, and cut CLK from the tie net and join it to the leaf net that
+                 clocks the register it will follow in the scan chain. The output is
+                 QN alone, so a true output takes an inverter of the group. To scan it,
+                 join SE to that register's scan enable net and insert it between that
+                 register's QN and the next SI; the chain then inverts once more, and the
+                 scan description is written again. A hop between clock leaves can need
+                 hold padding, which the group's buffer and inverters give
 buffer           cut a long net and drive its far part
 ===============  ===========================================================================
 

@@ -1,5 +1,5 @@
 # ==========================================================================
-# eco.tcl : functional patch on the routed release 1.1 layout
+# eco.tcl : functional patch on a routed release layout
 # ==========================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
