@@ -278,3 +278,91 @@ it can fail. The cases below were simulated. None needs an RTL change.
        write as the release that started the windows, and its cycle
        against the take is known.
      - ``windows`` (HOLD set from 6 cycles before to 9 cycles after a take, in 16 pulses)
+
+5 Review of Release 1.3
+=======================
+
+Release 1.3's spare cells, its flow changes and the ``HOLD`` sweep of the
+testbench were reviewed from the code, the documents and the layout of
+run 28, apart from their authors, with the review's own scripts on the
+layout. The review ran no flow stage, sign-off or simulation. It confirmed
+the spare groups against the plan (every cell where the plan put it, the
+reach, the keep-outs and the ties) and found the faults below. Those
+that the table marks fixed were fixed before run 29.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 30 12
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - S1
+     - ``make FLOW_MODE=eco BASE_COMMIT=...`` builds the base release
+       with the outer make's mode, which reaches the inner make through
+       the environment, so the base build runs as an ECO itself.
+     - high
+     - Fixed: the base build runs without the outer mode and commit.
+     - not run; no ECO was made on release 1.3
+   * - S2
+     - The spare check, the chain check and the spare list take every
+       ``spare_*`` cell as unused. After a metal-only fix the check fails
+       on every rewired pin, and a used spare flop on no chain escapes
+       the full-scan rule.
+     - medium
+     - None yet. The specification (section 10.5) says that such a change
+       must record the spares that it uses.
+     - not covered
+   * - S3
+     - The specification said that a change after release 1.3 takes its
+       cells from the spares, but the ECO scripts place new cells and no
+       script maps a patch onto spares.
+     - medium
+     - Fixed in the specification (section 10.5): the scripts change the
+       base layers, and a metal-only change follows section 11.3.
+     - not covered
+   * - S4
+     - In ECO mode the spare check finds no spare record, and the sign-off
+       configuration no longer includes a frozen table.
+     - medium
+     - The start release's spare record is copied with its outline. The
+       frozen table must be included again for an ECO (section 10.5).
+     - not run
+   * - S5
+     - A group had no constant 1, so an unused input of NAND2, of an
+       and-or gate's product or of OA21's and input needed a spare
+       inverter on the tie net; the specification said that unused inputs
+       stay low.
+     - medium
+     - Fixed: every group holds a TIEHIx1 with its output open, and
+       section 11.3 gives the level for each kind of input.
+     - ``check-spares`` (the mix)
+   * - S6
+     - The committed integration notes, README and runs table did not
+       match the layout of run 28.
+     - low
+     - Fixed with the records of runs 25 to 31.
+     - not covered
+   * - S7
+     - A scan join behind an arbitrary neighbour can cross clock leaves
+       and need hold padding.
+     - low
+     - Section 11.3 now clocks the spare from the leaf of the register that
+       it follows, and pads with the group's buffer and inverters.
+     - not covered
+   * - S8
+     - Nothing held the committed spare list to the layout, and the check
+       compares group places, not cell places.
+     - low
+     - ``check-spare-list`` writes the list again and compares it. Cell
+       places inside a group are held only by the plan.
+     - ``check-spare-list``
+   * - S9
+     - The testbench notes counted a window that waits two cycles in the
+       assembly register as covered by the ``HOLD`` sweep, which arranges
+       no such wait.
+     - low
+     - Fixed in the notes: that case is not covered.
+     - not covered
