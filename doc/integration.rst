@@ -109,8 +109,8 @@ them on the flow's own extraction.
 ========  =========================================  ====================
 Clock     Reference pin                              Arrival off the mean
 ========  =========================================  ====================
-clk_core  ``u_cdc.cfg_armed_q$_SDFF_PP0_/CLK``       0.0, 0.0, 0.0 ps
-pclk      ``u_regs.decim_q[1]$_DFFE_PP_/CLK``        0.0, 0.0, 0.0 ps
+clk_core  ``u_cdc.snapshot_q[78]$_DFFE_PP_/CLK``     0.0, -0.4, -0.4 ps
+pclk      ``u_cdc.held_word_q[21]$_DFFE_PP_/CLK``    0.0, 0.0, 0.0 ps
 ========  =========================================  ====================
 
 Both files read in a fresh session of the open static timer on ``cid.v``
@@ -268,22 +268,22 @@ chains are listed below.
 =====  ========  =========  =======================
 Chain  Clock     Registers  Pattern at ``scan_out``
 =====  ========  =========  =======================
-0      clk_core  881        inverted
-1      clk_core  899        inverted
-2      clk_core  873        inverted
-3      clk_core  895        inverted
-4      clk_core  882        as shifted in
-5      clk_core  888        as shifted in
-6      clk_core  894        as shifted in
-7      clk_core  874        as shifted in
-8      clk_core  884        as shifted in
-9      clk_core  892        as shifted in
-10     clk_core  889        inverted
-11     clk_core  888        as shifted in
-12     clk_core  890        as shifted in
-13     clk_core  881        inverted
-14     clk_core  884        as shifted in
-15     pclk      292        as shifted in
+0      clk_core  883        inverted
+1      clk_core  892        as shifted in
+2      clk_core  880        as shifted in
+3      clk_core  887        inverted
+4      clk_core  875        inverted
+5      clk_core  885        inverted
+6      clk_core  896        as shifted in
+7      clk_core  896        as shifted in
+8      clk_core  879        inverted
+9      clk_core  872        as shifted in
+10     clk_core  888        as shifted in
+11     clk_core  895        inverted
+12     clk_core  881        inverted
+13     clk_core  876        as shifted in
+14     clk_core  894        as shifted in
+15     pclk      295        inverted
 =====  ========  =========  =======================
 
 Within each chain the registers follow the clock tree leaf by leaf
@@ -325,3 +325,33 @@ No port arc of the timing models passes through a macro. The comparison
 of the models with flat timing covers one slew and load point of each
 table. The constraints were compared with the sign-off files at SS by the
 check, and at TT and FF once by hand on release 1.0's views.
+
+7 Spare Cells
+=============
+
+The layout holds 92 groups of spare cells for a fix in metal alone
+(specification, section 11): 1,380 cells, 1.8% of the placed standard
+cells. Every group holds two SDFHx1, two INVx2, a BUFx4, NAND2x1,
+NOR2x1, OR2x2, XOR2x1, AO21x1, OA21x2, AO22x1, AO32x1 and a TIEHIx1, all
+LVT, and its own TIELOx1, which ties every input of the group low. The
+outputs are open. Every standard-cell site lies within 15 um (Manhattan) of a group,
+and the control units (registers, crossings, sequencer, capture and scalar
+unit) have 2.5 groups for every 1,000 of their cells against 1.0 for the
+rest of the block. No group lies in a lane's bit-slice columns or within
+5 um of a macro's pins. Together the spares leak 1.8 uW at TT and 17.7 uW
+at SS, from the kit's Liberty (``check-spares``).
+
+``doc/spare_cells.tsv`` lists every spare cell with its group, function,
+master and centre, and the unit that most of the cells around its group
+belong to. It is generated from the final layout by
+``flow/spare_list.py`` (``make spare-list``) and must be written again
+whenever the layout changes. The nearest spares of a function to a point
+are found from the list::
+
+   python3 flow/spare_list.py --list doc/spare_cells.tsv --near 100 60 --function nand2 --count 3
+
+The spares are named ``spare_gNN_FUNCTION_K``, with the group's tie cell
+``spare_gNN_tie`` on net ``spare_gNN_lo``. The spare flops are on no scan
+chain and are no clock sinks. A fix that clocks one from a leaf of the
+tree or joins it to a chain changes the scan description, and
+``cid_scan.def`` and ``scan_chains.tsv`` must then be written again.

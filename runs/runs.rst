@@ -59,6 +59,15 @@ Run   Change                             Reached         WNS (ps)   TNS (ps)   H
       checkout, commit 78d4fc0
 24    release bars on the build of run   sign-off        +24.8      0          +5.8     0         0 (deck)     11,564
       23, commit 20caee0 (release 1.2)
+25    release 1.2 RTL laid out anew      global route    +18.5 est  0          +7.9     0         not run      11,997
+      with spare groups
+26    as 25, clock gates kept at LVT     finish, views   +25.9      0          +2.1     0         0            12,119
+27    spare groups taken back when       finish, views   +24.4      0          +8.3     0         0            12,076
+      stacked, no hold pass after the
+      tree
+28    as 27, frozen outline              finish, views   +21.3      0          +5.4     0         0            11,960
+29    as 28, tie-high cell in every      finish, views   +22.1      0          +7.0     0         0            11,946
+      group (release 1.3 layout)
 ====  =================================  ==============  =========  =========  =======  ========  ===========  ==================
 
 The layout tool's logs of runs 1 to 8 were not kept, so those rows carry
@@ -71,7 +80,10 @@ overwritten by run 17, so its figures are lost. Runs 18, 19 and 20 have
 their own (``runs/run18_signoff.rst``, ``runs/run19_release.rst``,
 ``runs/run20_signoff.rst``). Runs 21 to 23, the ECO of release 1.2, its
 comparison and its sign-off, share one record (``runs/run21_eco.rst``),
-and run 24 has its own (``runs/run24_release.rst``).
+and run 24 has its own (``runs/run24_release.rst``). Runs 25 to 31,
+release 1.3 laid out anew with spare cells and its sign-offs, share one
+record (``runs/run25_spares.rst``). The cell areas of runs 25 to 29 are
+the layout tool's design area less the macros.
 
 2 Decisions of Runs 1 to 8
 ==========================
