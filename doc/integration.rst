@@ -8,11 +8,11 @@ cid: Integration Notes
 ``cid`` is delivered as one hardened block for the read-channel top. It is
 placed flat on ASAP7, with twelve 64 x 64 register files and one 64 x 256
 RAM inside, and has no power domain or level of hierarchy of its own. The
-outline is 200.826 x 125.280 um. The views come from the layout of ECO
-run 21, which sign-off run 23 rebuilt byte for byte from a clean checkout
-and signed off (SIGNOFF PASS). That layout is release 1.2's: release
-1.1's routed layout with the adaptation hold laid in, with the same
-outline, pins and clock tree.
+outline is 200.826 x 125.280 um. The views come from the layout of flow
+run 29, which sign-off run 30 rebuilt byte for byte from a clean checkout
+and signed off (SIGNOFF PASS). That layout is release 1.3's: release
+1.2's RTL laid out anew from synthesis, with the same outline and pins,
+and with 92 groups of spare cells (section 7).
 
 The ports are listed below with their clocks, sides, pin layers and
 budgets. Budgets count from the mean clock arrival at the block's
@@ -69,10 +69,8 @@ File                   Content and origin
 =====================  ==========================================================================
 
 ``make check-views`` holds the views to the netlist, the layout and flat
-timing (Project Checks, section 1). Its results on the views of run 15's
-layout (release 1.1) are quoted in the sections below. On the views of
-release 1.2 it passed again after sign-off run 23, and those figures were
-not copied here.
+timing (Project Checks, section 1). Its results on the views of release
+1.3, after sign-off run 30, are quoted in the sections below.
 
 2.1 Layout and Abstract
 -----------------------
@@ -109,18 +107,18 @@ them on the flow's own extraction.
 ========  =========================================  ====================
 Clock     Reference pin                              Arrival off the mean
 ========  =========================================  ====================
-clk_core  ``u_cdc.snapshot_q[78]$_DFFE_PP_/CLK``     0.0, -0.4, -0.4 ps
-pclk      ``u_cdc.held_word_q[21]$_DFFE_PP_/CLK``    0.0, 0.0, 0.0 ps
+clk_core  ``u_queue.rd_data_q[59]$_SDFF_PP0_/CLK``   0.0, 0.0, +0.1 ps
+pclk      ``u_cdc.held_word_q[26]$_DFFE_PP_/CLK``    +0.1, 0.0, 0.0 ps
 ========  =========================================  ====================
 
 Both files read in a fresh session of the open static timer on ``cid.v``
 and ``cid.spef`` with no message and without the helper, and give the
 sign-off files' worst setup and hold slack, over every path and over the
-port paths, within 2.0 ps at SS (``check-views-sdc``, tolerance 3 ps). A
+port paths, within 0.14 ps at SS (``check-views-sdc``, tolerance 3 ps). A
 run of the same check at TT and FF on release 1.0's views gave 1.6 ps at
-most, and it was not repeated on release 1.1's. The
-difference comes from the mean that the helper takes in that timer, which
-leaves out the gated registers in shift mode.
+most, and it was not repeated on later releases. The difference comes
+from the mean that the helper takes in that timer, which leaves out the
+gated registers in shift mode.
 
 2.3 Timing Models
 -----------------
@@ -151,12 +149,12 @@ listed below.
 ======  ======  ====================  =====================================
 Corner  Values  Most optimistic       Most pessimistic
 ======  ======  ====================  =====================================
-SS      652     0.28 ps (late,        14.28 ps (hold, ``apb_pstrb[1]``)
-                ``scan_out[13]``)
-TT      652     0.23 ps (late,        9.95 ps (hold, ``apb_pstrb[1]``)
-                ``scan_out[13]``)
-FF      652     0.06 ps (setup,       7.58 ps (hold, ``apb_pstrb[1]``)
-                ``smp_data[134]``)
+SS      652     0.12 ps (late,        15.78 ps (hold, ``apb_paddr[3]``)
+                ``scan_out[7]``)
+TT      652     0.20 ps (late,        11.54 ps (hold, ``apb_paddr[3]``)
+                ``apb_prdata[27]``)
+FF      652     0.11 ps (late,        9.21 ps (hold, ``apb_paddr[3]``)
+                ``scan_out[8]``)
 ======  ======  ====================  =====================================
 
 The limits are 1 ps optimistic and 20 ps pessimistic. The pessimism lies
@@ -165,7 +163,7 @@ whose delays through some complex gates on those paths are longer than
 those of OpenSTA, which sign-off runs. No port's path inside the block reaches a macro, so
 no port arc rests on the macros' typical-only views. The models'
 ``minimum_period`` is the period less the worst internal setup slack,
-uncertainty included (721.2 ps at SS).
+uncertainty included (718.6 ps at SS in release 1.3's model).
 
 3 Clocks and Resets
 ===================
@@ -194,18 +192,18 @@ since that would remove those bounds.
 
 The insertion delay is the mean clock arrival at the block's registers,
 from the clock port, with the macros, clock gates and dividers left out
-as sinks. Sign-off run 23 measured it as below, the same in both modes.
+as sinks. Sign-off run 30 measured it as below, the same in both modes.
 
 ========  ========  ========  ========
 Clock     SS        TT        FF
 ========  ========  ========  ========
-clk_core  262.8 ps  195.9 ps  158.2 ps
-pclk      104.8 ps  77.0 ps   60.8 ps
+clk_core  279.1 ps  207.0 ps  165.6 ps
+pclk      95.8 ps   69.8 ps   55.0 ps
 ========  ========  ========  ========
 
-The views session of ``make views`` measured 262.8, 195.6 and 157.7 ps
-for ``clk_core`` and 105.8, 77.6 and 61.2 ps for ``pclk`` on the flow's
-own extraction. Run 23 read a clock skew of 15.0 ps on ``clk_core``.
+The views session of ``make views`` measured 278.2, 205.9 and 164.5 ps
+for ``clk_core`` and 95.9, 69.9 and 55.0 ps for ``pclk`` on the flow's
+own extraction. Run 30 read a clock skew of 15.7 ps on ``clk_core``.
 
 The port budgets count from this arrival. Data may reach ``smp_*`` up to
 482 ps after the clock edge at the block's registers, which is 482 ps
@@ -214,7 +212,7 @@ plus the insertion delay after the edge at the ``clk_core`` pin, and
 clock should therefore reach its own registers on these interfaces about
 one insertion delay later than the block's clock pin, or the difference
 comes out of the top's own share of the cycle. The models carry the
-delay as clock tree arcs, 245.2 ps (earliest) to 276.5 ps (latest) at SS
+delay as clock tree arcs, 268.1 ps (earliest) to 298.6 ps (latest) at SS
 with 40 ps of slew at the pin.
 
 3.3 Hold inside the Block
@@ -223,7 +221,7 @@ with 40 ps of slew at the pin.
 Hold repair pads every fast-corner endpoint to 7 ps on its global-route
 estimates, a margin that covers the largest loss seen between those
 estimates and the extracted layout (specification, section 9.2). Sign-off
-run 23 read +5.8 ps on the worst path. The margin covers the
+run 30 read +5.6 ps on the worst path. The margin covers the
 block's own analysis only. A top that times the block flat, with its own
 wires around and over it, can read hold inside the block a few
 picoseconds worse and should keep an allowance of its own, or time the
@@ -268,21 +266,21 @@ chains are listed below.
 =====  ========  =========  =======================
 Chain  Clock     Registers  Pattern at ``scan_out``
 =====  ========  =========  =======================
-0      clk_core  883        inverted
-1      clk_core  892        as shifted in
-2      clk_core  880        as shifted in
-3      clk_core  887        inverted
-4      clk_core  875        inverted
-5      clk_core  885        inverted
-6      clk_core  896        as shifted in
-7      clk_core  896        as shifted in
-8      clk_core  879        inverted
-9      clk_core  872        as shifted in
-10     clk_core  888        as shifted in
-11     clk_core  895        inverted
-12     clk_core  881        inverted
-13     clk_core  876        as shifted in
-14     clk_core  894        as shifted in
+0      clk_core  877        inverted
+1      clk_core  886        as shifted in
+2      clk_core  891        inverted
+3      clk_core  884        as shifted in
+4      clk_core  877        inverted
+5      clk_core  902        as shifted in
+6      clk_core  874        as shifted in
+7      clk_core  897        inverted
+8      clk_core  875        inverted
+9      clk_core  880        as shifted in
+10     clk_core  901        inverted
+11     clk_core  882        as shifted in
+12     clk_core  886        as shifted in
+13     clk_core  879        inverted
+14     clk_core  888        as shifted in
 15     pclk      295        inverted
 =====  ========  =========  =======================
 
@@ -303,8 +301,8 @@ VDD and VSS are the block's M9 straps: 1.6 um wide at a pitch of 10.8 um,
 running north to south over the whole core (18 for VDD, 19 for VSS). The
 top must connect to them on M9 or from the Pad layer above.
 
-Sign-off run 23 read a static IR drop of 0.36% (2.5 mV) of 0.63 V at
-100.2 mW, the power of the testbench's workload at the typical corner
+Sign-off run 30 read a static IR drop of 0.31% (2.1 mV) of 0.63 V at
+99.7 mW, the power of the testbench's workload at the typical corner
 with the specified 1.5 mW for each bank and 2.0 mW for the queue. The
 limit is 3% per rail. The drop was read with every M9 pin shape held at
 the supply. In a hierarchy the drops of the levels add, so where the chip

@@ -131,3 +131,97 @@ copies (798), which run between gated branches of the tree and which the
    on no endpoint's worst path  24       0          nan / nan      nan / nan    nan   0        0         0
    PASS hold_buffers: 3978 hold buffers in build/flow/final/cid.def, at most 4700
    PASS hold_agreement: worst loss 2.67 ps within the margin of 7.0 ps
+
+3 Sign-off
+==========
+
+Run 30 cloned commit 7e75437 into an empty folder and ran ``make signoff
+SIGNOFF_FLAGS=--record`` with an empty home folder, from 20:41 to 22:15
+(5,605 s, beside the CI run below). Its final DEF is byte for byte run
+29's. Lines of its log:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  structure    7 of 7 items passed, 90 s
+   PASS  equiv        6 of 6 items passed, 350 s
+   PASS  slack        36 of 36 items passed, 1345 s
+   PASS  rtl          6 of 6 items passed, 2792 s
+   PASS  clocks       16 of 16 items passed, 3820 s
+   PASS  constrained  19 of 19 items passed, 3820 s
+   PASS  gatesim      24 of 24 items passed, 4313 s
+   PASS  drc          3 of 3 items passed, 4486 s
+           note: the deck ran on 55 of the die's 273 windows; --seed draws others
+   PASS  mutants      2 of 2 items passed, 4757 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS cid: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS spares: 92 groups, 1,380 cells, 1.80% of placed cells (1% to 2%), farthest site 14.96 um (15 um), ...
+   PASS hold_buffers: 3978 hold buffers in build/flow/final/cid.def, at most 4700
+   PASS scan_shift: 16 chains of 295 to 902 registers, 1882 bits checked, 0 errors
+   PASS views_liberty: every port, both clocks and resets, 1956 values at SS TT FF, most optimistic 0.20 ps ...
+
+Every project check passed after it. The sign-off's equiv check proved
+the clocks of 13,574 registers, those of the synthesized netlist, so the
+184 spare flops, which drive nothing, are not among its points. ``make
+equiv`` in the CI run proved the final netlist, spares included, equal to
+the synthesized one register by register.
+The frozen check is not applicable, since the configuration no longer
+includes a frozen table.
+
+The worst paths are lane 5's ``update_q[42]`` to ``write_q[52]`` for
+setup at SS (+28.7 ps) and lane 5's ``write_q[58]`` into its bank's
+``wdata_in[58]`` for hold at FF (+5.6 ps). The shift-mode setup worst
+path is ``apb_paddr[2]`` to ``u_regs.prdata_q[31]`` (+259.8 ps), 59 ps
+better than release 1.2's, whose ECO had loaded that port's buffer with
+six more pins.
+
+A clean clone of commit c7b2020 (whose flow files are those of 7e75437)
+passed ``.ci/run`` with an empty home folder in 2,568 s, beside run 30;
+its final DEF is byte for byte run 30's. An earlier CI attempt was
+stopped by hand in its mutant check and is not counted.
+
+The figures of release 1.2 (run 23) and release 1.3 (run 30) are
+compared below, all from the sign-off command's report but the hold
+cells, which ``check-hold-buffers`` counts.
+
+===================================  ===============  ===============  ============
+Figure                               Release 1.2      Run 30           Change
+===================================  ===============  ===============  ============
+placed cells                         74,260           76,855           +2,595
+spare cells                          0                1,380
+synthesized cells                    63,861           63,861
+registers                            13,574           13,574
+cell area                            11,563.7 um2     11,840.8 um2     +2.4%
+utilization                          67.5%            68.6%
+power, workload                      100.24 mW        99.69 mW         -0.55 mW
+leakage, all cells (TT)              1.778 mW         1.780 mW
+setup slack, SS                      +24.8 ps         +28.7 ps         +3.9 ps
+setup slack, shift, SS               +200.4 ps        +259.8 ps        +59.4 ps
+hold slack, FF                       +5.8 ps          +5.6 ps          -0.2 ps
+hold slack, shift, FF                +5.9 ps          +5.6 ps          -0.3 ps
+wire length                          394,829 um       388,327 um       -1.6%
+vias                                 670,440          674,667          +0.6%
+hold cells (check-hold-buffers)      3,219            3,978            +759
+static IR drop                       0.36%            0.31%
+clock skew, clk_core                 15.0 ps          15.7 ps
+clock latency, clk_core, SS          262.8 ps         279.1 ps         +16.3 ps
+mutants caught, all                  26 of 30         26 of 30
+mutants caught, control              17 of 20         17 of 20
+===================================  ===============  ===============  ============
+
+The spares account for 1,380 of the 2,595 more placed cells; the rest are
+hold cells (+759) and the repair and tree buffers of a new layout. The
+clock latency grew by 16 ps with the new tree, and the port budgets
+follow it (integration notes, section 3.2).
+
+4 Not Checked
+=============
+
+- The hold cell count of a layout moves by about a thousand with small
+  changes of the placement (section 1). The counts were not averaged over
+  seeds, which the flow does not vary.
+- The metal-only use of the spares (specification, section 11.3) was not
+  tried on the layout: no cut of a tie net, no reroute and no sign-off of
+  a fix.
+- Power and IR drop stay estimates on the macros' typical-only views, and
+  the DRC deck ran on 55 of the die's 273 windows.

@@ -1,17 +1,17 @@
 name,figure,value
 cid,bench_lanes,6
 cid,bench_update_cycles,128
-cid,cell_area_um2,11563.7
+cid,cell_area_um2,11840.8
 cid,core_area_um2,23769.4
 cid,die_area_um2,25159.5
-cid,excepted_endpoints,1540
+cid,excepted_endpoints,1538
 cid,exceptions,22
-cid,hold_slack_ns,0.005791
+cid,hold_slack_ns,0.005587
 cid,max_delays_ns,0.74
 cid,period_ns,0.7407
-cid,power_mw,100.244
-cid,setup_slack_ns,0.024757
+cid,power_mw,99.6912
+cid,setup_slack_ns,0.028729
 cid,synth_cells,63861
-cid,timed_endpoints,56687
+cid,timed_endpoints,56686
 cid,update_cycles_over_bound,-22
-cid,wire_length_um,394829
+cid,wire_length_um,388327
