@@ -756,7 +756,7 @@ The adders of the scalar unit (463 full adders) and the three-level
 and-or gates are left out, since a fix there needs more cells than a
 group holds. All spare cells are LVT, the threshold of most of the
 design, at drive strengths 1 and 2 (4 for the buffer). A group holds 13
-cells, a TIEHIx1 and a TIELOx1, 15 cells in three rows about 3.3 um wide.
+cells, a TIEHIx1 and a TIELOx1, 15 cells in three rows 2.7 to 3.3 um wide.
 Together the spares are to make 1% to 2% of the placed standard cells.
 
 11.2 Placement
