@@ -305,7 +305,9 @@ that the table marks fixed were fixed before run 29.
        the environment, so the base build runs as an ECO itself.
      - high
      - Fixed: the base build runs without the outer mode and commit.
-     - not run; no ECO was made on release 1.3
+     - ``make FLOW_MODE=eco BASE_COMMIT=0632fe8`` on the unchanged RTL:
+       the base was release 1.3's DEF byte for byte, the patch empty and
+       the routed DEF unchanged
    * - S2
      - The spare check, the chain check and the spare list take every
        ``spare_*`` cell as unused. After a metal-only fix the check fails

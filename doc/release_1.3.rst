@@ -2,7 +2,7 @@
 cid: Release 1.3
 ==========================================================
 
-Release 1.3 of ``cid`` is the tape-out database. It lays release 1.2's
+Release 1.3 of ``cid`` is commit 0632fe8, the tape-out database. It lays release 1.2's
 RTL out again by the whole flow, from synthesis, with spare cells placed
 as part of the design, so that a fix after tape-out can be made in metal
 alone (specification, section 11). The RTL, the locked limits and the
@@ -74,7 +74,9 @@ Run 30 is the whole sign-off of commit 7e75437 from a clean checkout,
 which holds every change of the flow and the layout. It wrote the figures
 of ``runs/signoff.csv``. The commits after it change only records,
 documents and pictures. Run 31 is the release sign-off in the same clone,
-on the release commit. A clean clone of commit c7b2020, whose flow files
+on the release commit 0632fe8 (29 passed, every recorded figure equal to
+run 30's). Later commits add its record and corrections of the documents
+only. A clean clone of commit c7b2020, whose flow files
 are those of 7e75437, passed ``.ci/run`` in 2,568 s, beside run 30. Its
 final DEF is byte for byte run 30's and run 29's.
 
@@ -82,7 +84,7 @@ final DEF is byte for byte run 30's and run 29's.
 Command                             Verdict                 Record
 ==================================  ======================  ====================================
 ``make signoff`` (7e75437)          SIGNOFF PASS            run 25 record, section 3 (run 30)
-``make signoff-release``            run 31                  run 25 record, section 4 (run 31)
+``make signoff-release`` (0632fe8)  SIGNOFF PASS (release)  run 25 record, section 4 (run 31)
 ``.ci/run`` (c7b2020)               pass, 2,568 s           run 25 record, section 3
 ==================================  ======================  ====================================
 
@@ -151,8 +153,10 @@ or limits of what was checked.
 - No script maps a fix onto spares, and the spare check and list take
   every spare as unused (design review, section 5, S2). A metal-only
   change must record the spares that it uses.
-- The ECO mode was not run on release 1.3's layout. Its sign-off must
-  include a frozen table again (specification, section 10.5).
+- The ECO mode ran on release 1.3's layout only with the unchanged RTL
+  (run 25 record, section 4): the patch was empty and the routed DEF came
+  out unchanged. An ECO's sign-off must include a frozen table again
+  (specification, section 10.5).
 - The ``HOLD`` sweep of the ``windows`` run covers a set one cycle after a
   take, not a window that waits two cycles in the assembly register.
 - Power and IR drop rest on the macros' typical-only views, and the DRC

@@ -781,9 +781,10 @@ columns (their bounding box, with a 1.08 um margin) and at least 5 um from
 the pins of every macro, so that the pin channels stay free for routing.
 
 Each group's inputs are tied low through its own TIELOx1, whose net holds
-no other pin; the outputs, the TIEHIx1's among them, are open. The flops' clock, data, scan
-enable and scan input are tied with the rest, so they are neither clock
-sinks nor part of a scan chain, and they draw no dynamic power. Timing
+no other pin. The outputs, the TIEHIx1's among them, are open. The flops'
+clock, data, scan enable and scan input are tied with the rest, so they
+are neither clock sinks nor part of a scan chain, and they draw no
+dynamic power. Timing
 repair, the clock tree and hold repair neither use nor move the spares.
 Every spare cell's name begins with ``spare_``, followed by its group
 (``spare_g07``) and its function (``spare_g07_nand2_0``); the tie cell is
@@ -830,7 +831,8 @@ Release  Change
          break (section 3.2). Lane 0 no longer stores the u of row 0, which
          no column reads. With ``HOLD`` at 0 the function is that of 1.1.
          Laid into the release 1.1 layout by ECO (section 10)
-1.3      spare cells (section 11) and clock gates kept at LVT (section 9.3). The
-         RTL of 1.2 is laid out anew from synthesis; function, ports and registers
+1.3      spare cells (section 11), clock gates kept at LVT (section 9.3) and hold
+         repair at global route alone (section 9.2). The RTL of 1.2 is laid out
+         anew from synthesis in the frozen outline; function, ports and registers
          are unchanged
 =======  ==========================================================================

@@ -8,7 +8,7 @@ section 11). Runs 25 to 29 are flow runs with ``make`` (``FLOW_MODE=full``
 is now the default), at eight threads. Run 30 is the whole sign-off of
 commit 7e75437 from a fresh clone with an empty build folder (``make
 signoff SIGNOFF_FLAGS=--record``), which wrote the figures of
-``runs/signoff.csv``, and run 31 the release sign-off. Release 1.2's
+``runs/signoff.csv``, and run 31 the release sign-off of commit 0632fe8. Release 1.2's
 comparison run 22 (the same RTL laid out anew to global route) was the
 starting point: its worst paths were the lane 4 accumulator and the scalar
 unit's sum, +19.9 ps at global route, and it held 3,990 hold cells.
@@ -214,7 +214,34 @@ hold cells (+759) and the repair and tree buffers of a new layout. The
 clock latency grew by 16 ps with the new tree, and the port budgets
 follow it (integration notes, section 3.2).
 
-4 Not Checked
+4 Release Sign-off
+==================
+
+Run 31 ran ``make signoff-release`` in run 30's clone after pulling the
+release commit 0632fe8, from 22:16 to 23:36 (4,813 s). The commits since
+7e75437 change records, documents and pictures only (no file of the flow,
+the RTL, the bench, the constraints or the sign-off configuration), so no
+stage ran again. Lines of its log:
+
+.. code-block:: text
+
+   signoff run signoff/cid.toml --release --out build/signoff/release -j 4
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 1832 s
+   PASS  drc          3 of 3 items passed, 4585 s
+   PASS  mutants      2 of 2 items passed, 4820 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS cid: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every recorded figure came out equal to run 30's.
+
+A scratch clone of the release commit also ran ``make FLOW_MODE=eco
+BASE_COMMIT=0632fe8 route`` on the unchanged RTL, to try the ECO mode on
+release 1.3's layout. The base build's final DEF was byte for byte run
+30's, the patch derivation compared 29,388 inputs and found none
+changed, and the ECO's routed DEF was byte for byte the base's.
+
+5 Not Checked
 =============
 
 - The hold cell count of a layout moves by about a thousand with small
@@ -222,6 +249,7 @@ follow it (integration notes, section 3.2).
   seeds, which the flow does not vary.
 - The metal-only use of the spares (specification, section 11.3) was not
   tried on the layout: no cut of a tie net, no reroute and no sign-off of
-  a fix.
+  a fix. The ECO mode ran on release 1.3 only with the unchanged RTL
+  (section 4).
 - Power and IR drop stay estimates on the macros' typical-only views, and
   the DRC deck ran on 55 of the die's 273 windows.

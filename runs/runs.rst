@@ -68,6 +68,10 @@ Run   Change                             Reached         WNS (ps)   TNS (ps)   H
 28    as 27, frozen outline              finish, views   +21.3      0          +5.4     0         0            11,960
 29    as 28, tie-high cell in every      finish, views   +22.1      0          +7.0     0         0            11,946
       group (release 1.3 layout)
+30    whole sign-off from a clean        sign-off        +28.7      0          +5.6     0         0 (deck)     11,841
+      checkout, commit 7e75437
+31    release bars on the build of run   sign-off        +28.7      0          +5.6     0         0 (deck)     11,841
+      30, commit 0632fe8 (release 1.3)
 ====  =================================  ==============  =========  =========  =======  ========  ===========  ==================
 
 The layout tool's logs of runs 1 to 8 were not kept, so those rows carry

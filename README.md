@@ -23,7 +23,9 @@ tape-out database: release 1.2's RTL laid out anew by the whole flow, from
 synthesis, with 92 groups of spare cells placed as part of the design
 (specification, section 11), so that a late fix can be made in metal
 alone. The whole sign-off run 30, on commit 7e75437 from a clean checkout,
-ended SIGNOFF PASS (`runs/run25_spares.rst`). Release 1.2
+ended SIGNOFF PASS (`runs/run25_spares.rst`). Release 1.3 is commit
+0632fe8, and the release sign-off run 31 on it ended SIGNOFF PASS under
+the release bars, with every recorded figure equal to run 30's. Release 1.2
 (`doc/release_1.2.rst`), commit 20caee0, added the adaptation hold by ECO
 on release 1.1's layout; release 1.1 is commit e69c769 and release 1.0
 commit a478b0a.
@@ -77,8 +79,8 @@ the ECO mode and the documents, listed with their fixes in
 `doc/design_review.rst` (section 5).
 
 Sign-off run 30 passed every check, and nothing stands in a pending list.
-Its figures are recorded in `runs/signoff.csv`, against which the release
-sign-off (run 31) compares its own. Four
+Its figures are recorded in `runs/signoff.csv`, and the release
+sign-off of run 31 matched all of them. Four
 mutants of the draw survive over all modules and three in control logic,
 within the bars (run 12 record, section 3; run 18 record, section 3). The
 sign-off configuration does not list the spares under its structure
