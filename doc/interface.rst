@@ -92,7 +92,7 @@ registers are listed below.
 ======  ==========  ======  ============  ===============================================
 Offset  Name        Access  Reset         Fields
 ======  ==========  ======  ============  ===============================================
-0x000   ID          RO      0xC1D0_02LL   31:16 block code 0xC1D0, 15:8 version 0x02,
+0x000   ID          RO      0xC1D0_03LL   31:16 block code 0xC1D0, 15:8 version 0x03,
                                           7:0 LANES
 0x004   CTRL        WO      0             0 INIT, 1 CLEAR; reads as 0
 0x008   LAMBDA      RW      8             3:0 m, 6 to 12
@@ -102,7 +102,8 @@ Offset  Name        Access  Reset         Fields
 0x018   STATUS      RO      see below     state and sticky flags
 0x01C   UPDATES     RO      0             updates completed since init or clear
 0x020   WINDOWS     RO      0             windows written to the queue since clear
-0x024   DROPS       RO      0             windows dropped at a full queue since clear
+0x024   DROPS       RO      0             windows dropped at a full queue since clear,
+                                          stops at 0xFFFF_FFFF
 0x028   HOLD        RW      0             0 HOLD (1 stops window capture), 31:1 reserved
 ======  ==========  ======  ============  ===============================================
 
@@ -119,16 +120,31 @@ Bits   Name         Meaning
 5      HELD         the core's copy of HOLD
 13:8   STICKY       saturation flags: 8 P, 9 u, 10 g, 11 e, 12 w, 13 alpha clamp
 22:16  LEVEL        windows held in the queue, 0 to 64
+30:24  PEAK         highest LEVEL since CLEAR or a core reset, 0 to 64
 =====  ===========  =============================================================
 
-STATUS bits 0, 1, 5, 13:8 and 22:16 and the three counters are a copy that
-the core sends over the status handshake. The copy is renewed every 18
+STATUS bits 0, 1, 5, 13:8, 22:16 and 30:24 and the three counters are a
+copy that the core sends over the status handshake. The copy is renewed every 18
 pclk cycles, and a read returns the newest copy. After a core reset or an
 APB reset the copy reads zero until the first transfer completes. HELD
 follows CFG_PEND's fall within one renewal, so software that waits for the
 hold to act polls HELD itself. The sticky flags and
-``UPDATES`` are cleared by init, and the sticky flags and all counters by
-CLEAR and by a core reset.
+``UPDATES`` are cleared by init, and the sticky flags, PEAK and all counters
+by CLEAR and by a core reset. Init empties the queue but keeps PEAK, as it
+keeps ``WINDOWS`` and ``DROPS``.
+
+PEAK takes a new highest level one clk_core cycle after LEVEL reaches it,
+and holds it while the level falls. After CLEAR it restarts from the level
+at that time. Software can compare it with 64 to see how close the queue
+came to a drop when it sets the decimation.
+
+``DROPS`` stops at all ones and stays there until CLEAR or a core reset.
+At a decimation of 64 a window falls due every 16 clk_core cycles (84
+million a second) and an update takes 128 cycles, so about 74 million
+windows a second are dropped and a wrapping count would return to zero in
+about 58 s. A wrap between two reads would hide a loss. ``WINDOWS`` and
+``UPDATES`` are rate counters, which software reads as differences modulo
+2^32, so they wrap.
 
 4.1 Errors
 ----------
@@ -228,4 +244,7 @@ Release  Change
          ``ID`` version 0x02, ``apb_pslverr`` above offset 0x028 instead of
          0x024, and the ordering of ``HOLD`` against streaming, passes, a full
          queue, init and resets (section 5)
+1.3      none
+1.4      ``STATUS`` bits 30:24 ``PEAK``, ``DROPS`` stops at 0xFFFF_FFFF instead
+         of wrapping, ``ID`` version 0x03 (section 4)
 =======  ==========================================================================

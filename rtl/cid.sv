@@ -76,6 +76,7 @@ module cid #(
     logic        status_held;
     logic [5:0]  status_sticky;
     logic [6:0]  status_level;
+    logic [6:0]  status_peak;
     logic [31:0] status_updates;
     logic [31:0] status_windows;
     logic [31:0] status_drops;
@@ -94,6 +95,7 @@ module cid #(
     logic        busy;
     logic [5:0]  sticky;
     logic [6:0]  queue_level;
+    logic [6:0]  queue_peak;
     logic [31:0] updates;
     logic [31:0] windows;
     logic [31:0] drops;
@@ -125,6 +127,7 @@ module cid #(
         .status_held    (status_held),
         .status_sticky  (status_sticky),
         .status_level   (status_level),
+        .status_peak    (status_peak),
         .status_updates (status_updates),
         .status_windows (status_windows),
         .status_drops   (status_drops)
@@ -145,6 +148,7 @@ module cid #(
         .status_held    (status_held),
         .status_sticky  (status_sticky),
         .status_level   (status_level),
+        .status_peak    (status_peak),
         .status_updates (status_updates),
         .status_windows (status_windows),
         .status_drops   (status_drops),
@@ -163,6 +167,7 @@ module cid #(
         .st_busy        (busy),
         .st_sticky      (sticky),
         .st_level       (queue_level),
+        .st_peak        (queue_peak),
         .st_updates     (updates),
         .st_windows     (windows),
         .st_drops       (drops)
@@ -208,6 +213,7 @@ module cid #(
         .rd_valid  (queue_read_valid),
         .rd_data   (queue_data),
         .level     (queue_level),
+        .peak      (queue_peak),
         .windows   (windows),
         .drops     (drops)
     );

@@ -17,6 +17,7 @@ module cid_cdc (
     output logic        status_held,
     output logic [5:0]  status_sticky,
     output logic [6:0]  status_level,
+    output logic [6:0]  status_peak,
     output logic [31:0] status_updates,
     output logic [31:0] status_windows,
     output logic [31:0] status_drops,
@@ -35,12 +36,13 @@ module cid_cdc (
     input  logic        st_busy,
     input  logic [5:0]  st_sticky,
     input  logic [6:0]  st_level,
+    input  logic [6:0]  st_peak,
     input  logic [31:0] st_updates,
     input  logic [31:0] st_windows,
     input  logic [31:0] st_drops
 );
 
-    localparam int STATUS_BITS = 112;
+    localparam int STATUS_BITS = 119;
 
     localparam logic [3:0]  M_RESET     = 4'd8;
     localparam logic [15:0] DECIM_RESET = 16'd1024;
@@ -279,7 +281,7 @@ module cid_cdc (
     // Held data without a reset, as for the configuration
     always_ff @(posedge clk_core) begin
         if (status_start) begin
-            snapshot_q <= {cfg_hold, st_p_valid, st_busy, st_sticky, st_level, st_updates, st_windows, st_drops};
+            snapshot_q <= {st_peak, cfg_hold, st_p_valid, st_busy, st_sticky, st_level, st_updates, st_windows, st_drops};
         end
     end
 
@@ -311,6 +313,6 @@ module cid_cdc (
         end
     end
 
-    assign {status_held, status_p_valid, status_busy, status_sticky, status_level, status_updates, status_windows, status_drops} = copy_q;
+    assign {status_peak, status_held, status_p_valid, status_busy, status_sticky, status_level, status_updates, status_windows, status_drops} = copy_q;
 
 endmodule

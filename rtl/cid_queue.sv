@@ -15,6 +15,7 @@ module cid_queue (
     output logic         rd_valid,
     output logic [231:0] rd_data,
     output logic [6:0]   level,
+    output logic [6:0]   peak,
     output logic [31:0]  windows,
     output logic [31:0]  drops
 );
@@ -59,6 +60,24 @@ module cid_queue (
     assign level = level_q;
 
     // ----------------------------------------------------------------------
+    // Peak level
+    // ----------------------------------------------------------------------
+    // The highest level since a clear or a core reset. It follows the level
+    // one cycle later; init empties the queue but keeps the peak, as it
+    // keeps WINDOWS and DROPS.
+    logic [6:0] peak_q;
+
+    always_ff @(posedge clk) begin
+        if (rst || clear) begin
+            peak_q <= '0;
+        end else if (level_q > peak_q) begin
+            peak_q <= level_q;
+        end
+    end
+
+    assign peak = peak_q;
+
+    // ----------------------------------------------------------------------
     // RAM
     // ----------------------------------------------------------------------
     logic [255:0] ram_rdata;
@@ -97,11 +116,17 @@ module cid_queue (
     // ----------------------------------------------------------------------
     // The counters add a write or a drop one cycle after it, so that the
     // 32-bit increments start from registers. A window written in the cycle
-    // of a clear therefore counts after the clear.
+    // of a clear therefore counts after the clear. DROPS stops at all ones,
+    // so that a wrap between two reads cannot hide a loss: the count itself
+    // wraps, and drops_held_q, set by the drop that wraps it, makes it read
+    // as all ones until a clear. The flag keeps the stop off the end of the
+    // carry chain. WINDOWS is a rate counter, read as differences modulo
+    // 2^32, and wraps.
     logic        wrote_q;
     logic        dropped_q;
     logic [31:0] windows_q;
     logic [31:0] drops_q;
+    logic        drops_held_q;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -115,15 +140,17 @@ module cid_queue (
 
     always_ff @(posedge clk) begin
         if (rst || clear) begin
-            windows_q <= '0;
-            drops_q   <= '0;
+            windows_q    <= '0;
+            drops_q      <= '0;
+            drops_held_q <= 1'b0;
         end else begin
-            windows_q <= windows_q + 32'(wrote_q);
-            drops_q   <= drops_q + 32'(dropped_q);
+            windows_q    <= windows_q + 32'(wrote_q);
+            drops_q      <= drops_q + 32'(dropped_q);
+            drops_held_q <= drops_held_q || (dropped_q && (drops_q == '1));
         end
     end
 
     assign windows = windows_q;
-    assign drops   = drops_q;
+    assign drops   = drops_held_q ? '1 : drops_q;
 
 endmodule

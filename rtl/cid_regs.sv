@@ -29,6 +29,7 @@ module cid_regs #(
     input  logic        status_held,
     input  logic [5:0]  status_sticky,
     input  logic [6:0]  status_level,
+    input  logic [6:0]  status_peak,
     input  logic [31:0] status_updates,
     input  logic [31:0] status_windows,
     input  logic [31:0] status_drops
@@ -77,7 +78,7 @@ module cid_regs #(
     assign lambda_word = {28'd0, m_q};
     assign decim_word  = {16'd0, decim_q};
     assign skew_word   = {18'd0, skew1_q, 2'd0, skew0_q};
-    assign status_word = {9'd0, status_level, 2'd0, status_sticky, 2'd0, status_held, cfg_pending, cmd_pending, core_ready, status_busy, status_p_valid};
+    assign status_word = {1'd0, status_peak, 1'd0, status_level, 2'd0, status_sticky, 2'd0, status_held, cfg_pending, cmd_pending, core_ready, status_busy, status_p_valid};
 
     // ----------------------------------------------------------------------
     // Decode and checks
@@ -122,7 +123,7 @@ module cid_regs #(
 
     always_comb begin
         case (index)
-            ID:      read_word = {16'hC1D0, 8'h02, 8'(LANES)};
+            ID:      read_word = {16'hC1D0, 8'h03, 8'(LANES)};
             LAMBDA:  read_word = lambda_word;
             DECIM:   read_word = decim_word;
             SKEW:    read_word = skew_word;
