@@ -2,14 +2,20 @@
 # chains.py : scan chains traced through the netlist
 # ==========================================================================
 
+import os
 import re
 
-from kit import SPARE_PREFIX, CheckError, base_cell, cell_class, is_spare, plain
+from kit import SPARE_PREFIX, CheckError, base_cell, cell_class, is_spare, plain, read_spare_use
 
 SCAN_OUT = re.compile(r"^scan_out\[(\d+)\]$")
 FIRST_STAGE = re.compile(r"(^|\.)meta_q(\[\d+\])*(\$|$)")
 CHAINS = 16
 PCLK_CHAIN = 15
+BALANCE = 1.05
+
+# The layout checks that trace the chains take the record of used spares
+# from the environment, which checks.mk sets from CHECK_SPARE_USE.
+SPARE_USE_VARIABLE = "CHECK_SPARE_USE"
 
 
 class Tracer:
@@ -129,6 +135,22 @@ def spare_registers_of(graph):
                   if cell_class(master) == "register" and is_spare(name))
 
 
+def used_registers(graph, use_path, findings):
+    """Spare flops that the record of used spares wires as registers."""
+    if not use_path:
+        return set()
+    spares = set(spare_registers_of(graph))
+    used = set()
+    for number, instance, _, _, use, _ in read_spare_use(use_path):
+        if use != "register":
+            continue
+        if instance not in spares:
+            findings.append("%s:%d: %s is not a spare register of the layout" % (use_path, number, instance))
+            continue
+        used.add(instance)
+    return used
+
+
 # --------------------------------------------------------------------------
 # Scan description
 # --------------------------------------------------------------------------
@@ -155,9 +177,12 @@ def read_description(path):
     return chains
 
 
-def check(graph, description_path):
+def check(graph, description_path, use_path=None):
     """Findings on the chains, and figures for the report line."""
     findings = []
+    if use_path is None:
+        use_path = os.environ.get(SPARE_USE_VARIABLE) or None
+    used = used_registers(graph, use_path, findings)
     described = read_description(description_path)
     chains, _ = trace_all(graph)
     membership = {}
@@ -188,18 +213,28 @@ def check(graph, description_path):
     extra = sorted(set(described) - set(chains))
     if extra:
         findings.append("description has chains beyond %d: %s" % (CHAINS - 1, extra))
-    registers = registers_of(graph)
-    spares = spare_registers_of(graph)
+    registers = sorted(registers_of(graph) + list(used))
+    spares = [name for name in spare_registers_of(graph) if name not in used]
     chained = [name for name in spares if name in membership]
     if chained:
-        findings.append("%d spare registers on a chain, such as %s" % (len(chained), chained[0]))
-    print("chains: spares: {:,} registers named {}* are not counted here, {} of them on a chain".format(
+        findings.append("%d unused spare registers on a chain, such as %s" % (len(chained), chained[0]))
+    if use_path:
+        print("chains: spares: {} used as registers in {}, {} of them on a chain and counted here".format(
+            len(used), use_path, sum(1 for name in used if name in membership)))
+    print("chains: spares: {:,} unused registers named {}* are not counted here, {} of them on a chain".format(
         len(spares), SPARE_PREFIX, len(chained)))
-    missing = [name for name in registers if name not in membership]
+    missing = [name for name in registers if name not in membership and name not in used]
     if missing:
         findings.append("%d registers in no chain, such as %s" % (len(missing), missing[0]))
+    unchained = sorted(name for name in used if name not in membership)
+    if unchained:
+        findings.append("%d used spare registers in no chain, such as %s" % (len(unchained), unchained[0]))
     twice = [name for name, found in membership.items() if len(found) > 1]
     if twice:
         findings.append("%d registers in more than one chain, such as %s" % (len(twice), twice[0]))
     lengths = [len(chains[chain][0]) for chain in sorted(chains)]
+    core = [length for chain, length in enumerate(lengths) if chain != PCLK_CHAIN]
+    if core and max(core) > BALANCE * min(core):
+        findings.append("clk_core chains of %d to %d registers, more than %.0f%% apart"
+                        % (min(core), max(core), 100 * (BALANCE - 1)))
     return findings, chains, lengths, len(registers)

@@ -15,6 +15,7 @@ CHECK_SCAN_CHAINS   ?= $(CHECK_FLOW)/scan_chains.tsv
 CHECK_PLACED_CHAINS ?= $(CHECK_FLOW)/scan_chains_placed.tsv
 CHECK_SLICE_SITES   ?= $(CHECK_FLOW)/slices.tsv
 CHECK_SPARE_RECORD  ?= $(CHECK_FLOW)/spares.tsv
+CHECK_SPARE_USE     ?=
 CHECK_SETTINGS      ?= flow/settings.tcl
 CHECK_FINAL_SPEF    ?= $(CHECK_FLOW)/final/cid.spef
 CHECK_VIEWS         ?= $(CHECK_FLOW)/views
@@ -30,10 +31,14 @@ CHECK_LAYOUT       = $(CHECK_ENV) timeout $(CHECK_TIMEOUT) openroad -threads 2 -
 CHECK_PYTHON       = $(CHECK_ENV) timeout $(CHECK_TIMEOUT) python3
 
 .PHONY: checks check-floorplan-placed check-floorplan-routed check-slices check-cells check-spares check-spare-list check-hold-buffers \
-        check-hold-agreement check-scan-shift check-xprop check-views check-views-sdc check-views-liberty check-views-lef check-views-scan
+        check-hold-agreement check-scan-shift check-xprop check-views check-views-sdc check-views-liberty check-views-lef check-views-scan \
+        check-masks
+
+# A metal-only change is also held to the masks of the release it starts from.
+CHECK_METAL_ONLY ?= $(if $(filter metal,$(FLOW_MODE)),check-masks)
 
 checks: check-floorplan-placed check-floorplan-routed check-slices check-cells check-spares check-spare-list check-hold-buffers \
-        check-hold-agreement check-scan-shift check-xprop check-views
+        check-hold-agreement check-scan-shift check-xprop check-views $(CHECK_METAL_ONLY)
 
 # --------------------------------------------------------------------------
 # Verdict
@@ -58,13 +63,16 @@ endef
 # --------------------------------------------------------------------------
 # Floorplan and scan targets
 # --------------------------------------------------------------------------
+# The chain tracer reads the record of used spares from the environment.
+CHECK_CHAIN_ENV = $(if $(CHECK_SPARE_USE),CHECK_SPARE_USE=$(abspath $(CHECK_SPARE_USE)))
+
 check-floorplan-placed:
-	$(call run_check,floorplan_placed,$(CHECK_LAYOUT) checks/floorplan.py --stage placed \
+	$(call run_check,floorplan_placed,$(CHECK_CHAIN_ENV) $(CHECK_LAYOUT) checks/floorplan.py --stage placed \
 	  --settings $(CHECK_SETTINGS) --floorplan $(CHECK_FLOORPLAN_DEF) --def $(CHECK_PLACED_DEF) \
 	  --chains $(CHECK_PLACED_CHAINS))
 
 check-floorplan-routed:
-	$(call run_check,floorplan_routed,$(CHECK_LAYOUT) checks/floorplan.py --stage routed \
+	$(call run_check,floorplan_routed,$(CHECK_CHAIN_ENV) $(CHECK_LAYOUT) checks/floorplan.py --stage routed \
 	  --settings $(CHECK_SETTINGS) --floorplan $(CHECK_FLOORPLAN_DEF) --def $(CHECK_ROUTED_DEF) \
 	  --chains $(CHECK_SCAN_CHAINS))
 
@@ -85,7 +93,8 @@ check-cells:
 # --------------------------------------------------------------------------
 check-spares:
 	$(call run_check,spares,$(CHECK_LAYOUT) checks/spares.py --def $(CHECK_FINAL_DEF) --record $(CHECK_SPARE_RECORD) \
-	  --chains $(CHECK_SCAN_CHAINS) --slices $(CHECK_SLICE_SITES) --settings $(CHECK_SETTINGS))
+	  --chains $(CHECK_SCAN_CHAINS) --slices $(CHECK_SLICE_SITES) --settings $(CHECK_SETTINGS) \
+	  $(if $(CHECK_SPARE_USE),--use $(CHECK_SPARE_USE)))
 
 # The committed spare list is written again from the final layout and must
 # come out the same.
@@ -94,7 +103,7 @@ CHECK_LEFS       ?= $(GDS_LEFS)
 
 check-spare-list:
 	$(call run_check,spare_list,$(CHECK_PYTHON) flow/spare_list.py --def $(CHECK_FINAL_DEF) --lefs "$(CHECK_LEFS)" \
-	  --out $(CHECKS_BUILD)/spare_list/spare_cells.tsv && \
+	  $(if $(CHECK_SPARE_USE),--use $(CHECK_SPARE_USE)) --out $(CHECKS_BUILD)/spare_list/spare_cells.tsv && \
 	 if cmp -s $(CHECKS_BUILD)/spare_list/spare_cells.tsv $(CHECK_SPARE_LIST); then \
 	   echo "PASS spare_list: $(CHECK_SPARE_LIST) matches the final layout"; \
 	 else \
@@ -176,5 +185,18 @@ check-views-lef: $(CHECK_VIEWS)/cid.lef
 	  --def $(CHECK_FINAL_DEF) --settings $(CHECK_SETTINGS))
 
 check-views-scan: $(CHECK_VIEWS)/cid_scan.def $(CHECK_VIEWS)/cid.v $(CHECK_VIEWS)/scan_chains.tsv
-	$(call run_check,views_scan,$(CHECK_PYTHON) checks/views_scan.py --scan-def $(CHECK_VIEWS)/cid_scan.def \
+	$(call run_check,views_scan,$(CHECK_CHAIN_ENV) $(CHECK_PYTHON) checks/views_scan.py --scan-def $(CHECK_VIEWS)/cid_scan.def \
 	  --netlist $(CHECK_VIEWS)/cid.v --chains $(CHECK_VIEWS)/scan_chains.tsv)
+
+# --------------------------------------------------------------------------
+# Masks against the released GDS
+# --------------------------------------------------------------------------
+# A metal-only release may change M1 and the layers above it. Every layer
+# below M1, and V0, must come out the same as in the released GDS.
+CHECK_BASE_GDS   ?= build/base/src/build/flow/final/cid.gds
+CHECK_FINAL_GDS  ?= $(CHECK_FLOW)/final/cid.gds
+CHECK_MASKS_JOBS ?= 4
+
+check-masks:
+	$(call run_check,masks,$(CHECK_PYTHON) checks/masks.py --base $(CHECK_BASE_GDS) --final $(CHECK_FINAL_GDS) \
+	  --top cid --jobs $(CHECK_MASKS_JOBS) --out $(CHECKS_BUILD)/masks/masks.tsv)

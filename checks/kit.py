@@ -55,6 +55,31 @@ def is_spare(name):
     return plain(name).startswith(SPARE_PREFIX)
 
 
+# A metal-only change lists the spares that it wires in a record of used
+# spares. Every spare missing from it is unused.
+SPARE_USE_HEADER = ["instance", "master", "group", "use", "signal"]
+SPARE_USES = ("logic", "register", "hold")
+
+
+def read_spare_use(path):
+    """Rows of a record of used spares as [(line, instance, master, group, use, signal)]."""
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise CheckError("cannot read record of used spares %s (%s)" % (path, error.strerror))
+    if not lines or lines[0].split("\t") != SPARE_USE_HEADER:
+        raise CheckError("%s: header is not %s" % (path, ", ".join(SPARE_USE_HEADER)))
+    rows = []
+    for number, line in enumerate(lines[1:], 2):
+        fields = [field.strip() for field in line.split("\t")]
+        if len(fields) != len(SPARE_USE_HEADER) or not all(fields):
+            raise CheckError("%s:%d: unparsed line %r" % (path, number, line[:60]))
+        if fields[3] not in SPARE_USES:
+            raise CheckError("%s:%d: use %r is not one of %s" % (path, number, fields[3], ", ".join(SPARE_USES)))
+        rows.append((number, plain(fields[0]), fields[1], fields[2], fields[3], plain(fields[4])))
+    return rows
+
+
 # --------------------------------------------------------------------------
 # Cell classes
 # --------------------------------------------------------------------------

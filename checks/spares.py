@@ -4,6 +4,7 @@
 
 import argparse
 import gzip
+import itertools
 import os
 import re
 import sys
@@ -15,7 +16,8 @@ import numpy
 
 import chains
 import slices
-from kit import PLATFORM, SPARE_PREFIX, CheckError, cell_class, load_def, plain, run
+from kit import (PLATFORM, SPARE_PREFIX, SPARE_USES, CheckError, base_cell, cell_class, load_def, plain,
+                 read_spare_use, run)
 
 # --------------------------------------------------------------------------
 # Targets
@@ -33,6 +35,7 @@ SETTINGS = ("spare_prefix", "spare_mix", "spare_tie", "spare_reach", "spare_cont
             "spare_pin_clearance", "spare_column_clearance", "macro_halo")
 MEMBER = re.compile(r"^(g\d{2,})_(?:(tie)|([a-z][a-z0-9]*)_(\d+))$")
 LANE = re.compile(r"^g_lane\[(\d+)\]\.")
+SCAN_OUT = re.compile(r"^scan_out\[\d+\]$")
 UNIT = re.compile(r"^(.*?\bu_[^.]*)\.")
 
 LIBERTY_DIR = os.path.join(PLATFORM, "lib", "NLDM")
@@ -158,6 +161,12 @@ class Layout:
                 box = self.box(inst.getBBox())
                 unit = UNIT.match(name)
                 self.cells.append(((box[0] + box[2]) / 2, (box[1] + box[3]) / 2, unit.group(1) if unit else None))
+        self.tie_nets = {}
+        for group, members in self.groups.items():
+            outputs = [iterm for iterm in members["tie"].getITerms() if iterm.getIoType() == "OUTPUT"] \
+                if "tie" in members else []
+            if len(outputs) == 1 and outputs[0].getNet() is not None:
+                self.tie_nets[group] = outputs[0].getNet()
 
     def box(self, box):
         return (box.xMin() / self.scale, box.yMin() / self.scale, box.xMax() / self.scale, box.yMax() / self.scale)
@@ -248,9 +257,45 @@ def check_groups(layout, mix, tie, record, findings):
 
 
 # --------------------------------------------------------------------------
-# Placement status, tie wiring and scan
+# Record of used spares
 # --------------------------------------------------------------------------
-def check_wiring(layout, chains_path, findings):
+def check_use_record(layout, rows, path, findings):
+    """Spares that the record uses as {instance: (group, label, use, signal)}."""
+    members = {}
+    for group, cells in layout.groups.items():
+        for label, inst in cells.items():
+            members[plain(inst.getName())] = (group, label, inst)
+    used = {}
+    for number, instance, master, group, use, signal in rows:
+        where = "%s:%d" % (path, number)
+        if instance in used:
+            findings.append("%s: %s is listed twice" % (where, instance))
+            continue
+        found = members.get(instance)
+        if found is None or found[1] == "tie":
+            findings.append("%s: %s is not a spare cell of the layout" % (where, instance))
+            continue
+        group_name, label, inst = found
+        placed = inst.getMaster().getName()
+        if master != placed:
+            findings.append("%s: %s is recorded as %s, the layout places %s" % (where, instance, master, placed))
+        if SPARE_PREFIX + group != group_name:
+            findings.append("%s: %s is recorded in group %s, it belongs to %s"
+                            % (where, instance, group, group_name[len(SPARE_PREFIX):]))
+        kind = cell_class(placed)
+        if (use == "register") != (kind == "register") or (use == "hold" and kind not in ("buffer", "inverter")):
+            findings.append("%s: %s is a %s, which cannot serve as %s" % (where, instance, base_cell(placed), use))
+        used[instance] = (group_name, label, use, signal)
+    uses = Counter(use for _, _, use, _ in used.values())
+    print("spares: record of used spares %s lists %d spares (%s)"
+          % (path, len(rows), ", ".join("%d %s" % (uses[use], use) for use in SPARE_USES)))
+    return used
+
+
+# --------------------------------------------------------------------------
+# Placement status, tie wiring and scan of unused spares
+# --------------------------------------------------------------------------
+def check_wiring(layout, described, used, recorded, findings):
     total = sum(len(members) for members in layout.groups.values())
     loose = sorted(plain(inst.getName()) for members in layout.groups.values() for inst in members.values()
                    if inst.getPlacementStatus() not in FIXED)
@@ -263,13 +308,10 @@ def check_wiring(layout, chains_path, findings):
     driven = []
     strangers = []
     clocked = []
+    unlisted = []
     inputs = outputs = flops = 0
     for group, members in sorted(layout.groups.items()):
-        tie = members.get("tie")
-        net = None
-        if tie is not None:
-            out = [iterm for iterm in tie.getITerms() if iterm.getIoType() == "OUTPUT"]
-            net = out[0].getNet() if len(out) == 1 else None
+        net = layout.tie_nets.get(group)
         if net is None:
             findings.append("%s has no tie net" % group)
             continue
@@ -277,26 +319,32 @@ def check_wiring(layout, chains_path, findings):
             findings.append("%s's tie drives %s, not %s_lo" % (group, plain(net.getName()), group))
         names = {plain(inst.getName()) for inst in members.values()}
         for label, inst in sorted(members.items()):
-            if label == "tie":
+            name = plain(inst.getName())
+            if label == "tie" or name in used:
                 continue
+            wired = False
             for iterm in inst.getITerms():
                 if iterm.getMTerm().getSigType() in ("POWER", "GROUND"):
                     continue
-                pin = "%s/%s" % (plain(inst.getName()), iterm.getMTerm().getName())
+                pin = "%s/%s" % (name, iterm.getMTerm().getName())
                 other = iterm.getNet()
                 if iterm.getIoType() == "INPUT":
                     inputs += 1
                     if other is None or other.getId() != net.getId():
                         untied.append("%s on %s" % (pin, plain(other.getName()) if other else "no net"))
+                        wired = True
                 else:
                     outputs += 1
                     if other is not None and (len(other.getITerms()) > 1 or len(other.getBTerms()) > 0):
                         driven.append("%s drives %s" % (pin, plain(other.getName())))
+                        wired = True
+            if wired:
+                unlisted.append(name)
             if cell_class(inst.getMaster().getName()) == "register":
                 flops += 1
                 clock = inst.findITerm("CLK")
                 if clock is None or clock.getNet() is None or clock.getNet().getId() != net.getId():
-                    clocked.append(plain(inst.getName()))
+                    clocked.append(name)
         for iterm in net.getITerms():
             owner = plain(iterm.getInst().getName())
             if owner not in names:
@@ -304,31 +352,302 @@ def check_wiring(layout, chains_path, findings):
         for bterm in net.getBTerms():
             strangers.append("port %s on %s" % (plain(bterm.getName()), plain(net.getName())))
     if untied:
-        findings.append("%d spare inputs off their group's tie net, such as %s" % (len(untied), untied[0]))
+        findings.append("%d unused spare inputs off their group's tie net, such as %s" % (len(untied), untied[0]))
     if driven:
-        findings.append("%d spare outputs drive a net, such as %s" % (len(driven), driven[0]))
+        findings.append("%d unused spare outputs drive a net, such as %s" % (len(driven), driven[0]))
     if strangers:
         findings.append("%d pins on a spare tie net from outside its group, such as %s" % (len(strangers), strangers[0]))
     if clocked:
-        findings.append("%d spare flops with a clock other than their tie net, such as %s" % (len(clocked), clocked[0]))
-    print("spares: {:,} inputs on their group's tie net ({} off), {:,} outputs ({} driving a net), "
+        findings.append("%d unused spare flops with a clock other than their tie net, such as %s"
+                        % (len(clocked), clocked[0]))
+    if recorded and unlisted:
+        findings.append("%d spares are wired but not in the record of used spares, such as %s"
+                        % (len(unlisted), unlisted[0]))
+    print("spares: unused spares: {:,} inputs on their group's tie net ({} off), {:,} outputs ({} driving a net), "
           "{} flop clocks tied ({} not), {} foreign pins on tie nets".format(
               inputs - len(untied), len(untied), outputs, len(driven), flops - len(clocked), len(clocked), len(strangers)))
 
-    described = chains.read_description(chains_path)
     registers = [name for rows in described.values() for name, _ in rows]
-    chained = sorted(name for name in registers if name.startswith(SPARE_PREFIX))
+    chained = sorted(name for name in registers if name.startswith(SPARE_PREFIX) and name not in used)
     if chained:
-        findings.append("%d spare flops on scan chains, such as %s" % (len(chained), chained[0]))
-    print("spares: {} spare flops, {} of them among the {:,} registers of the scan description".format(
+        findings.append("%d unused spare flops on scan chains, such as %s" % (len(chained), chained[0]))
+    print("spares: {} unused spare flops, {} of them among the {:,} registers of the scan description".format(
         flops, len(chained), len(registers)))
     return total
 
 
 # --------------------------------------------------------------------------
+# Wiring of used spares
+# --------------------------------------------------------------------------
+def tie_value(net):
+    """0 or 1 for a net driven by a tie cell, None for any other net."""
+    for iterm in net.getITerms():
+        if iterm.getIoType() == "OUTPUT":
+            cell = base_cell(iterm.getInst().getMaster().getName())
+            if cell.startswith("TIELO"):
+                return 0
+            if cell.startswith("TIEHI"):
+                return 1
+    return None
+
+
+def drivers(net):
+    """Output pins and input ports on a net as [(instance or PORT, pin)]."""
+    found = [(plain(iterm.getInst().getName()), iterm.getMTerm().getName())
+             for iterm in net.getITerms() if iterm.getIoType() == "OUTPUT"]
+    found += [("PORT", plain(bterm.getName())) for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"]
+    return found
+
+
+def loads(net, owner=None):
+    """Input pins and output ports on a net, the owner's own pins left out."""
+    found = [(plain(iterm.getInst().getName()), iterm.getMTerm().getName())
+             for iterm in net.getITerms() if iterm.getIoType() != "OUTPUT" and plain(iterm.getInst().getName()) != owner]
+    found += [("PORT", plain(bterm.getName())) for bterm in net.getBTerms() if bterm.getIoType() != "INPUT"]
+    return found
+
+
+def through_buffers(layout, net):
+    """Driver of a net, traced back through buffers and inverters."""
+    seen = set()
+    while net is not None and net.getId() not in seen:
+        seen.add(net.getId())
+        found = drivers(net)
+        if len(found) != 1:
+            return None
+        name, pin = found[0]
+        if name == "PORT" or cell_class(layout.by_name[name].getMaster().getName()) not in ("buffer", "inverter"):
+            return found[0]
+        net = layout.by_name[name].findITerm("A").getNet()
+    return None
+
+
+def reached(layout, net):
+    """Pins and ports that a net reaches through buffers and inverters."""
+    found = []
+    stack = [net]
+    seen = set()
+    while stack:
+        net = stack.pop()
+        if net is None or net.getId() in seen:
+            continue
+        seen.add(net.getId())
+        for name, pin in loads(net):
+            inst = layout.by_name.get(name)
+            if inst is not None and pin == "A" and cell_class(inst.getMaster().getName()) in ("buffer", "inverter"):
+                stack.append(inst.findITerm("Y").getNet())
+            else:
+                found.append((name, pin))
+    return found
+
+
+def clock_root(layout, net):
+    """Clock port behind a clock net, through buffers, inverters and clock gates."""
+    seen = set()
+    while net is not None and net.getId() not in seen:
+        seen.add(net.getId())
+        found = drivers(net)
+        if len(found) != 1:
+            return None
+        name, pin = found[0]
+        if name == "PORT":
+            return pin
+        inst = layout.by_name[name]
+        kind = cell_class(inst.getMaster().getName())
+        if kind in ("buffer", "inverter"):
+            net = inst.findITerm("A").getNet()
+        elif kind == "clock_gate":
+            net = inst.findITerm("CLK").getNet()
+        else:
+            return None
+    return None
+
+
+def dead_inputs(function, wired, held):
+    """Wired inputs that no setting of the other wired inputs passes to the output."""
+    dead = []
+    for pin in wired:
+        others = [other for other in wired if other != pin]
+        live = False
+        for bits in itertools.product((False, True), repeat=len(others)):
+            values = dict(held, **dict(zip(others, bits)))
+            if function(dict(values, **{pin: False})) != function(dict(values, **{pin: True})):
+                live = True
+                break
+        if not live:
+            dead.append(pin)
+    return dead
+
+
+def check_output(layout, inst, signal, findings):
+    """A used gate drives the recorded net alone, and the net has a load."""
+    name = plain(inst.getName())
+    outputs = [iterm for iterm in inst.getITerms() if iterm.getIoType() == "OUTPUT"]
+    net = outputs[0].getNet() if len(outputs) == 1 else None
+    if net is None:
+        findings.append("used spare %s drives no net, the record gives %s" % (name, signal))
+        return None
+    if plain(net.getName()) != signal:
+        findings.append("used spare %s drives %s, the record gives %s" % (name, plain(net.getName()), signal))
+    others = [driver for driver in drivers(net) if driver[0] != name]
+    if others:
+        findings.append("used spare %s shares net %s with driver %s/%s" % (name, plain(net.getName()), *others[0]))
+    if not loads(net, name):
+        findings.append("used spare %s drives %s, which has no load" % (name, plain(net.getName())))
+    return net
+
+
+def check_gate(layout, inst, signal, functions, findings):
+    """Inputs and output of a used gate, buffer or inverter; returns the inputs held by tie cells."""
+    name = plain(inst.getName())
+    check_output(layout, inst, signal, findings)
+    wired = []
+    held = {}
+    inputs = [iterm for iterm in inst.getITerms()
+              if iterm.getIoType() == "INPUT" and iterm.getMTerm().getSigType() not in ("POWER", "GROUND")]
+    for iterm in inputs:
+        pin = iterm.getMTerm().getName()
+        net = iterm.getNet()
+        if net is None:
+            findings.append("used spare %s has input %s open" % (name, pin))
+            continue
+        value = tie_value(net)
+        if value is None:
+            wired.append(pin)
+        else:
+            held[pin] = bool(value)
+    if not wired and held:
+        findings.append("used spare %s has every input on a tie net" % name)
+        return held
+    master = inst.getMaster().getName()
+    if held and len(wired) + len(held) == len(inputs):
+        if master not in functions:
+            raise CheckError("no function of %s in the kit's Liberty" % master)
+        dead = dead_inputs(functions[master], wired, held)
+        if dead:
+            findings.append("used spare %s: input %s cannot reach the output with %s"
+                            % (name, dead[0], ", ".join("%s at %d" % (pin, held[pin]) for pin in sorted(held))))
+    return held
+
+
+def check_register(layout, inst, positions, described, findings):
+    """A used spare flop: data, clock leaf, scan enable and its place in one chain."""
+    name = plain(inst.getName())
+    nets = {iterm.getMTerm().getName(): iterm.getNet() for iterm in inst.getITerms()}
+    for pin in ("D", "CLK", "SE", "SI", "QN"):
+        if nets.get(pin) is None:
+            findings.append("used spare flop %s has %s open" % (name, pin))
+            return
+    if tie_value(nets["D"]) is not None:
+        findings.append("used spare flop %s has D on tie net %s" % (name, plain(nets["D"].getName())))
+
+    # Clock leaf
+    leaf = nets["CLK"]
+    driver = drivers(leaf)
+    kind = None
+    if len(driver) == 1 and driver[0][0] != "PORT":
+        kind = cell_class(layout.by_name[driver[0][0]].getMaster().getName())
+    clocked = [other for other, pin in loads(leaf, name) if pin == "CLK" and not other.startswith(SPARE_PREFIX)
+               and cell_class(layout.by_name[other].getMaster().getName()) == "register"]
+    if kind not in ("buffer", "inverter", "clock_gate") or not clocked:
+        findings.append("used spare flop %s is clocked by %s, not a clock leaf (driver %s, %d other registers)"
+                        % (name, plain(leaf.getName()), "/".join(driver[0]) if len(driver) == 1 else "none or several",
+                           len(clocked)))
+    clock = clock_root(layout, leaf)
+
+    # Chain
+    places = positions.get(name, [])
+    if len(places) != 1:
+        findings.append("used spare flop %s is on %s of the scan description" % (
+            name, "no chain" if not places else "%d places" % len(places)))
+        return clock
+    chain, position = places[0]
+    rows = described[chain]
+    if clock != rows[position][1]:
+        findings.append("used spare flop %s is clocked from %s, its chain %d from %s"
+                        % (name, clock, chain, rows[position][1]))
+    before = rows[position - 1][0] if position > 0 else None
+    after = rows[position + 1][0] if position + 1 < len(rows) else None
+    neighbour = layout.by_name.get(before or after)
+    if neighbour is None:
+        findings.append("used spare flop %s: chain %d neighbour %s is not in the layout"
+                        % (name, chain, before or after))
+        return clock
+    enable = neighbour.findITerm("SE").getNet() if neighbour.findITerm("SE") else None
+    if enable is None or enable.getId() != nets["SE"].getId():
+        findings.append("used spare flop %s has SE on %s, %s on %s" % (
+            name, plain(nets["SE"].getName()), before or after, plain(enable.getName()) if enable else "no net"))
+    source = through_buffers(layout, nets["SI"])
+    wanted = ("PORT", "scan_in[%d]" % chain) if before is None else (before, None)
+    if source is None or source[0] != wanted[0] or (wanted[1] and source[1] != wanted[1]):
+        findings.append("used spare flop %s: SI comes from %s, not from %s" % (
+            name, "/".join(source) if source else "no single driver", wanted[1] or before))
+    targets = reached(layout, nets["QN"])
+    following = ("PORT", "scan_out[%d]" % chain) if after is None else (after, "SI")
+    if following not in targets:
+        findings.append("used spare flop %s: QN does not reach %s" % (name, "/".join(following)))
+    functional = [target for target in targets
+                  if target[1] != "SI" and not (target[0] == "PORT" and SCAN_OUT.match(target[1]))]
+    if not functional:
+        findings.append("used spare flop %s: QN reaches no load beside the scan chain" % name)
+    return clock
+
+
+def check_used(layout, used, described, functions, findings):
+    """Wiring of every used spare; the farthest pin that a used spare serves, in um."""
+    positions = {}
+    for chain, rows in described.items():
+        for position, (name, _) in enumerate(rows):
+            positions.setdefault(name, []).append((chain, position))
+    farthest = (0.0, None, None)
+    held = Counter()
+    for name, (_, _, use, signal) in sorted(used.items()):
+        inst = layout.by_name[name]
+        if (use == "register") != (cell_class(inst.getMaster().getName()) == "register"):
+            continue
+        if use == "register":
+            clock = check_register(layout, inst, positions, described, findings)
+            served = ("D", "QN")
+            note = "register %s, clock %s" % (signal, clock)
+        else:
+            held.update(check_gate(layout, inst, signal, functions, findings).values())
+            served = None
+            note = "%s %s" % (use, signal)
+
+        # Reach of the logic served
+        box = layout.box(inst.getBBox())
+        x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+        distance = (0.0, "")
+        for iterm in inst.getITerms():
+            net = iterm.getNet()
+            pin = iterm.getMTerm().getName()
+            if net is None or net.getSigType() in ("POWER", "GROUND") or (served and pin not in served) \
+                    or (iterm.getIoType() == "INPUT" and tie_value(net) is not None):
+                continue
+            for other in net.getITerms():
+                if plain(other.getInst().getName()) == name:
+                    continue
+                area = layout.box(other.getBBox())
+                span = abs((area[0] + area[2]) / 2 - x) + abs((area[1] + area[3]) / 2 - y)
+                distance = max(distance, (span, "%s/%s" % (plain(other.getInst().getName()), other.getMTerm().getName())))
+            for bterm in net.getBTerms():
+                area = layout.box(bterm.getBBox())
+                span = abs((area[0] + area[2]) / 2 - x) + abs((area[1] + area[3]) / 2 - y)
+                distance = max(distance, (span, "port %s" % plain(bterm.getName())))
+        print("spares: used %s (%s): farthest pin served %.2f um (%s)" % (name, note, distance[0], distance[1] or "none"))
+        if distance[0] >= farthest[0]:
+            farthest = (distance[0], name, distance[1])
+    if used:
+        print("spares: %d used spares, %d inputs held low and %d held high by tie cells, farthest pin served %.2f um "
+              "from %s (%s)" % (len(used), held[False], held[True], farthest[0], farthest[1], farthest[2]))
+    return farthest[0]
+
+
+# --------------------------------------------------------------------------
 # Coverage
 # --------------------------------------------------------------------------
-def check_coverage(layout, spare_boxes, findings):
+def check_coverage(layout, spare_boxes, findings, which="a spare cell"):
+    """Farthest site centre from the given spare cells; beyond the reach is a finding unless findings is None."""
     boxes = numpy.array([box for _, _, box in spare_boxes], dtype=float)
     labels = ["%s_%s" % (group, label) for group, label, _ in spare_boxes]
     window = 2 * REACH_UM
@@ -356,11 +675,11 @@ def check_coverage(layout, spare_boxes, findings):
     dx = numpy.maximum(numpy.maximum(boxes[:, 0] - x, x - boxes[:, 2]), 0.0)
     dy = numpy.maximum(numpy.maximum(boxes[:, 1] - y, y - boxes[:, 3]), 0.0)
     nearest = labels[int((dx + dy).argmin())]
-    if beyond:
-        findings.append("{:,} site centres beyond {:.1f} um of a spare cell, the farthest {:.2f} um at ({:.3f}, {:.3f})".format(
-            beyond, REACH_UM, distance, x, y))
-    print("spares: {:,} site centres in the rows, farthest {:.2f} um (Manhattan) from a spare cell at ({:.3f}, {:.3f}) um, "
-          "nearest {}; {:,} beyond {:.1f} um".format(sites, distance, x, y, nearest, beyond, REACH_UM))
+    if beyond and findings is not None:
+        findings.append("{:,} site centres beyond {:.1f} um of {}, the farthest {:.2f} um at ({:.3f}, {:.3f})".format(
+            beyond, REACH_UM, which, distance, x, y))
+    print("spares: {:,} site centres in the rows, farthest {:.2f} um (Manhattan) from {} at ({:.3f}, {:.3f}) um, "
+          "nearest {}; {:,} beyond {:.1f} um".format(sites, distance, which, x, y, nearest, beyond, REACH_UM))
     return distance, (x, y)
 
 
@@ -556,7 +875,7 @@ def cell_leakage(body, where):
 
 
 def read_leakage(path, wanted):
-    """{cell: (state-independent, inputs low)} in watts for the wanted cells of one Liberty file."""
+    """{cell: (state-independent, inputs low, output functions)} for the wanted cells of one Liberty file, in watts."""
     try:
         with (gzip.open(path, "rt") if path.endswith(".gz") else open(path)) as handle:
             text = handle.read()
@@ -580,18 +899,21 @@ def read_leakage(path, wanted):
                 break
         if end is None:
             raise CheckError("%s: cell %s does not end" % (path, name))
-        default, tied = cell_leakage(text[match.end():end], "%s cell %s" % (os.path.basename(path), name))
-        found[name] = (default * scale, tied * scale)
+        body = text[match.end():end]
+        default, tied = cell_leakage(body, "%s cell %s" % (os.path.basename(path), name))
+        functions = {argument: attribute(pin, "function") for kind, argument, pin in groups_of(body)
+                     if kind == "pin" and attribute(pin, "direction") == "output"}
+        found[name] = (default * scale, tied * scale, functions)
     return found
 
 
-def check_leakage(masters):
-    """Leakage of the spare cells at each corner, in watts."""
+def read_liberty(masters):
+    """Leakage and output functions of the spare masters as {corner: {master: (default, tied, functions)}}."""
     try:
         files = sorted(os.listdir(LIBERTY_DIR))
     except OSError as error:
         raise CheckError("cannot list %s (%s)" % (LIBERTY_DIR, error.strerror))
-    totals = {}
+    liberty = {}
     for corner in CORNERS:
         wanted = set(masters)
         values = {}
@@ -607,6 +929,15 @@ def check_leakage(masters):
         lacking = sorted(wanted - set(values))
         if lacking:
             raise CheckError("no %s leakage for %s" % (corner, " ".join(lacking)))
+        liberty[corner] = values
+    return liberty
+
+
+def check_leakage(masters, liberty):
+    """Leakage of the spare cells at each corner, in watts."""
+    totals = {}
+    for corner in CORNERS:
+        values = liberty[corner]
         totals[corner] = (sum(count * values[master][0] for master, count in masters.items()),
                           sum(count * values[master][1] for master, count in masters.items()))
         print("spares: %s leakage per cell in nW: %s" % (corner, ", ".join(
@@ -619,6 +950,91 @@ def check_leakage(masters):
     return totals
 
 
+FUNCTION_TOKEN = re.compile(r"\s*(?:([A-Za-z_]\w*)|([01])|([!'*&+|^()]))")
+
+
+def parse_function(text):
+    """A Liberty function as a callable of {pin: bool}."""
+    tokens = []
+    position = 0
+    text = text.strip()
+    while position < len(text):
+        match = FUNCTION_TOKEN.match(text, position)
+        if match is None:
+            raise CheckError("unparsed Liberty function %r" % text)
+        tokens.append(match.groups())
+        position = match.end()
+    at = [0]
+
+    def peek():
+        return tokens[at[0]] if at[0] < len(tokens) else (None, None, None)
+
+    def take(symbol):
+        if peek()[2] != symbol:
+            raise CheckError("unparsed Liberty function %r" % text)
+        at[0] += 1
+
+    def either():
+        terms = [exclusive()]
+        while peek()[2] in ("+", "|"):
+            at[0] += 1
+            terms.append(exclusive())
+        return terms[0] if len(terms) == 1 else (lambda values: any(term(values) for term in terms))
+
+    def exclusive():
+        terms = [both()]
+        while peek()[2] == "^":
+            at[0] += 1
+            terms.append(both())
+        return terms[0] if len(terms) == 1 else (lambda values: sum(term(values) for term in terms) % 2 == 1)
+
+    def both():
+        terms = [negated()]
+        while peek()[2] in ("*", "&") or peek()[0] or peek()[1] or peek()[2] in ("!", "("):
+            if peek()[2] in ("*", "&"):
+                at[0] += 1
+            terms.append(negated())
+        return terms[0] if len(terms) == 1 else (lambda values: all(term(values) for term in terms))
+
+    def negated():
+        if peek()[2] == "!":
+            at[0] += 1
+            inner = negated()
+            return lambda values: not inner(values)
+        term = primary()
+        while peek()[2] == "'":
+            at[0] += 1
+            term = (lambda inner: lambda values: not inner(values))(term)
+        return term
+
+    def primary():
+        name, constant, symbol = peek()
+        at[0] += 1
+        if name:
+            return lambda values: bool(values[name])
+        if constant:
+            return lambda values: constant == "1"
+        if symbol == "(":
+            inner = either()
+            take(")")
+            return inner
+        raise CheckError("unparsed Liberty function %r" % text)
+
+    function = either()
+    if at[0] != len(tokens):
+        raise CheckError("unparsed Liberty function %r" % text)
+    return function
+
+
+def cell_functions(liberty):
+    """Callable of the one output of every single-output spare master."""
+    functions = {}
+    for master, (_, _, outputs) in liberty[CORNERS[0]].items():
+        if len(outputs) == 1 and None not in outputs.values():
+            functions[master] = parse_function(list(outputs.values())[0])
+    return functions
+
+
 # --------------------------------------------------------------------------
 # Main
 # --------------------------------------------------------------------------
@@ -629,6 +1045,7 @@ def main():
     parser.add_argument("--chains", required=True, help="scan description")
     parser.add_argument("--slices", required=True, help="sites written by the bit-slice script")
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--use", default="", help="record of the spares that a metal-only change uses")
     args = parser.parse_args()
 
     findings = []
@@ -636,19 +1053,34 @@ def main():
     check_settings(settings, findings)
     mix = read_mix(settings["spare_mix"])
     record = read_record(args.record)
+    use = read_spare_use(args.use) if args.use else []
+    described = chains.read_description(args.chains)
     layout = Layout(args.layout, settings["spare_prefix"])
 
     check_groups(layout, mix, settings["spare_tie"], record, findings)
     if not layout.groups:
         raise CheckError("%s holds no spare group" % args.layout)
-    spares = check_wiring(layout, args.chains, findings)
+    masters = Counter(inst.getMaster().getName() for members in layout.groups.values() for inst in members.values())
+    liberty = read_liberty(masters)
+    used = check_use_record(layout, use, args.use, findings) if args.use else {}
+    spares = check_wiring(layout, described, used, bool(args.use), findings)
+    served = check_used(layout, used, described, cell_functions(liberty), findings)
+
+    # Counts by master
+    taken = Counter(layout.by_name[name].getMaster().getName() for name in used)
+    for master in sorted(set(masters) - {settings["spare_tie"]}):
+        print("spares: %-22s placed %4d, used %3d, left %4d" % (master, masters[master], taken[master],
+                                                                 masters[master] - taken[master]))
+
     spare_boxes = layout.spare_boxes()
     farthest, _ = check_coverage(layout, spare_boxes, findings)
+    if used:
+        free = [(group, label, box) for group, label, box in spare_boxes if "%s_%s" % (group, label) not in used]
+        farthest_free, _ = check_coverage(layout, free, None, "an unused spare cell")
     near_column, near_pins = check_keepouts(layout, spare_boxes, args.slices, settings, findings)
     share = check_share(layout, spares, findings)
     control, other = check_density(layout, spare_boxes, settings, findings)
-    masters = Counter(inst.getMaster().getName() for members in layout.groups.values() for inst in members.values())
-    leakage = check_leakage(masters)
+    leakage = check_leakage(masters, liberty)
 
     for finding in findings:
         print("  - %s" % finding)
@@ -658,6 +1090,9 @@ def main():
                % (len(layout.groups), format(spares, ","), 100 * share, 100 * SHARE_RANGE[0], 100 * SHARE_RANGE[1], farthest,
                   REACH_UM, near_column, COLUMN_CLEARANCE_UM, near_pins, PIN_CLEARANCE_UM, control, other,
                   1e6 * leakage["TT"][0], 1e6 * leakage["SS"][0]))
+    if args.use:
+        figures += ("; %d used, farthest site from an unused spare %.2f um, farthest pin served by a used spare %.2f um"
+                    % (len(used), farthest_free if used else farthest, served))
     if findings:
         print("FAIL spares: %d faults; %s" % (len(findings), figures))
         return 1
