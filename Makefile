@@ -4,12 +4,19 @@
 
 .DEFAULT_GOAL := all
 
-# The RTL is laid out from synthesis to GDS. FLOW_MODE=eco lays a changed
-# RTL into the routed layout of the release at BASE_COMMIT instead.
-FLOW_MODE ?= full
+# Release 1.4 is a metal-only change on the routed layout of the release at
+# BASE_COMMIT (FLOW_MODE=metal): the patch is wired into that layout's spare
+# cells, and no cell is added or moved. FLOW_MODE=full lays the RTL out from
+# synthesis to GDS; FLOW_MODE=eco lays a changed RTL into the routed release
+# layout with new cells.
+FLOW_MODE   ?= metal
+BASE_COMMIT ?= 0632fe883c6f471a8cfe6ab29ca54c533892de7f
 ifneq ($(FLOW_MODE),full)
 CHECK_PLACED_DEF    = build/flow/eco_patch.def
 CHECK_PLACED_CHAINS = build/flow/scan_chains.tsv
+endif
+ifeq ($(FLOW_MODE),metal)
+CHECK_SPARE_USE = build/flow/eco/spare_use.tsv
 endif
 
 include tools/tools.mk
@@ -101,9 +108,8 @@ $(SYNTH_DIR)/cid.v: $(FLOW)/stamps/synth.sha
 # The start is rebuilt from the files of a release commit by that commit's
 # own Makefile, at the thread count that it was released with, so that it
 # is byte for byte the signed-off layout. Release 1.2 used release 1.1
-# (e69c7695602ec1bb3d115bbce997dc5d41f8d2e1); a change after release 1.3
-# starts from release 1.3's commit.
-BASE_COMMIT  ?=
+# (e69c7695602ec1bb3d115bbce997dc5d41f8d2e1); release 1.4 starts from
+# release 1.3 (0632fe883c6f471a8cfe6ab29ca54c533892de7f).
 BASE_THREADS ?= 8
 BASE         := $(BUILD)/base
 BASE_FLOW    := $(BASE)/src/build/flow
@@ -189,6 +195,50 @@ $(FLOW)/stamps/route.sha: $(FLOW)/groute.odb FORCE
 
 $(FLOW)/route.odb: $(FLOW)/stamps/route.sha
 	$(call run_stage,droute)
+else ifeq ($(FLOW_MODE),metal)
+# The patch keeps the old logic of each changed register input and adds the
+# condition that the new RTL needs, on the gate input where it arrives
+# early; new registers and their cones come from the new netlist. The patch
+# is mapped onto the functions of the spare groups and each patch cell is
+# assigned to a free spare near the pins that it joins.
+$(FLOW)/stamps/eco_diff.sha: $(SYNTH_DIR)/cid.v $(BASE_FLOW)/final/cid.odb FORCE
+	$(call stamp,$< $(BASE_FLOW)/synth/cid.v $(BASE_FLOW)/final/cid.v flow/eco_diff.py checks/netlist.py checks/kit.py,metal)
+
+$(ECO)/patch.blif: $(FLOW)/stamps/eco_diff.sha
+	@mkdir -p $(ECO) $(FLOW)/logs
+	@echo "stage eco_diff"
+	@rm -rf $(ECO)/miter
+	@start=$$(date +%s); \
+	 python3 flow/eco_diff.py --old $(BASE_FLOW)/synth/cid.v --new $(SYNTH_DIR)/cid.v \
+	   --layout $(BASE_FLOW)/final/cid.v --lib $(SLOW_CELL_LIBS) --work $(ECO)/miter \
+	   --out $(ECO)/patch.json --logic $@ > $(FLOW)/logs/eco_diff.log 2>&1; status=$$?; \
+	 echo "eco_diff $$(( $$(date +%s) - start )) s" >> $(FLOW)/logs/times.txt; \
+	 if [ $$status -ne 0 ]; then tail -n 20 $(FLOW)/logs/eco_diff.log; rm -f $@; exit $$status; fi
+
+$(FLOW)/stamps/spare_map.sha: $(ECO)/patch.blif FORCE
+	$(call stamp,$< $(ECO)/patch.json $(BASE_FLOW)/final/cid.def flow/spare_map.py flow/spare_mix.tsv checks/kit.py,)
+
+$(ECO)/spares.tcl: $(FLOW)/stamps/spare_map.sha
+	@echo "stage spare_map"
+	@start=$$(date +%s); \
+	 python3 flow/spare_map.py --patch $(ECO)/patch.json --logic $(ECO)/patch.blif \
+	   --def $(BASE_FLOW)/final/cid.def --mix flow/spare_mix.tsv --lib $(SLOW_CELL_LIBS) \
+	   --work $(ECO)/map --out $@ > $(FLOW)/logs/spare_map.log 2>&1; status=$$?; \
+	 echo "spare_map $$(( $$(date +%s) - start )) s" >> $(FLOW)/logs/times.txt; \
+	 if [ $$status -ne 0 ]; then tail -n 20 $(FLOW)/logs/spare_map.log; rm -f $@; exit $$status; fi
+
+$(FLOW)/stamps/route.sha: $(ECO)/spares.tcl FORCE
+	$(call stamp,$< $(BASE_FLOW)/final/cid.odb $(BASE_FLOW)/scan_chains.tsv $(LAYOUT_COMMON) flow/eco_metal.tcl,$(LAYOUT_VERSION) $(FLOW_THREADS))
+
+$(FLOW)/route.odb: $(FLOW)/stamps/route.sha
+	$(call run_stage,eco_metal,ECO_START=$(abspath $(BASE_FLOW)/final/cid.odb) ECO_SPARES=$(abspath $(ECO)/spares.tcl) \
+	  ECO_CHAINS_IN=$(abspath $(BASE_FLOW)/scan_chains.tsv))
+
+START_FILES := $(FLOW)/floorplan.def $(FLOW)/slices.tsv $(FLOW)/spares.tsv
+
+$(START_FILES): $(FLOW)/%: $(BASE_FLOW)/final/cid.odb
+	@mkdir -p $(FLOW)
+	@cp $(BASE_FLOW)/$* $@
 else
 # The patch copies the fan-in cones of new and changed registers and ports
 # from the new netlist, and takes every gate whose cone the old netlist
@@ -229,11 +279,14 @@ FINAL := $(FLOW)/final
 
 finish: $(FINAL)/cid.gds $(START_FILES)
 
+# A metal-only change keeps the start layout's fill.
+FINISH_ENV := $(if $(filter metal,$(FLOW_MODE)),KEEP_FILL=1)
+
 $(FLOW)/stamps/finish.sha: $(FLOW)/route.odb FORCE
-	$(call stamp,$< $(LAYOUT_COMMON) flow/finish.tcl,$(LAYOUT_VERSION) $(FLOW_THREADS))
+	$(call stamp,$< $(LAYOUT_COMMON) flow/finish.tcl,$(LAYOUT_VERSION) $(FLOW_THREADS) $(FINISH_ENV))
 
 $(FINAL)/cid.odb: $(FLOW)/stamps/finish.sha
-	$(call run_stage,finish)
+	$(call run_stage,finish,$(FINISH_ENV))
 
 GDS_LEFS  := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
              $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -373,7 +426,8 @@ picture: $(FINAL)/cid.odb flow/image.tcl flow/floorplan_image.py
 # The spare cells of the final layout, committed with the picture
 .PHONY: spare-list
 spare-list: $(FINAL)/cid.odb flow/spare_list.py
-	@python3 flow/spare_list.py --def $(FINAL)/cid.def --lefs "$(GDS_LEFS)" --out doc/spare_cells.tsv
+	@python3 flow/spare_list.py --def $(FINAL)/cid.def --lefs "$(GDS_LEFS)" \
+	   $(if $(CHECK_SPARE_USE),--use $(CHECK_SPARE_USE)) --out doc/spare_cells.tsv
 
 # --------------------------------------------------------------------------
 # Flow criteria
@@ -412,8 +466,14 @@ signoff-early: $(if $(filter full,$(FLOW_MODE)),$(FLOW)/place.odb,$(FLOW)/route.
 # release only; a stale copy stops the sign-off.
 FROZEN_TABLE := signoff/cid.eco.toml
 
+ifeq ($(FLOW_MODE),metal)
+$(ECO)/frozen.toml: $(FLOW)/route.odb flow/eco_frozen.py
+	@python3 flow/eco_frozen.py --metal --figures $(FLOW)/reports/route_figures.txt \
+	   --start $(BASE_FLOW)/final/cid.def --out $@
+else
 $(ECO)/frozen.toml: $(FLOW)/route.odb flow/eco_frozen.py
 	@python3 flow/eco_frozen.py --changes $(ECO)/changes.tsv --start $(BASE_FLOW)/route.def --out $@
+endif
 
 frozen-table: $(ECO)/frozen.toml
 	@cp $< $(FROZEN_TABLE)
@@ -424,7 +484,7 @@ check-frozen-table: $(ECO)/frozen.toml
 
 # Every level from a clean checkout to GDS, the whole sign-off, and the
 # project's own checks. An ECO's frozen table must match its record.
-SIGNOFF_NEEDS := finish views $(if $(filter eco,$(FLOW_MODE)),check-frozen-table)
+SIGNOFF_NEEDS := finish views $(if $(filter eco metal,$(FLOW_MODE)),check-frozen-table)
 
 signoff: $(SIGNOFF_NEEDS)
 	$(SIGNOFF) --out $(SIGNOFF_OUT)/cid -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)

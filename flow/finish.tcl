@@ -11,8 +11,11 @@ read_constraints 1
 # Fill
 # --------------------------------------------------------------------------
 # Only plain fillers go in, because decaps dropped in after routing can
-# break spacing to the wires over them.
-filler_placement $fill_cells
+# break spacing to the wires over them. A metal-only change keeps the fill
+# of the layout that it starts from.
+if {![info exists ::env(KEEP_FILL)]} {
+    filler_placement $fill_cells
+}
 global_connect
 check_placement
 
