@@ -312,15 +312,19 @@ gds: $(FINAL)/cid.gds
 # --------------------------------------------------------------------------
 # Fast-corner hold slack by endpoint on the global-route estimates that
 # hold repair used, and on the extracted layout, for the margin check.
+HOLD_ENV := $(if $(filter metal,$(FLOW_MODE)),HOLD_GROUTE_DB=$(abspath $(BASE_FLOW)/groute.odb))
+
 define hold_slack
 	@mkdir -p $(FLOW)/logs $(FLOW)/reports
 	@echo "stage hold slack $(1)"
-	@$(LAYOUT_ENV) HOLD_STAGE=$(1) $(LAYOUT_RUN) flow/hold_agreement.tcl > $(FLOW)/logs/hold_$(1).log 2>&1 \
+	@$(LAYOUT_ENV) $(HOLD_ENV) HOLD_STAGE=$(1) $(LAYOUT_RUN) flow/hold_agreement.tcl > $(FLOW)/logs/hold_$(1).log 2>&1 \
 	   || { tail -n 20 $(FLOW)/logs/hold_$(1).log; exit 1; }
 	@$(LOG_CHECK) $(FLOW)/logs/hold_$(1).log
 endef
 
-$(FLOW)/reports/hold_groute.tsv: $(if $(filter full,$(FLOW_MODE)),$(FLOW)/groute.odb,$(FLOW)/route.odb) flow/hold_agreement.tcl
+HOLD_GROUTE_SOURCE := $(if $(filter full,$(FLOW_MODE)),$(FLOW)/groute.odb,$(if $(filter metal,$(FLOW_MODE)),$(BASE_FLOW)/groute.odb,$(FLOW)/route.odb))
+
+$(FLOW)/reports/hold_groute.tsv: $(HOLD_GROUTE_SOURCE) flow/hold_agreement.tcl
 	$(call hold_slack,groute)
 
 $(FLOW)/reports/hold_final.tsv: $(FINAL)/cid.odb flow/hold_agreement.tcl

@@ -4,9 +4,17 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
+# A metal-only change has no global route of its own: hold repair worked
+# on the start layout's, which is read instead.
 set stage $::env(HOLD_STAGE)
 if {$stage eq "groute"} {
-    open_stage groute
+    if {[info exists ::env(HOLD_GROUTE_DB)]} {
+        read_physical
+        read_timing_libs
+        read_db $::env(HOLD_GROUTE_DB)
+    } else {
+        open_stage groute
+    }
     read_constraints 1
     estimate_parasitics -global_routing
 } else {
