@@ -16,7 +16,8 @@ CHECK_PLACED_DEF    = build/flow/eco_patch.def
 CHECK_PLACED_CHAINS = build/flow/scan_chains.tsv
 endif
 ifeq ($(FLOW_MODE),metal)
-CHECK_SPARE_USE = build/flow/eco/spare_use.tsv
+CHECK_SPARE_USE  = build/flow/eco/spare_use.tsv
+CHECK_DEAD_CELLS = build/flow/eco/dead_cells.tsv
 endif
 
 include tools/tools.mk

@@ -16,6 +16,7 @@ CHECK_PLACED_CHAINS ?= $(CHECK_FLOW)/scan_chains_placed.tsv
 CHECK_SLICE_SITES   ?= $(CHECK_FLOW)/slices.tsv
 CHECK_SPARE_RECORD  ?= $(CHECK_FLOW)/spares.tsv
 CHECK_SPARE_USE     ?=
+CHECK_DEAD_CELLS    ?=
 CHECK_SETTINGS      ?= flow/settings.tcl
 CHECK_FINAL_SPEF    ?= $(CHECK_FLOW)/final/cid.spef
 CHECK_VIEWS         ?= $(CHECK_FLOW)/views
@@ -94,7 +95,7 @@ check-cells:
 check-spares:
 	$(call run_check,spares,$(CHECK_LAYOUT) checks/spares.py --def $(CHECK_FINAL_DEF) --record $(CHECK_SPARE_RECORD) \
 	  --chains $(CHECK_SCAN_CHAINS) --slices $(CHECK_SLICE_SITES) --settings $(CHECK_SETTINGS) \
-	  $(if $(CHECK_SPARE_USE),--use $(CHECK_SPARE_USE)))
+	  $(if $(CHECK_SPARE_USE),--use $(CHECK_SPARE_USE)) $(if $(CHECK_DEAD_CELLS),--dead $(CHECK_DEAD_CELLS)))
 
 # The committed spare list is written again from the final layout and must
 # come out the same.

@@ -295,7 +295,7 @@ def check_use_record(layout, rows, path, findings):
 # --------------------------------------------------------------------------
 # Placement status, tie wiring and scan of unused spares
 # --------------------------------------------------------------------------
-def check_wiring(layout, described, used, recorded, findings):
+def check_wiring(layout, described, used, recorded, findings, dead=frozenset()):
     total = sum(len(members) for members in layout.groups.values())
     loose = sorted(plain(inst.getName()) for members in layout.groups.values() for inst in members.values()
                    if inst.getPlacementStatus() not in FIXED)
@@ -307,6 +307,7 @@ def check_wiring(layout, described, used, recorded, findings):
     untied = []
     driven = []
     strangers = []
+    dead_tied = set()
     clocked = []
     unlisted = []
     inputs = outputs = flops = 0
@@ -347,7 +348,9 @@ def check_wiring(layout, described, used, recorded, findings):
                     clocked.append(name)
         for iterm in net.getITerms():
             owner = plain(iterm.getInst().getName())
-            if owner not in names:
+            if owner in dead:
+                dead_tied.add(owner)
+            elif owner not in names:
                 strangers.append("%s/%s on %s" % (owner, iterm.getMTerm().getName(), plain(net.getName())))
         for bterm in net.getBTerms():
             strangers.append("port %s on %s" % (plain(bterm.getName()), plain(net.getName())))
@@ -357,6 +360,11 @@ def check_wiring(layout, described, used, recorded, findings):
         findings.append("%d unused spare outputs drive a net, such as %s" % (len(driven), driven[0]))
     if strangers:
         findings.append("%d pins on a spare tie net from outside its group, such as %s" % (len(strangers), strangers[0]))
+    missing = sorted(set(dead) - dead_tied)
+    if missing:
+        findings.append("%d cells listed as dead are on no spare tie net, such as %s" % (len(missing), missing[0]))
+    if dead:
+        print("spares: %d dead cells tied to spare tie nets, as listed" % len(dead_tied))
     if clocked:
         findings.append("%d unused spare flops with a clock other than their tie net, such as %s"
                         % (len(clocked), clocked[0]))
@@ -1046,6 +1054,7 @@ def main():
     parser.add_argument("--slices", required=True, help="sites written by the bit-slice script")
     parser.add_argument("--settings", required=True)
     parser.add_argument("--use", default="", help="record of the spares that a metal-only change uses")
+    parser.add_argument("--dead", default="", help="cells that a metal-only change left without loads, tied")
     args = parser.parse_args()
 
     findings = []
@@ -1063,7 +1072,20 @@ def main():
     masters = Counter(inst.getMaster().getName() for members in layout.groups.values() for inst in members.values())
     liberty = read_liberty(masters)
     used = check_use_record(layout, use, args.use, findings) if args.use else {}
-    spares = check_wiring(layout, described, used, bool(args.use), findings)
+    dead = set()
+    if args.dead:
+        try:
+            with open(args.dead) as table:
+                if table.readline().rstrip("\n") != "instance\tmaster\ttie":
+                    raise CheckError("%s: header is not instance, master, tie" % args.dead)
+                for number, line in enumerate(table, 2):
+                    fields = line.rstrip("\n").split("\t")
+                    if len(fields) != 3 or not all(fields):
+                        raise CheckError("%s line %d: cannot read '%s'" % (args.dead, number, line.strip()))
+                    dead.add(fields[0])
+        except OSError as error:
+            raise CheckError("cannot read %s (%s)" % (args.dead, error.strerror))
+    spares = check_wiring(layout, described, used, bool(args.use), findings, frozenset(dead))
     served = check_used(layout, used, described, cell_functions(liberty), findings)
 
     # Counts by master

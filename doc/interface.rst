@@ -180,6 +180,8 @@ Case                                      Outcome
 queue port: capture write and sequencer   the read goes first; the window waits in the assembly
 read in one cycle                         register for one cycle
 window arriving at a full queue           dropped and counted; the windows already queued stay
+window written or dropped in the cycle    counted after the clear (``WINDOWS`` or ``DROPS`` reads
+of a clear                                1); one a cycle earlier is cleared with the count
 configuration written after a command,    order is free: the later configuration may reach the
 before CMD_PEND falls or init acts        core first and be applied by that init
 configuration write during a transfer     the new value is sent by the next transfer (CFG_PEND

@@ -535,7 +535,7 @@ def correction_pins(layout, sink_net, depths):
         following = []
         for net in frontier:
             kind, inst, _ = layout.driver(net)
-            if kind != "gate" or (net != sink_net and layout.loads.get(net, 0) != 1):
+            if kind != "gate" or layout.loads.get(net, 0) != 1:
                 continue
             for pin, source in sorted(layout.inputs.get(inst, {}).items()):
                 pins.append((inst, pin, source, logic_depth(layout, source, depths)))
@@ -604,10 +604,12 @@ def shared_plan(layout, olds, targets, conditions, depths, banned=()):
 
     def reach(net):
         """Levels of gates behind a net up to the changed inputs, or None
-        where its value also leaves for other logic."""
+        where its value also leaves for other logic or an output port."""
         if net in levels:
             return levels[net]
         levels[net] = None
+        if net in layout.graph.output_ports:
+            return None
         result = 0 if net in sink_of else -1
         for reader in readers.get(net, []):
             if reader not in gates:
@@ -915,15 +917,16 @@ def rectify(layout, new, changed, work, banned=(), shared=True):
     for (index, place, operation, condition), proved in zip(outputs, proofs):
         if proved and index not in corrections:
             corrections[index] = (operation, condition, place)
-    for index, place, operation, condition in outputs:
-        if index not in corrections or corrections[index][2] == place:
-            continue
-        if place is not None:
-            print("  %s/%s: the correction on %s/%s is not proved" % (changed[index]["inst"], changed[index]["pin"], place[0], place[1]))
+    for (index, place, operation, condition), proved in zip(outputs, proofs):
+        if place is not None and not proved:
+            print("  %s/%s: the correction on %s/%s with %s is not proved"
+                  % (changed[index]["inst"], changed[index]["pin"], place[0], place[1], condition))
     products_used = sum(1 for _, condition, _ in corrections.values() if condition.startswith("p"))
+    registers_used = sum(1 for _, condition, _ in corrections.values() if condition.startswith("lit_"))
     inner = sum(1 for _, _, place in corrections.values() if place is not None)
-    print("corrections: %d inputs take a product of existing nets, %d the miter's condition; %d on a gate input ahead"
-          % (products_used, len(corrections) - products_used, inner))
+    print("corrections: %d inputs take a new register's output, %d a product of existing nets, %d the miter's "
+          "condition; %d on a gate input ahead" % (registers_used, products_used,
+                                                   len(corrections) - products_used - registers_used, inner))
     return (corrections, references, diff_lines + product_lines + literal_lines, None), []
 
 
@@ -1086,7 +1089,10 @@ def derive(old, new, layout, work, correct=False):
                 inst, pin, old_net = item["inst"], item["pin"], layout.inputs[item["inst"]][item["pin"]]
             else:
                 inst, pin, old_net = place
-            if any(entry["inst"] == inst and entry["pin"] == pin for entry in rewire):
+            same = [entry for entry in rewire if entry["inst"] == inst and entry["pin"] == pin]
+            if same and same[0].get("correct") != {"kind": kind, "old": layout_reference(layout, old_net), "d": output}:
+                raise CheckError("%s/%s takes two different corrections" % (inst, pin))
+            if same:
                 continue
             rewire.append({"inst": inst, "pin": pin,
                            "correct": {"kind": kind, "old": layout_reference(layout, old_net), "d": output}})

@@ -154,7 +154,10 @@ proc constant_net {value near} {
     $tie setDoNotTouch 0
     [$::block findNet ${group}_lo] setDoNotTouch 0
     set high [find_iterm $tie H]
-    if {[$high getNet] eq "NULL"} { $high connect [new_net ${group}_hi] }
+    if {[$high getNet] eq "NULL"} {
+        $high connect [new_net ${group}_hi]
+        lappend ::uses [list ${group}_hi_0 [[$tie getMaster] getName] logic ${group}_hi]
+    }
     return [$high getNet]
 }
 
@@ -332,14 +335,16 @@ proc scan_target {chain position} {
     find_iterm [$driver getInst] A
 }
 
-# The load of a net that leads, through buffers alone, to the pin given.
+# The load of a net that leads, through buffers that drive nothing else, to
+# the pin given; a buffer that also feeds logic would carry that logic over
+# to the new flop.
 proc leading_load {net target} {
     foreach load [loads_of $net] {
         if {$load eq $target} { return $load }
         set inst [$load getInst]
         if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
             set next [[find_iterm $inst Y] getNet]
-            if {$next ne "NULL" && [leading_load $next $target] ne ""} { return $load }
+            if {$next ne "NULL" && [llength [loads_of $next]] == 1 && [leading_load $next $target] ne ""} { return $load }
         }
     }
     return ""
@@ -451,12 +456,17 @@ set violations [detailed_route_num_drvs]
 # A patch path that misses setup loses the spare buffer that the fanout
 # split put on it: its load moves back in front of the buffer, and a buffer
 # left without loads is tied again. Only the nets that this changes are
-# routed again. Cells are never resized or moved.
+# routed again. Cells are never resized or moved. Repair stops at zero
+# slack, not at the full flow's 10 ps margin: each move loads the net in
+# front of the buffer, and moving the loads of paths within 10 ps took the
+# worst slack from 0 to -23 ps.
 proc retie_spare {inst} {
     set tie [$::block findNet "[group_of [$inst getName]]_lo"]
+    set output [[find_iterm $inst Y] getNet]
     foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal] || [$iterm isOutputSignal]} { $iterm disconnect }
     }
+    odb::dbNet_destroy $output
     [find_iterm $inst A] connect $tie
     $inst setDoNotTouch 1
     set ::uses [lsearch -all -inline -not -index 0 $::uses [$inst getName]]

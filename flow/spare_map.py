@@ -364,6 +364,13 @@ def main():
     try:
         os.makedirs(args.work, exist_ok=True)
         patch = json.load(open(args.patch))
+        if patch["removed_registers"]:
+            raise CheckError("the patch removes registers (%s), which a metal-only change does not take"
+                             % ", ".join(patch["removed_registers"][:3]))
+        for register in patch["new_registers"]:
+            if sorted(register["pins"]) != ["CLK", "D", "QN"]:
+                raise CheckError("new register %s has pins %s; a spare flop takes CLK, D and QN alone"
+                                 % (register["name"], ", ".join(sorted(register["pins"]))))
         mix = read_mix(args.mix)
         logic_masters = [master for function, (master, _) in mix.items() if function not in ("flop", "hi")]
         flop_master = mix["flop"][0]
