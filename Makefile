@@ -224,6 +224,7 @@ $(ECO)/spares.tcl: $(FLOW)/stamps/spare_map.sha
 	@start=$$(date +%s); \
 	 python3 flow/spare_map.py --patch $(ECO)/patch.json --logic $(ECO)/patch.blif \
 	   --def $(BASE_FLOW)/final/cid.def --mix flow/spare_mix.tsv --lib $(SLOW_CELL_LIBS) \
+	   $(if $(wildcard $(BASE_FLOW)/eco/spare_use.tsv),--used $(BASE_FLOW)/eco/spare_use.tsv) \
 	   --work $(ECO)/map --out $@ > $(FLOW)/logs/spare_map.log 2>&1; status=$$?; \
 	 echo "spare_map $$(( $$(date +%s) - start )) s" >> $(FLOW)/logs/times.txt; \
 	 if [ $$status -ne 0 ]; then tail -n 20 $(FLOW)/logs/spare_map.log; rm -f $@; exit $$status; fi

@@ -360,6 +360,7 @@ def main():
     parser.add_argument("--lib", nargs="+", required=True, help="Liberty files of the cells")
     parser.add_argument("--work", required=True)
     parser.add_argument("--out", required=True, help="connections as layout script data")
+    parser.add_argument("--used", default="", help="record of the spares that the start layout uses already")
     args = parser.parse_args()
     try:
         os.makedirs(args.work, exist_ok=True)
@@ -384,10 +385,17 @@ def main():
 
         sizes = read_sizes(CELL_LEFS)
         places = read_places(args.layout, sizes)
+        taken = set()
+        if args.used:
+            with open(args.used) as record:
+                if record.readline().split("\t")[0] != "instance":
+                    raise CheckError("%s has no header" % args.used)
+                taken = {line.split("\t")[0] for line in record if line.strip()}
+            print("spares taken by the start layout: %d" % len(taken))
         spares = {}
         for name, (master, x, y) in places.items():
             match = MEMBER.match(name)
-            if match and match.group(2) not in ("tie", "hi"):
+            if match and match.group(2) not in ("tie", "hi") and name not in taken:
                 spares.setdefault(master, []).append((name, x, y))
 
         # Terminals of each net of the patch
