@@ -216,6 +216,7 @@ class Case:
         self.notes = []
         self.exposed = set()
         self.fixed = {}
+        self.arrivals = {}
 
     def segment(self, cycles):
         first = len(self.stream)
@@ -368,6 +369,7 @@ def windows_run():
 
     hold_while_streaming(case)
     hold_sweep(case)
+    hold_wait_sweep(case)
     return case
 
 
@@ -557,24 +559,138 @@ def hold_sweep(case):
                       f"{SWEEP_RESIDUES[-1]} cycles after the second window of its segment falls due")
 
 
-def queue_drops(arrivals, interval, capacity=64):
-    """Windows dropped by an engine that retires one every interval cycles.
+# A window that falls due while the sequencer reads the queue in the next
+# cycle waits a second cycle in the assembly register. The read that
+# follows an update pass takes the next queued window, and the engine's
+# interval is 128 cycles at six lanes (specification, section 2.6).
+WAIT_OPEN, WAIT_HELD, WAIT_MIDDLE = 400, 400, 200
+WAIT_INTERVAL = 128
+WAIT_READS = 2
+WAIT_RESIDUES = (2, 1)
+WAIT_FILLS = range(8, 20)
+
+
+def hold_wait_sweep(case):
+    """HOLD set while the segment's last window may wait two cycles for the queue port.
+
+    Pulse k releases HOLD at stream cycle v_k, writes DECIM at v_k + 200
+    and sets HOLD at v_k + 400. The writes are a multiple of 200 cycles
+    apart, so all of them reach capture equally late, and each is a break.
+    The segment's first window falls due F/4 cycles after the release, and
+    two more before the DECIM write, N_1/4 apart. The DECIM write restarts
+    the count with N_2/4 = 200 - r - F/4, so the next window falls due at
+    v_k + 200 + F/4 and the last one r cycles before the set arrives.
+
+    With the engine idle, the first window starts an update pass, and the
+    reads that follow each pass take the queued windows one interval apart.
+    The third falls in the cycle after the last take when the first comes
+    D = 401 - r - F/4 - 2 x 128 cycles after the first take. The last
+    window then waits two cycles, and HOLD arrives in its second cycle
+    (r = 2) or in its first, with the read (r = 1). F steps by four samples
+    from one pair of pulses to the next, from 32 to 76, so the sweep covers
+    D from 124 to 136 cycles. More pulses would overrun the queue at three
+    lanes, where the engine falls behind by about two windows a pulse.
+    """
+    m = 9
+    plan = [(fill, residue) for fill in WAIT_FILLS for residue in WAIT_RESIDUES]
+    pulses = range(len(plan))
+    fills = [fill for fill, _ in plan]
+    residues = [residue for _, residue in plan]
+    skews = []
+    for pulse, fill in zip(pulses, fills):
+        longest = min(63, 4 * (fill - 3))
+        other = (11 * pulse) % (longest + 1)
+        skews.append((longest, other) if pulse % 2 else (other, longest))
+    if [model.fill_length(*pair) // 4 for pair in skews] != fills:
+        raise AssertionError("windows: the skews of the wait sweep give other fills")
+    firsts = [4 * ((WAIT_MIDDLE - fill) // 3 + 1) for fill in fills]
+    seconds = [4 * (WAIT_OPEN - WAIT_MIDDLE - residue - fill) for fill, residue in plan]
+    reads = [WAIT_OPEN + 1 - residue - fill - WAIT_READS * WAIT_INTERVAL for fill, residue in plan]
+    period = WAIT_OPEN + WAIT_HELD
+    releases = [2 * PHASE_CYCLES + period * pulse for pulse in pulses]
+    middles = [release + WAIT_MIDDLE for release in releases]
+    sets = [release + WAIT_OPEN for release in releases]
+    if any(write % PHASE_CYCLES != releases[0] % PHASE_CYCLES for write in releases + middles + sets):
+        raise AssertionError("windows: a write of the wait sweep falls in another phase of pclk")
+
+    # random while held, one repeated cycle from each release to past the
+    # latest arrival of the set that follows
+    length = sets[-1] + 400
+    cycles = random_cycles(case.rng, length, skews=(0, 0))
+    for release, hold_set in zip(releases, sets):
+        cycles[release:hold_set + HOLD_LATEST + 13] = [cycles[release]] * (hold_set + HOLD_LATEST + 13 - release)
+    first, count = case.segment(cycles)
+
+    # Each segment alone, from the cycle after its release to its set,
+    # which are held cycles; the DECIM write is a break of one cycle.
+    def taken(delay):
+        windows = []
+        for pulse in pulses:
+            start, end = releases[pulse] + delay + 1, sets[pulse] + delay
+            middle = middles[pulse] + delay - start
+            for index, x, d in model.capture(cycles[start:end], *skews[pulse], firsts[pulse],
+                                             holds=[(middle, middle)], decimations=[(middle, seconds[pulse])]):
+                windows.append((start + index, x, d))
+        return windows
+
+    def used(windows):
+        return [(tuple(x), tuple(d)) for _, x, d in windows]
+
+    windows = taken(HOLD_EARLIEST)
+    for delay in range(HOLD_EARLIEST + 1, HOLD_LATEST + 1):
+        if used(taken(delay)) != used(windows):
+            raise AssertionError(f"windows: the wait sweep's windows change with a delay of {delay} cycles")
+    counts, takes = [], []
+    for pulse in pulses:
+        own = [index - releases[pulse] - HOLD_EARLIEST for index, _, _ in windows
+               if releases[pulse] < index < sets[pulse] + HOLD_LATEST]
+        counts.append(len(own))
+        takes.append((own[0], own[-1]))
+    if counts != [5] * len(plan) or takes != [(fill, WAIT_OPEN - residue) for fill, residue in plan]:
+        raise AssertionError(f"windows: the wait sweep gives {counts} windows, first and last at {takes}")
+    engine, kernels = model.run(windows, DEFAULT_DELTA, m)
+    if not engine.symmetric():
+        raise AssertionError("windows: P lost its symmetry in the wait sweep")
+
+    # a capture that loses any segment's last window differs
+    for pulse in pulses:
+        last = sum(counts[:pulse + 1]) - 1
+        if not differs(model.run(windows[:last] + windows[last + 1:], DEFAULT_DELTA, m)[1], kernels):
+            raise AssertionError(f"windows: losing the last window of wait pulse {pulse} goes unseen")
+    case.exposed.add("a window lost when HOLD arrives while it waits two cycles in the assembly register")
+
+    sequence = case.sequence(kernels, engine.flags)
+    sweep = case.experiment(LAMBDA=m, DECIM=firsts[0], SKEW=skew_register(*skews[0]), DELTA=DEFAULT_DELTA,
+                            FIRST=first, CYCLES=count, SEQ=sequence, SEQS=1, WINDOWS=len(windows),
+                            AFTER=len(plan), OFFSET=releases[0], VALUE=WAIT_OPEN, VALUE2=WAIT_MIDDLE,
+                            UPDATES=len(kernels), FLAGS=engine.flags)
+    case.fixed[sweep] = "its HOLD and DECIM writes fall at stream cycles"
+    case.arrivals[sweep] = [index - first for index, _, _ in windows]
+    for pulse in pulses:
+        case.experiment(LAMBDA=m, DECIM=firsts[pulse], SKEW=skew_register(*skews[pulse]), DELTA=DEFAULT_DELTA,
+                        FIRST=len(case.stream), AFTER=residues[pulse], OFFSET=releases[pulse], VALUE=sets[pulse],
+                        VALUE2=seconds[pulse], WINDOWS=counts[pulse], MINIMUM=reads[pulse])
+    case.notes.append(f"experiment {sweep}: HOLD set 2 or 1 cycles after the last take of a segment, in "
+                      f"{len(plan)} pulses, experiments {sweep + 1} to {sweep + len(plan)}; the last window waits "
+                      f"two cycles if the first read after a pass comes {min(reads)} to {max(reads)} cycles "
+                      f"after the first take")
+
+
+def queue_run(arrivals, interval):
+    """The queue of an engine that retires one window every interval cycles.
 
     An update can start once two windows are queued, because it needs the
     next window's x.
     """
-    level, drops, free, ready = 0, 0, 0, 0
+    queue = model.Queue()
+    free, ready = 0, 0
     for arrival in arrivals:
-        while level >= 2 and max(free, ready) + interval <= arrival:
+        while queue.level >= 2 and max(free, ready) + interval <= arrival:
             free = max(free, ready) + interval
-            level -= 1
-        if level >= capacity:
-            drops += 1
-            continue
-        level += 1
-        if level == 2:
+            queue.leave()
+        if queue.arrive() and queue.level == 2:
             ready = arrival
-    return drops
+    return queue
 
 
 def overflow():
@@ -588,6 +704,11 @@ def overflow():
     core up to 200 cycles late, and AFTER and VALUE2 bound the windows
     taken before it. HOLD is released 1,000 cycles later in a gap of 300
     cycles, so WINDOWS gives exactly the windows that follow.
+
+    The second experiment holds the model's queue, for an engine that
+    takes a window every pass: VALUE is its highest level at any lane
+    count, which PEAK must equal, and MINIMUM the windows dropped after the
+    release at six lanes.
     """
     case = Case("overflow", 105)
     skews, decimation = (1, 4), 64
@@ -601,7 +722,7 @@ def overflow():
     hold_write = ends[110] + 4
     release_write = hold_write + 1000
     for lanes in pacing.LANE_COUNTS:
-        drops = queue_drops([arrival for arrival in ends if arrival < hold_write], pacing.pass_cycles(lanes))
+        drops = queue_run([arrival for arrival in ends if arrival < hold_write], pacing.pass_cycles(lanes)).drops
         if drops < 5:
             raise AssertionError(f"overflow: {drops} windows dropped before the hold at {lanes} lanes")
     gap = range(release_write - 50, release_write + late + 50)
@@ -616,8 +737,26 @@ def overflow():
                                 VALUE=release_write, AFTER=min(before), VALUE2=max(before), WINDOWS=after)
     if windows[distinct][1:] != windows[-1][1:] or windows[distinct - 1][1:] == windows[distinct][1:]:
         raise AssertionError("overflow windows are not distinct then equal")
+
+    # The queue fills before the hold at every lane count. At six lanes it
+    # drops windows again after the release, which the run with DROPS
+    # preset near all ones needs.
+    ends = [index for index, _, _ in windows]
+    peaks, later = set(), {}
+    for lanes in pacing.LANE_COUNTS:
+        held = queue_run([arrival for arrival in ends if arrival < hold_write + HOLD_EARLIEST], pacing.pass_cycles(lanes))
+        queue = queue_run([arrival for arrival in ends if arrival < hold_write + HOLD_EARLIEST or arrival > gap[-1]],
+                          pacing.pass_cycles(lanes))
+        peaks.add(held.peak)
+        later[lanes] = queue.drops - held.drops
+    if peaks != {model.QUEUE_WINDOWS} or later[6] < 3:
+        raise AssertionError(f"overflow: the queue peaks at {peaks} and drops {later} windows after the release")
+    case.experiment(FIRST=len(case.stream), VALUE=peaks.pop(), MINIMUM=later[6])
     case.notes.append(f"HOLD written at stream cycle {hold_write} after {min(before)} to {max(before)} windows, "
                       f"released at {release_write} in a gap, {after} windows after it, {len(windows)} without it")
+    case.notes.append(f"experiment 1: the model's queue peaks at {model.QUEUE_WINDOWS} and drops "
+                      + ", ".join(f"{count} at {lanes}" for lanes, count in later.items())
+                      + " lanes after the release")
     return case
 
 

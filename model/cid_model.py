@@ -244,6 +244,48 @@ def capture(cycles, skew0, skew1, decimation, restarts=(), holds=(), decimations
 
 
 # ----------------------------------------------------------------------------
+# Queue level and counters
+# ----------------------------------------------------------------------------
+QUEUE_WINDOWS = 64
+COUNTER_ONES = (1 << 32) - 1
+
+
+class Queue:
+    """LEVEL, PEAK, WINDOWS and DROPS, one window event at a time.
+
+    PEAK follows LEVEL one clk_core cycle later in the block, which no
+    event order here can show.
+    """
+
+    def __init__(self):
+        self.level = self.peak = self.windows = self.drops = 0
+
+    def arrive(self):
+        """A window at the queue: written, or dropped and counted when full."""
+        if self.level >= QUEUE_WINDOWS:
+            self.drops = min(self.drops + 1, COUNTER_ONES)
+            return False
+        self.level += 1
+        self.windows = (self.windows + 1) & COUNTER_ONES
+        self.peak = max(self.peak, self.level)
+        return True
+
+    def leave(self):
+        if self.level == 0:
+            raise ValueError("a window left an empty queue")
+        self.level -= 1
+
+    def init(self):
+        """Init empties the queue and keeps PEAK, WINDOWS and DROPS."""
+        self.level = 0
+
+    def clear(self):
+        """CLEAR zeroes the counters, and PEAK restarts from the level."""
+        self.windows = self.drops = 0
+        self.peak = self.level
+
+
+# ----------------------------------------------------------------------------
 # Kernel stream
 # ----------------------------------------------------------------------------
 def kernel_beats(weights):

@@ -159,8 +159,14 @@ def pace(case, lanes, fields):
         expected = first + count
         cycles = case.stream[first:first + count]
         skew = experiment[column["SKEW"]]
-        paced = pace_experiment(cycles, (skew & 0xFF, skew >> 8 & 0xFF), experiment[column["DECIM"]], lanes,
-                                case.name == MEASURING)
+        if index in case.arrivals:
+            # holds and setting changes that the stream alone does not show
+            if queue_peak(case.arrivals[index], bound_cycles(lanes)) > QUEUE_LIMIT:
+                raise ValueError(f"{case.name} experiment {index} overruns the queue at {lanes} lanes")
+            paced = None
+        else:
+            paced = pace_experiment(cycles, (skew & 0xFF, skew >> 8 & 0xFF), experiment[column["DECIM"]], lanes,
+                                    case.name == MEASURING)
         if paced is not None:
             if case.name in STREAM_EVENTS:
                 raise ValueError(f"{case.name} needs pacing at {lanes} lanes, but {STREAM_EVENTS[case.name]}")

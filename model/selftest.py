@@ -136,6 +136,38 @@ gap = [model.pack_cycle(False, samples[0:4])] * 16
 check("hold as a gap", held == model.capture(cycles[:10] + gap + cycles[26:], 2, 7, 64), True)
 
 # ----------------------------------------------------------------------------
+# Queue level and counters
+# ----------------------------------------------------------------------------
+queue = model.Queue()
+for _ in range(70):
+    queue.arrive()
+check("queue full", (queue.level, queue.peak, queue.windows, queue.drops), (64, 64, 64, 6))
+for _ in range(10):
+    queue.leave()
+check("peak held while the level falls", (queue.level, queue.peak), (54, 64))
+queue.init()
+check("init keeps peak and counters", (queue.level, queue.peak, queue.windows, queue.drops), (0, 64, 64, 6))
+for _ in range(3):
+    queue.arrive()
+queue.leave()
+queue.clear()
+check("clear restarts peak from the level", (queue.level, queue.peak, queue.windows, queue.drops), (2, 2, 0, 0))
+
+queue = model.Queue()
+queue.drops, queue.windows = model.COUNTER_ONES - 2, model.COUNTER_ONES
+queue.level = 64
+drops = []
+for _ in range(5):
+    queue.arrive()
+    drops.append(queue.drops)
+check("drops stop at all ones", drops, [model.COUNTER_ONES - 1] + [model.COUNTER_ONES] * 4)
+queue.leave()
+queue.arrive()
+check("windows wrap", queue.windows, 0)
+queue.clear()
+check("clear after all ones", queue.drops, 0)
+
+# ----------------------------------------------------------------------------
 # Symmetry of P over a long run
 # ----------------------------------------------------------------------------
 rng = np.random.default_rng(11)

@@ -117,6 +117,7 @@ module cid_tb;
 
   string test = "workload";
   int    errors = 0;
+  int    peak_misses = 0;
   int    lanes = 0;
   real   period_ns = 0.7407;
   real   watchdog_ns = 200000.0;
@@ -159,6 +160,7 @@ module cid_tb;
   endtask
 
   task automatic finish_run();
+    if (peak_misses > 1) note($sformatf("%0d STATUS reads broke the PEAK rules, the first is reported", peak_misses));
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -562,9 +564,44 @@ module cid_tb;
   // --------------------------------------------------------------------------
   logic [31:0] status = '0;
 
+  // PEAK of a status copy is held to the LEVEL of every earlier copy since
+  // the last clear. The copy takes PEAK one cycle behind its own LEVEL, so
+  // within one copy it may lie one below. Reads of one copy return the same
+  // copied fields, so a change of those fields marks a newer copy. Only the
+  // first bad read is reported, so that the later checks of a run still
+  // show.
+  localparam logic [31:0] COPY_FIELDS = 32'h7F7F_3F23;
+
+  bit          peak_watch = 1'b0;
+  logic [31:0] copy_last = '1;
+  int          level_last = 0;
+  int          level_earlier = 0;
+  int          peak_last = 0;
+
+  task automatic watch_peak();
+    int level = int'(status[22:16]);
+    int peak = int'(status[30:24]);
+    string fault = "";
+    if ((status & COPY_FIELDS) !== copy_last) begin
+      if (level_last > level_earlier) level_earlier = level_last;
+      copy_last  = status & COPY_FIELDS;
+      level_last = level;
+    end
+    if (peak < level_earlier) fault = $sformatf("STATUS PEAK %0d below the LEVEL %0d of an earlier status copy", peak, level_earlier);
+    else if (peak + 1 < level) fault = $sformatf("STATUS PEAK %0d more than one below its own LEVEL %0d", peak, level);
+    else if (peak < peak_last) fault = $sformatf("STATUS PEAK fell from %0d to %0d without a clear", peak_last, peak);
+    peak_last = peak;
+    if (fault != "") begin
+      if (peak_misses == 0) error(fault);
+      peak_misses++;
+    end
+  endtask
+
   task automatic read_status();
     read_reg(A_STATUS, status);
     if (status[22:16] > 7'd64) error($sformatf("STATUS LEVEL %0d above 64", status[22:16]));
+    if (status[30:24] > 7'd64) error($sformatf("STATUS PEAK %0d above 64", status[30:24]));
+    if (peak_watch) watch_peak();
   endtask
 
   task automatic wait_status(input int bit_index, input bit value, input int limit, input string what);
@@ -639,6 +676,8 @@ module cid_tb;
     if (status[13:8] !== flags[5:0]) error($sformatf("%s: STATUS sticky flags %06b, the model has %06b", what, status[13:8], flags[5:0]));
     if (status[S_HELD] !== shadow_hold[0]) error($sformatf("%s: STATUS HELD %b with HOLD at %0d", what, status[S_HELD], shadow_hold[0]));
     if (status[22:16] > 7'd1) error($sformatf("%s: STATUS LEVEL %0d after the stream drained", what, status[22:16]));
+    if (status[30:24] < status[22:16]) error($sformatf("%s: STATUS PEAK %0d below LEVEL %0d", what, status[30:24], status[22:16]));
+    if (windows > 0 && status[30:24] == 7'd0) error($sformatf("%s: STATUS PEAK 0 after %0d windows were written", what, windows));
     read_reg(A_UPDATES, value);
     if (value != updates) error($sformatf("%s: UPDATES %0d, expected %0d", what, value, updates));
     read_reg(A_WINDOWS, value);
@@ -657,7 +696,7 @@ module cid_tb;
   task automatic check_id(input bit may_wait);
     logic [31:0] value;
     read_reg(A_ID, value, 1'b0, may_wait);
-    if (value[31:8] !== 24'hC1D0_02) error($sformatf("ID reads %08h", value));
+    if (value[31:8] !== 24'hC1D0_03) error($sformatf("ID reads %08h", value));
     lanes = int'(value[7:0]);
     if (!(lanes inside {3, 4, 6, 12})) fatal($sformatf("ID gives %0d lanes", lanes));
     $display("FIGURE lanes %0d", lanes);
@@ -740,6 +779,7 @@ module cid_tb;
   // Status poller
   // --------------------------------------------------------------------------
   bit poll_on = 1'b0;
+  bit poll_pause = 1'b0;
   bit poll_done = 1'b1;
   bit config_moving = 1'b0;
   bit held_allowed = 1'b0;
@@ -747,6 +787,7 @@ module cid_tb;
   int busy_reads = 0;
   logic [31:0] updates_seen = '0;
   logic [31:0] windows_seen = '0;
+  logic [31:0] drops_seen = '0;
 
   task automatic poller(input bit expect_no_drops);
     logic [31:0] value;
@@ -754,9 +795,11 @@ module cid_tb;
     poll_done = 1'b0;
     updates_seen = '0;
     windows_seen = '0;
+    drops_seen = '0;
     level_max = 0;
     busy_reads = 0;
     while (poll_on) begin
+      wait (!poll_pause);
       read_status();
       if (int'(status[22:16]) > level_max) level_max = int'(status[22:16]);
       if (status[S_BUSY] === 1'b1) busy_reads++;
@@ -773,10 +816,10 @@ module cid_tb;
       read_reg(A_WINDOWS, value);
       if (value < windows_seen) error($sformatf("WINDOWS fell from %0d to %0d", windows_seen, value));
       windows_seen = value;
-      if (expect_no_drops) begin
-        read_reg(A_DROPS, value);
-        if (value != 0) error($sformatf("DROPS reads %0d in a run without overflow", value));
-      end
+      read_reg(A_DROPS, value);
+      if (expect_no_drops && value != 0) error($sformatf("DROPS reads %0d in a run without overflow", value));
+      if (value < drops_seen) error($sformatf("DROPS fell from %0d to %0d", drops_seen, value));
+      drops_seen = value;
       repeat (6) @(negedge pclk);
     end
     poll_done = 1'b1;
@@ -911,6 +954,7 @@ module cid_tb;
     simple(2, "skews 5 and 2, decimation 68, gaps");
     hold_while_streaming(3);
     hold_sweep(4);
+    hold_wait_sweep(4 + 1 + field(4, F_AFTER));
   endtask
 
   // --------------------------------------------------------------------------
@@ -983,20 +1027,24 @@ module cid_tb;
   // of the next pulse while held. The set reaches capture VALUE2 cycles
   // after the segment's second window falls due only if every HOLD write
   // takes equally long to arrive, so each must complete at the same time
-  // after its stream cycle, which fixes its phase against clk_core.
+  // after its stream cycle, which fixes its phase against clk_core. Times
+  // are rounded down to whole picoseconds after half a picosecond is added,
+  // since a cast of a time a hair off its picosecond can tip either way.
   longint hold_lead_ps = -1;
 
-  task automatic phased_hold(input int stream_cycle, input logic [31:0] value, input string what);
+  task automatic phased_write(input int stream_cycle, input logic [11:0] address, input logic [31:0] value, input string what);
     longint start_ps, lead_ps;
     wait (play_active && play_index >= stream_cycle);
-    start_ps = longint'($realtime * 1000.0 + 0.5);
-    if (play_index != stream_cycle) fatal($sformatf("%s: the HOLD write due at stream cycle %0d started at %0d", what, stream_cycle, play_index));
-    set_hold(value);
-    lead_ps = longint'(apb_done_time * 1000.0 + 0.5) - start_ps;
+    start_ps = longint'($floor($realtime * 1000.0 + 0.5));
+    if (play_index != stream_cycle) fatal($sformatf("%s: the write to %03h due at stream cycle %0d started at %0d", what, address, stream_cycle, play_index));
+    if (address == A_HOLD) set_hold(value);
+    else if (address == A_DECIM) set_decim(value);
+    else fatal($sformatf("%s: no phased write to %03h", what, address));
+    lead_ps = longint'($floor(apb_done_time * 1000.0 + 0.5)) - start_ps;
     if (hold_lead_ps < 0) hold_lead_ps = lead_ps;
     else if (lead_ps != hold_lead_ps)
-      fatal($sformatf("%s: the HOLD write at stream cycle %0d completed %0d ps after it, the first one %0d ps, so they meet pclk in different phases",
-                      what, stream_cycle, lead_ps, hold_lead_ps));
+      fatal($sformatf("%s: the write to %03h at stream cycle %0d completed %0d ps after it, the first one %0d ps, so they meet pclk in different phases",
+                      what, address, stream_cycle, lead_ps, hold_lead_ps));
   endtask
 
   task automatic hold_sweep(input int experiment);
@@ -1017,8 +1065,8 @@ module cid_tb;
       play(experiment);
       for (int pulse = 0; pulse < field(experiment, F_AFTER); pulse++) begin
         int row = experiment + 1 + pulse;
-        phased_hold(field(row, F_OFFSET), 32'h0, what);
-        phased_hold(field(row, F_VALUE), 32'h1, what);
+        phased_write(field(row, F_OFFSET), A_HOLD, 32'h0, what);
+        phased_write(field(row, F_VALUE), A_HOLD, 32'h1, what);
 
         // the next decimation, then the segment's windows once the status
         // copy has caught up
@@ -1044,13 +1092,90 @@ module cid_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // HOLD set while a window waits two cycles for the queue port
+  // --------------------------------------------------------------------------
+  // Each pulse releases HOLD at stream cycle OFFSET, writes DECIM = VALUE2 the
+  // sweep's VALUE2 cycles later and sets HOLD at VALUE, all in one phase of
+  // pclk. The segment's last window falls due AFTER cycles before the set
+  // arrives, and it waits a second cycle when the read that follows an
+  // update pass falls in the cycle after its take. MINIMUM gives the
+  // cycles from the segment's first take to the first such read for which
+  // this happens.
+  task automatic hold_wait_sweep(input int experiment);
+    logic [31:0] windows_before, windows_read, value;
+    int from;
+    string what = "HOLD set while a window may wait two cycles";
+    configure(experiment);
+    expect_configured(experiment);
+    init_engine(what);
+    set_hold(32'h1);
+    settle(1'b1, {what, ", held"});
+    if (status[S_HELD] !== 1'b1) error($sformatf("%s: STATUS HELD low with HOLD at 1", what));
+    read_reg(A_WINDOWS, windows_before);
+    windows_read = windows_before;
+    from = got_count;
+    hold_lead_ps = -1;
+    fork
+      play(experiment);
+      for (int pulse = 0; pulse < field(experiment, F_AFTER); pulse++) begin
+        int row = experiment + 1 + pulse;
+        phased_write(field(row, F_OFFSET), A_HOLD, 32'h0, what);
+        phased_write(field(row, F_OFFSET) + field(experiment, F_VALUE2), A_DECIM, field(row, F_VALUE2), what);
+        phased_write(field(row, F_VALUE), A_HOLD, 32'h1, what);
+
+        // the next skew and decimation while held, then the segment's
+        // windows once the status copy has caught up
+        wait (play_index >= field(row, F_VALUE) + 40);
+        if (pulse + 1 < field(experiment, F_AFTER)) begin
+          set_skew(field(row + 1, F_SKEW));
+          set_decim(field(row + 1, F_DECIM));
+        end
+        wait (play_index >= field(row, F_VALUE) + 180);
+        read_reg(A_WINDOWS, value);
+        if (value - windows_read != field(row, F_WINDOWS))
+          error($sformatf("%s: pulse %0d, set %0d cycles after the last take, which waits two cycles if a read comes %0d cycles after the first: WINDOWS rose by %0d, the model has %0d",
+                          what, pulse, field(row, F_AFTER), field(row, F_MINIMUM), value - windows_read, field(row, F_WINDOWS)));
+        windows_read = value;
+        read_status();
+        if (status[S_HELD] !== 1'b1) error($sformatf("%s: pulse %0d, STATUS HELD low with HOLD at 1", what, pulse));
+        if (pulse + 1 < field(experiment, F_AFTER) && play_index + 150 > field(row + 1, F_OFFSET))
+          fatal($sformatf("%s: the checks of pulse %0d ran to stream cycle %0d", what, pulse, play_index));
+      end
+    join
+    set_hold(32'h0);
+    drain(from + field(experiment, F_UPDATES), 20000, what);
+    expect_sequence(from, field(experiment, F_SEQ), what);
+    check_counters(field(experiment, F_UPDATES), field(experiment, F_WINDOWS), windows_before, 0, field(experiment, F_FLAGS), what);
+    note($sformatf("%s: %0d pulses, each write completed %0d ps after its stream cycle", what, field(experiment, F_AFTER), hold_lead_ps));
+  endtask
+
+  // --------------------------------------------------------------------------
   // Queue overflow
   // --------------------------------------------------------------------------
+  // DROPS can be preset near all ones by a bench that wraps this one, since
+  // 2^32 drops cannot be simulated. The preset is asked for while capture is
+  // held, when no drop can be in flight.
+  bit          drops_preset_on = 1'b0;
+  bit          drops_preset_due = 1'b0;
+  bit          drops_preset_done = 1'b0;
+  logic [31:0] drops_preset = '0;
+
+  task automatic preset_drops(input string what);
+    drops_preset_due = 1'b1;
+    fork
+      wait (drops_preset_done);
+      cycles(100);
+    join_any
+    disable fork;
+    if (!drops_preset_done) fatal($sformatf("%s: no bench answered the DROPS preset", what));
+    note($sformatf("%s: DROPS preset to %08h", what, drops_preset));
+  endtask
+
   // HOLD at stream cycle OFFSET while the queue drops windows, released in
   // the gap at VALUE. The status poller runs throughout.
   task automatic hold_full_queue(input int from, input logic [31:0] windows_before, output logic [31:0] windows_held,
                                  output logic [31:0] drops_held);
-    logic [31:0] drops_early, value;
+    logic [31:0] drops_early, drops_still, value;
     int level_held, kernels_held;
     string what = "HOLD with the queue full";
     wait (play_active && play_index >= field(0, F_OFFSET) - 150);
@@ -1064,27 +1189,40 @@ module cid_tb;
     wait_status(S_CFG_PEND, 1'b0, 400, what);
     config_moving = 1'b0;
 
-    // a copy taken after the hold reached the core
+    // a copy taken after the hold reached the core, with the poller off the
+    // bus so that the checks end before the release
+    poll_pause = 1'b1;
     repeat (64) @(posedge pclk);
     read_status();
     if (status[S_HELD] !== 1'b1) error($sformatf("%s: STATUS HELD low with HOLD at 1", what));
+    if (int'(status[30:24]) != field(1, F_VALUE))
+      error($sformatf("%s: STATUS PEAK %0d with the queue full, the model's highest level is %0d", what, status[30:24], field(1, F_VALUE)));
     level_held = int'(status[22:16]);
     kernels_held = got_count;
     read_reg(A_WINDOWS, windows_held);
     read_reg(A_DROPS, drops_held);
     windows_held = windows_held - windows_before;
+    drops_still = drops_held;
+    if (drops_preset_on) begin
+      preset_drops(what);
+      drops_still = drops_preset;
+    end
 
     // 400 cycles would bring 25 windows to a full queue
     cycles(400);
     read_status();
     if (int'(status[22:16]) >= level_held) error($sformatf("%s: LEVEL went from %0d to %0d while held", what, level_held, status[22:16]));
+    if (int'(status[30:24]) != field(1, F_VALUE))
+      error($sformatf("%s: STATUS PEAK %0d while LEVEL fell from %0d to %0d, the highest level was %0d", what, status[30:24],
+                      level_held, status[22:16], field(1, F_VALUE)));
     if (got_count == kernels_held) error($sformatf("%s: no kernel while the queued windows were applied", what));
     read_reg(A_WINDOWS, value);
     if (value - windows_before != windows_held) error($sformatf("%s: WINDOWS rose by %0d while held", what, value - windows_before - windows_held));
     read_reg(A_DROPS, value);
-    if (value != drops_held) error($sformatf("%s: DROPS went from %0d to %0d while held", what, drops_held, value));
+    if (value != drops_still) error($sformatf("%s: DROPS went from %0d to %0d while held", what, drops_still, value));
     note($sformatf("%s: LEVEL %0d, WINDOWS %0d and DROPS %0d when held", what, level_held, windows_held, drops_held));
     if (play_index >= field(0, F_VALUE)) fatal($sformatf("%s: the checks while held ran to stream cycle %0d", what, play_index));
+    poll_pause = 1'b0;
 
     wait (play_index >= field(0, F_VALUE));
     config_moving = 1'b1;
@@ -1096,8 +1234,8 @@ module cid_tb;
   endtask
 
   task automatic run_overflow();
-    logic [31:0] windows, drops, updates, windows_before, windows_held, drops_held;
-    int from, length, worst;
+    logic [31:0] windows, drops, updates, windows_before, windows_held, drops_held, expected, value;
+    int from, length, worst, dropped;
     configure(0);
     expect_configured(0);
     init_engine("overflow");
@@ -1123,13 +1261,22 @@ module cid_tb;
     note($sformatf("windows %0d, drops %0d, updates %0d, highest level read %0d", windows, drops, updates, level_max));
 
     // every window is written, dropped or held: those before the hold
-    // within the plan's range, and those after its release exactly
-    if (windows + drops - windows_held - drops_held != field(0, F_WINDOWS))
-      error($sformatf("WINDOWS %0d and DROPS %0d rose by %0d after the hold, the %0d windows sent after it",
-                      windows, drops, windows + drops - windows_held - drops_held, field(0, F_WINDOWS)));
+    // within the plan's range, and those after its release exactly. DROPS
+    // stops at all ones.
+    dropped = field(0, F_WINDOWS) - int'(windows - windows_held);
+    if (drops_preset_on) expected = ({1'b0, drops_preset} + dropped > 33'hFFFF_FFFF) ? 32'hFFFF_FFFF : drops_preset + dropped;
+    else expected = drops_held + dropped;
+    if (dropped < 0 || drops != expected)
+      error($sformatf("DROPS %0d with WINDOWS %0d after the hold, where the %0d windows sent after it give DROPS %0d",
+                      drops, windows - windows_held, field(0, F_WINDOWS), expected));
     if (windows_held + drops_held < field(0, F_AFTER) || windows_held + drops_held > field(0, F_VALUE2))
       error($sformatf("WINDOWS %0d and DROPS %0d when held, %0d to %0d windows were sent before the hold", windows_held,
                       drops_held, field(0, F_AFTER), field(0, F_VALUE2)));
+    if (drops_preset_on) begin
+      note($sformatf("DROPS preset to %08h, then %0d windows dropped, DROPS %08h", drops_preset, dropped, drops));
+      if (dropped < 3 || drops_preset < 32'hFFFF_FFFF - 32'(dropped - 2))
+        error($sformatf("%0d windows dropped after DROPS was preset to %08h, too few to reach all ones and go on", dropped, drops_preset));
+    end
     if (drops == 0) error("no window was dropped");
     if (level_max != 64) error($sformatf("the highest queue LEVEL read was %0d, not 64", level_max));
     if (busy_reads == 0) error("BUSY never read high while the engine ran");
@@ -1146,6 +1293,31 @@ module cid_tb;
       if (got_first[index + 1] - got_first[index] > worst) worst = int'(got_first[index + 1] - got_first[index]);
     note($sformatf("longest update interval during overflow %0d cycles", worst));
     if (worst > bound_cycles()) error($sformatf("update interval %0d cycles during overflow, bound %0d", worst, bound_cycles()));
+
+    // PEAK holds the full queue as it drains, and init keeps it with the
+    // counters
+    if (int'(status[30:24]) != field(1, F_VALUE))
+      error($sformatf("overflow: STATUS PEAK %0d with LEVEL %0d after the queue drained, the highest level was %0d",
+                      status[30:24], status[22:16], field(1, F_VALUE)));
+    init_engine("init after overflow");
+    if (status[22:16] !== 7'd0) error($sformatf("init after overflow: LEVEL %0d", status[22:16]));
+    if (int'(status[30:24]) != field(1, F_VALUE))
+      error($sformatf("init after overflow: STATUS PEAK %0d, init keeps %0d", status[30:24], field(1, F_VALUE)));
+    read_reg(A_WINDOWS, value);
+    if (value != windows + windows_before) error($sformatf("init after overflow: WINDOWS %0d, init keeps %0d", value, windows + windows_before));
+    read_reg(A_DROPS, value);
+    if (value != drops) error($sformatf("init after overflow: DROPS %0d, init keeps %0d", value, drops));
+
+    // CLEAR with the queue empty restarts PEAK at 0 and zeroes the counters
+    peak_watch = 1'b0;
+    write_reg(A_CTRL, 32'h2);
+    settle(1'b1, "clear after overflow");
+    if (status[30:24] !== 7'd0 || status[22:16] !== 7'd0)
+      error($sformatf("clear after overflow: STATUS PEAK %0d and LEVEL %0d, both 0 expected", status[30:24], status[22:16]));
+    read_reg(A_WINDOWS, value);
+    if (value != 0) error($sformatf("clear after overflow: WINDOWS %0d", value));
+    read_reg(A_DROPS, value);
+    if (value != 0) error($sformatf("clear after overflow: DROPS %0d", value));
   endtask
 
   // --------------------------------------------------------------------------
@@ -1228,6 +1400,7 @@ module cid_tb;
     if (status[S_P_VALID] !== 1'b0) error($sformatf("%s: P_VALID set after a core reset", what));
     if (status[13:8] !== 6'b0) error($sformatf("%s: sticky flags %06b after a core reset", what, status[13:8]));
     if (status[22:16] !== 7'd0) error($sformatf("%s: LEVEL %0d after a core reset", what, status[22:16]));
+    if (status[30:24] !== 7'd0) error($sformatf("%s: PEAK %0d after a core reset", what, status[30:24]));
     read_reg(A_UPDATES, value);
     if (value != 0) error($sformatf("%s: UPDATES %0d after a core reset", what, value));
     read_reg(A_WINDOWS, value);
@@ -1726,6 +1899,7 @@ module cid_tb;
     logic [31:0] value;
     int from, base, prior, after, spacing, between, most;
     string what = "INIT and CLEAR in one write during a pass";
+    peak_watch = 1'b0;
     configure(experiment);
     expect_configured(experiment);
     init_engine(what);
@@ -1870,6 +2044,13 @@ module cid_tb;
     if (plan[2] > 0 && kmem[BEATS * plan[2] - 1] == '1) fatal({"kernels.hex of ", test, " is short"});
     note($sformatf("%0d experiments, %0d stream cycles, %0d kernels", plan[0], plan[1], plan[2]));
 
+    if ($value$plusargs("drops_preset=%h", drops_preset)) begin
+      drops_preset_on = 1'b1;
+      if (test != "overflow") fatal({"a DROPS preset needs the overflow run, not ", test});
+    end
+
+    // PEAK is watched in the runs without a clear or a reset
+    peak_watch = !(test inside {"core_reset", "apb_reset", "reset_edges", "apb_errors"});
     if (test != "reset_edges") power_up();
     case (test)
       "workload":     run_workload();
