@@ -33,13 +33,13 @@ CHECK_PYTHON       = $(CHECK_ENV) timeout $(CHECK_TIMEOUT) python3
 
 .PHONY: checks check-floorplan-placed check-floorplan-routed check-slices check-cells check-spares check-spare-list check-hold-buffers \
         check-hold-agreement check-scan-shift check-xprop check-views check-views-sdc check-views-liberty check-views-lef check-views-scan \
-        check-masks
+        check-masks check-drops-preset
 
 # A metal-only change is also held to the masks of the release it starts from.
 CHECK_METAL_ONLY ?= $(if $(filter metal,$(FLOW_MODE)),check-masks)
 
 checks: check-floorplan-placed check-floorplan-routed check-slices check-cells check-spares check-spare-list check-hold-buffers \
-        check-hold-agreement check-scan-shift check-xprop check-views $(CHECK_METAL_ONLY)
+        check-hold-agreement check-scan-shift check-xprop check-drops-preset check-views $(CHECK_METAL_ONLY)
 
 # --------------------------------------------------------------------------
 # Verdict
@@ -156,6 +156,21 @@ check-xprop:
 	  $(CHECK_RTL) $(CHECK_MACRO_MODELS) checks/xprop_tb.sv && \
 	 $(CHECK_PYTHON) checks/simulate.py --check xprop --log $(XPROP_BUILD)/sim.log --timeout $(CHECK_SIM_TIMEOUT) \
 	  -- $(call SIM_FOURSTATE,cid_xprop_tb,$(XPROP_BUILD)/xprop.f))
+
+# --------------------------------------------------------------------------
+# DROPS preset
+# --------------------------------------------------------------------------
+# The testbench's overflow run with the drop counter preset near all ones
+# by its wrapper, which reaches into the design and so stays out of the
+# sign-off's runs. 2^32 drops cannot be simulated.
+DROPS_BUILD = $(CHECKS_BUILD)/drops_preset
+
+check-drops-preset:
+	$(call run_check,drops_preset,$(CHECK_PYTHON) checks/filelist.py --out $(DROPS_BUILD)/drops.f --models $(DROPS_BUILD)/models \
+	  $(CHECK_RTL) $(CHECK_MACRO_MODELS) tb/cid_tb.sv tb/cid_drops_tb.sv && \
+	 $(CHECK_PYTHON) checks/simulate.py --check drops_preset --log $(DROPS_BUILD)/sim.log --timeout $(CHECK_SIM_TIMEOUT) \
+	  -- $(call SIM_BENCH,cid_drops_tb,$(DROPS_BUILD)/drops.f,$(DROPS_BUILD)/cache) \
+	  +test=overflow +drops_preset=FFFFFFFD +period_ns=0.7407)
 
 # --------------------------------------------------------------------------
 # Hand-off views

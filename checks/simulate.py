@@ -39,7 +39,19 @@ def judge_xprop(log):
     return unknown == 0, figures
 
 
-JUDGES = {"scan_shift": judge_scan_shift, "xprop": judge_xprop}
+def judge_drops_preset(log):
+    lines = [line for line in log.splitlines() if line.strip()]
+    preset = re.search(r"DROPS preset to ([0-9a-f]{8}), then (\d+) windows dropped, DROPS ([0-9a-f]{8})", log)
+    if not lines or preset is None:
+        raise CheckError("the log has no preset summary")
+    errors = [line for line in lines if "ERROR" in line or "BENCH FAIL" in line]
+    figures = "DROPS preset to %s, %s windows dropped after it, DROPS read %s" % preset.groups()
+    if errors:
+        return False, figures + "; " + errors[0].strip()
+    return lines[-1].strip() == "BENCH PASS", figures
+
+
+JUDGES = {"scan_shift": judge_scan_shift, "xprop": judge_xprop, "drops_preset": judge_drops_preset}
 
 
 def main():

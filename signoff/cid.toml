@@ -76,3 +76,29 @@ what   = "unread_input"
 names  = ["apb_pprot"]
 reason = "the APB protection attributes are not used; the interface specification leaves every access unprotected"
 
+
+# ----------------------------------------------------------------------------
+# Faults of release 1.4's functions
+# ----------------------------------------------------------------------------
+# The mutant draw holds no mutant of PEAK or of the DROPS stop, so each is
+# planted here. The DROPS stop needs 2^32 drops, which only the preset run
+# of check-drops-preset reaches.
+[[fault]]
+patch = "tests/faults/peak_compare.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/peak_clear.patch"
+fails = "bench"
+
+[[fault]]
+name    = "drops_never_held"
+patch   = "tests/faults/drops_never_held.patch"
+command = "make check-drops-preset"
+says    = "FAIL drops_preset"
+
+[[fault]]
+name    = "drops_hold_kept"
+patch   = "tests/faults/drops_hold_kept.patch"
+command = "make check-drops-preset"
+says    = "FAIL drops_preset"
