@@ -475,7 +475,7 @@ FROZEN_TABLE := signoff/cid.eco.toml
 ifeq ($(FLOW_MODE),metal)
 $(ECO)/frozen.toml: $(FLOW)/route.odb flow/eco_frozen.py
 	@python3 flow/eco_frozen.py --metal --figures $(FLOW)/reports/route_figures.txt \
-	   --start $(BASE_FLOW)/final/cid.def --out $@
+	   --use $(ECO)/spare_use.tsv --start $(BASE_FLOW)/final/cid.def --out $@
 else
 $(ECO)/frozen.toml: $(FLOW)/route.odb flow/eco_frozen.py
 	@python3 flow/eco_frozen.py --changes $(ECO)/changes.tsv --start $(BASE_FLOW)/route.def --out $@
