@@ -4,14 +4,14 @@ cid,bench_update_cycles,128
 cid,cell_area_um2,11840.8
 cid,core_area_um2,23769.4
 cid,die_area_um2,25159.5
-cid,excepted_endpoints,1538
+cid,excepted_endpoints,1566
 cid,exceptions,22
-cid,hold_slack_ns,0.005587
+cid,hold_slack_ns,0.00561
 cid,max_delays_ns,0.74
 cid,period_ns,0.7407
-cid,power_mw,99.6912
-cid,setup_slack_ns,0.028729
-cid,synth_cells,63861
-cid,timed_endpoints,56686
+cid,power_mw,99.7528
+cid,setup_slack_ns,0.00547
+cid,synth_cells,64317
+cid,timed_endpoints,56774
 cid,update_cycles_over_bound,-22
-cid,wire_length_um,388327
+cid,wire_length_um,398403
