@@ -314,9 +314,11 @@ that the table marks fixed were fixed before run 29.
        on every rewired pin, and a used spare flop on no chain escapes
        the full-scan rule.
      - medium
-     - None yet. The specification (section 10.5) says that such a change
-       must record the spares that it uses.
-     - not covered
+     - Fixed in release 1.4: a metal-only change records the spares that
+       it uses, and the three read the record (specification, section
+       11.4).
+     - ``check-spares``, seen to fail on a used spare flop left off every
+       chain
    * - S3
      - The specification said that a change after release 1.3 takes its
        cells from the spares, but the ECO scripts place new cells and no
@@ -329,9 +331,9 @@ that the table marks fixed were fixed before run 29.
      - In ECO mode the spare check finds no spare record, and the sign-off
        configuration no longer includes a frozen table.
      - medium
-     - The start release's spare record is copied with its outline. The
-       frozen table must be included again for an ECO (section 10.5).
-     - not run
+     - The start release's spare record is copied with its outline.
+       Release 1.4 includes the frozen table again.
+     - sign-off run 43 (frozen)
    * - S5
      - A group had no constant 1, so an unused input of NAND2, of an
        and-or gate's product or of OA21's and input needed a spare
@@ -366,5 +368,124 @@ that the table marks fixed were fixed before run 29.
        assembly register as covered by the ``HOLD`` sweep, which arranges
        no such wait.
      - low
-     - Fixed in the notes: that case is not covered.
+     - Fixed in the notes; release 1.4's ``windows`` run adds a sweep in
+       which the window waits two cycles.
+     - bench ``windows``, which fails a capture unit that drops such a
+       window
+
+6 Review of Release 1.4
+=======================
+
+Release 1.4's RTL change, its metal-only flow, its checks and its
+documents were reviewed from the code, the documents and the layout of
+flow run 40, apart from their authors. The review simulated the queue and
+the status crossing on their own and ran the patch derivation on small
+netlists of its own, and ran no flow stage or sign-off. It found the RTL
+in line with the interface specification and the faults below. Those that
+the table marks fixed were fixed before run 41, whose layout they left
+byte for byte as it was.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 30 12
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - The committed testbench expected ``ID`` version 0x02 after the RTL
+       change had landed, and no committed test covered ``PEAK`` or the
+       stop of ``DROPS``.
+     - high
+     - Fixed: the bench and the model landed before sign-off.
+     - bench, ``check-drops-preset``
+   * - R2
+     - A correction on an input of the gate that drives a changed input
+       reached every other load of that gate's net, which the proof did
+       not cover; two different corrections on one pin kept the first.
+     - medium
+     - Fixed: every net up to the changed input must have one load, and
+       two corrections on one pin stop the derivation.
+     - ``make equiv`` and the sign-off's equivalence would fail
+   * - R3
+     - A shared place could change a net that also drives an output port.
+     - low
+     - Fixed: such a net is never a shared place.
+     - not covered (every output is registered)
+   * - R4
+     - Scan stitching followed a buffer that also drives logic, and moved
+       that logic onto the new flop.
+     - medium
+     - Fixed: only buffers that drive nothing but the chain are followed.
+     - equivalence; none of release 1.4's leaders had such a buffer
+   * - R5
+     - The documents said that only the nets whose pins changed are routed
+       again; the router also moved the wires of 14 other nets, one of
+       them a clock leaf's M5 segment.
+     - medium
+     - Fixed in the documents; the figure of rerouted nets is the
+       sign-off's (356).
+     - sign-off run 43 (frozen figures)
+   * - R6
+     - Dead cells tied to a spare tie net would fail ``check-spares``.
+     - medium
+     - Fixed: the check accepts the cells that the stage lists as dead, and
+       fails on a listed cell that is not tied.
+     - ``check-spares``, seen to fail on a list naming an untied cell
+   * - R7
+     - A TIEHIx1 that the patch wires was not recorded.
+     - low
+     - Fixed.
+     - not covered (release 1.4 needs no constant 1)
+   * - R8
+     - Repair stops at zero slack, not at the full flow's 10 ps margin;
+       the worst setup slack is +5.5 ps at sign-off against +28.7 ps in
+       release 1.3.
+     - low
+     - None: moving the loads of every path within 10 ps overloaded the
+       nets in front of the buffers and took the flow's worst slack to
+       -23 ps. The margin is listed as a weak point.
+     - sign-off run 43 (slack)
+   * - R9
+     - The change is not packaged as an RTL patch in a folder of its own
+       applied to a copy, and the sign-off configuration includes the
+       frozen table for every mode, so a whole-flow build cannot pass it.
+     - medium
+     - None: the change asked for names the frozen table in the sign-off
+       configuration, and release 1.3 stays buildable from its commit,
+       whose own files and configuration ``make`` uses for the start. As
+       in release 1.2.
+     - not covered
+   * - R10
+     - The specification, README and records lagged the code.
+     - medium
+     - Fixed with the records of runs 32 to 44.
+     - not covered
+   * - R11
+     - The mapping took every new register as a flop with CLK, D and QN
+       without checking it.
+     - low
+     - Fixed: any other pin stops the mapping.
+     - not covered
+   * - R12
+     - A second metal change would choose spares that the start layout
+       already uses, and a removed register was ignored.
+     - low
+     - Fixed: the start layout's record of used spares is read, and a
+       removed register stops the mapping.
+     - release 1.4's patch mapped onto release 1.4's layout took none of
+       its used spares
+   * - R13
+     - The derivation's log counted the held flag's corrections as the
+       miter's condition.
+     - low
+     - Fixed.
+     - not covered
+   * - R14
+     - The ordering table did not say how a window written or dropped in
+       the cycle of a clear is counted.
+     - low
+     - Fixed in the interface specification, section 5.
      - not covered

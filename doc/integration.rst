@@ -8,11 +8,14 @@ cid: Integration Notes
 ``cid`` is delivered as one hardened block for the read-channel top. It is
 placed flat on ASAP7, with twelve 64 x 64 register files and one 64 x 256
 RAM inside, and has no power domain or level of hierarchy of its own. The
-outline is 200.826 x 125.280 um. The views come from the layout of flow
-run 29, which sign-off run 30 rebuilt byte for byte from a clean checkout
-and signed off (SIGNOFF PASS). That layout is release 1.3's: release
-1.2's RTL laid out anew from synthesis, with the same outline and pins,
-and with 92 groups of spare cells (section 7).
+outline is 200.826 x 125.280 um. The views come from release 1.4's layout:
+release 1.3's layout (flow run 29, sign-off run 30), rebuilt byte for byte
+from its commit and changed in metal alone by flow run 41, which wires 184
+of its spare cells and moves, adds or resizes no cell (section 7). Sign-off
+run 43 rebuilt it from a clean checkout and passed every check but the
+crossing check, whose list lacked the spare flops of seven status bits;
+the list was mended and that check then passed (release notes 1.4,
+section 4).
 
 The ports are listed below with their clocks, sides, pin layers and
 budgets. Budgets count from the mean clock arrival at the block's
@@ -70,7 +73,14 @@ File                   Content and origin
 
 ``make check-views`` holds the views to the netlist, the layout and flat
 timing (Project Checks, section 1). Its results on the views of release
-1.3, after sign-off run 30, are quoted in the sections below.
+1.4, from the build of sign-off run 43, are quoted in the sections below.
+
+Release 1.4 changes the masks of M2 to M7 and V1 to V6 alone: every layer
+below M1, V0 and M1 itself come out as in release 1.3's GDS
+(``check-masks``). The abstract ``cid.lef`` is byte for byte release
+1.3's, since the outline, the pins and the blocked layers are unchanged.
+The timing models, the constraint files, the netlist, the parasitics and
+the scan description are written again (sections 2.2, 2.3 and 5).
 
 2.1 Layout and Abstract
 -----------------------
@@ -107,14 +117,14 @@ them on the flow's own extraction.
 ========  =========================================  ====================
 Clock     Reference pin                              Arrival off the mean
 ========  =========================================  ====================
-clk_core  ``u_queue.rd_data_q[59]$_SDFF_PP0_/CLK``   0.0, 0.0, +0.1 ps
-pclk      ``u_cdc.held_word_q[26]$_DFFE_PP_/CLK``    +0.1, 0.0, 0.0 ps
+clk_core  ``u_queue.rd_data_q[87]$_SDFF_PP0_/CLK``   0.0, -0.1, 0.0 ps
+pclk      ``u_cdc.held_word_q[50]$_DFFE_PP_/CLK``    0.0, 0.0, +0.1 ps
 ========  =========================================  ====================
 
 Both files read in a fresh session of the open static timer on ``cid.v``
 and ``cid.spef`` with no message and without the helper, and give the
 sign-off files' worst setup and hold slack, over every path and over the
-port paths, within 0.14 ps at SS (``check-views-sdc``, tolerance 3 ps). A
+port paths, within 0.25 ps at SS (``check-views-sdc``, tolerance 3 ps). A
 run of the same check at TT and FF on release 1.0's views gave 1.6 ps at
 most, and it was not repeated on later releases. The difference comes
 from the mean that the helper takes in that timer, which leaves out the
@@ -149,11 +159,11 @@ listed below.
 ======  ======  ====================  =====================================
 Corner  Values  Most optimistic       Most pessimistic
 ======  ======  ====================  =====================================
-SS      652     0.12 ps (late,        15.78 ps (hold, ``apb_paddr[3]``)
+SS      652     0.12 ps (late,        15.83 ps (hold, ``apb_paddr[3]``)
                 ``scan_out[7]``)
-TT      652     0.20 ps (late,        11.54 ps (hold, ``apb_paddr[3]``)
+TT      652     0.20 ps (late,        11.56 ps (hold, ``apb_paddr[3]``)
                 ``apb_prdata[27]``)
-FF      652     0.11 ps (late,        9.21 ps (hold, ``apb_paddr[3]``)
+FF      652     0.11 ps (late,        9.24 ps (hold, ``apb_paddr[3]``)
                 ``scan_out[8]``)
 ======  ======  ====================  =====================================
 
@@ -163,7 +173,22 @@ whose delays through some complex gates on those paths are longer than
 those of OpenSTA, which sign-off runs. No port's path inside the block reaches a macro, so
 no port arc rests on the macros' typical-only views. The models'
 ``minimum_period`` is the period less the worst internal setup slack,
-uncertainty included (718.6 ps at SS in release 1.3's model).
+uncertainty included (738.3 ps at SS in release 1.4's model, 718.6 ps in
+release 1.3's).
+
+The models of release 1.4 have the same pins and arcs as release 1.3's.
+The patch reads the APB decode and the ready flag, and the arcs that
+changed most are listed below at SS; every one stays within its budget.
+
+==================================  ==========  ==========
+Arc (SS, largest table value)       1.3         1.4
+==================================  ==========  ==========
+``apb_psel`` setup to ``pclk``      445.4 ps    547.1 ps
+``apb_penable`` setup to ``pclk``   442.2 ps    548.9 ps
+``apb_pready`` from ``pclk``        617.8 ps    704.5 ps
+``pclk`` minimum period             835.6 ps    1,018.1 ps
+``clk_core`` minimum period         718.6 ps    738.3 ps
+==================================  ==========  ==========
 
 3 Clocks and Resets
 ===================
@@ -192,18 +217,20 @@ since that would remove those bounds.
 
 The insertion delay is the mean clock arrival at the block's registers,
 from the clock port, with the macros, clock gates and dividers left out
-as sinks. Sign-off run 30 measured it as below, the same in both modes.
+as sinks. Sign-off run 43 measured it as below, the same in both modes.
 
 ========  ========  ========  ========
 Clock     SS        TT        FF
 ========  ========  ========  ========
-clk_core  279.1 ps  207.0 ps  165.6 ps
-pclk      95.8 ps   69.8 ps   55.0 ps
+clk_core  279.5 ps  207.2 ps  165.8 ps
+pclk      97.1 ps   70.8 ps   55.7 ps
 ========  ========  ========  ========
 
-The views session of ``make views`` measured 278.2, 205.9 and 164.5 ps
-for ``clk_core`` and 95.9, 69.9 and 55.0 ps for ``pclk`` on the flow's
-own extraction. Run 30 read a clock skew of 15.7 ps on ``clk_core``.
+The views session of ``make views`` measured 278.6, 206.2 and 164.7 ps
+for ``clk_core`` and 97.6, 71.1 and 55.9 ps for ``pclk`` on the flow's
+own extraction. Run 43 read a clock skew of 18.7 ps on ``clk_core``
+(release 1.3: 15.7 ps); release 1.4's 22 new registers are sinks on
+existing leaves.
 
 The port budgets count from this arrival. Data may reach ``smp_*`` up to
 482 ps after the clock edge at the block's registers, which is 482 ps
@@ -213,7 +240,8 @@ clock should therefore reach its own registers on these interfaces about
 one insertion delay later than the block's clock pin, or the difference
 comes out of the top's own share of the cycle. The models carry the
 delay as clock tree arcs, 268.1 ps (earliest) to 298.6 ps (latest) at SS
-with 40 ps of slew at the pin.
+with 40 ps of slew at the pin in release 1.3's model; release 1.4's
+tables are at most 8 ps longer.
 
 3.3 Hold inside the Block
 -------------------------
@@ -221,7 +249,7 @@ with 40 ps of slew at the pin.
 Hold repair pads every fast-corner endpoint to 7 ps on its global-route
 estimates, a margin that covers the largest loss seen between those
 estimates and the extracted layout (specification, section 9.2). Sign-off
-run 30 read +5.6 ps on the worst path. The margin covers the
+run 43 read +5.6 ps on the worst path. The margin covers the
 block's own analysis only. A top that times the block flat, with its own
 wires around and over it, can read hold inside the block a few
 picoseconds worse and should keep an allowance of its own, or time the
@@ -271,22 +299,25 @@ Chain  Clock     Registers  Pattern at ``scan_out``
 2      clk_core  891        inverted
 3      clk_core  884        as shifted in
 4      clk_core  877        inverted
-5      clk_core  902        as shifted in
-6      clk_core  874        as shifted in
-7      clk_core  897        inverted
+5      clk_core  903        inverted
+6      clk_core  877        inverted
+7      clk_core  904        as shifted in
 8      clk_core  875        inverted
-9      clk_core  880        as shifted in
+9      clk_core  882        as shifted in
 10     clk_core  901        inverted
 11     clk_core  882        as shifted in
 12     clk_core  886        as shifted in
-13     clk_core  879        inverted
+13     clk_core  881        inverted
 14     clk_core  888        as shifted in
-15     pclk      295        inverted
+15     pclk      302        as shifted in
 =====  ========  =========  =======================
 
 Within each chain the registers follow the clock tree leaf by leaf
 (specification, section 9.1), so the order differs from layout to layout
-and ``cid_scan.def`` is the reference for the pattern generator.
+and ``cid_scan.def`` is the reference for the pattern generator. Release
+1.4 puts its 22 new registers (spare flops) into chains 5, 6, 7, 9, 13 and
+15, each behind a register of its own clock leaf, which turns the
+pattern of chains 5, 6, 7 and 15 against release 1.3's.
 
 The DEF and the table agree with the chains traced in ``cid.v``
 (``check-views-scan``), and the project's shift simulation passes a
@@ -301,8 +332,8 @@ VDD and VSS are the block's M9 straps: 1.6 um wide at a pitch of 10.8 um,
 running north to south over the whole core (18 for VDD, 19 for VSS). The
 top must connect to them on M9 or from the Pad layer above.
 
-Sign-off run 30 read a static IR drop of 0.31% (2.1 mV) of 0.63 V at
-99.7 mW, the power of the testbench's workload at the typical corner
+Sign-off run 43 read a static IR drop of 0.31% (2.1 mV) of 0.63 V at
+99.8 mW, the power of the testbench's workload at the typical corner
 with the specified 1.5 mW for each bank and 2.0 mW for the queue. The
 limit is 3% per rail. The drop was read with every M9 pin shape held at
 the supply. In a hierarchy the drops of the levels add, so where the chip
@@ -349,7 +380,38 @@ are found from the list::
    python3 flow/spare_list.py --list doc/spare_cells.tsv --near 100 60 --function nand2 --count 3
 
 The spares are named ``spare_gNN_FUNCTION_K``, with the group's tie cell
-``spare_gNN_tie`` on net ``spare_gNN_lo``. The spare flops are on no scan
-chain and are no clock sinks. A fix that clocks one from a leaf of the
-tree or joins it to a chain changes the scan description, and
-``cid_scan.def`` and ``scan_chains.tsv`` must then be written again.
+``spare_gNN_tie`` on net ``spare_gNN_lo``. A fix that clocks a spare flop
+from a leaf of the tree or joins it to a chain changes the scan
+description, and ``cid_scan.def`` and ``scan_chains.tsv`` must then be
+written again.
+
+Release 1.4 uses 184 spares in 29 of the 92 groups, and lists each with
+the signal that it serves in ``doc/spare_cells.tsv`` and in the record of
+used spares (specification, section 11.4). Its 22 spare flops are clock
+sinks on their neighbours' leaves and stand in the scan chains. The
+spares used and those left for a further fix are listed below.
+
+=========  ======  ====  ====
+Master     Placed  Used  Left
+=========  ======  ====  ====
+SDFHx1     184     22    162
+INVx2      184     16    168
+BUFx4      92      24    68
+NAND2x1    92      9     83
+NOR2x1     92      17    75
+OR2x2      92      19    73
+XOR2x1     92      0     92
+AO21x1     92      21    71
+OA21x2     92      13    79
+AO22x1     92      21    71
+AO32x1     92      22    70
+TIEHIx1    92      0     92
+=========  ======  ====  ====
+
+The used spares sit around the queue's counters, the status crossing and
+the APB registers. There the nearest free spare can be farther than the
+15 um of section 11.2: the farthest site from a free spare is 15.82 um
+away (``check-spares``). A further metal-only fix follows the same flow
+(``FLOW_MODE=metal`` with ``BASE_COMMIT`` at release 1.4's commit), which
+leaves the spares that its start layout records as used out of the choice
+(specification, section 11.5).

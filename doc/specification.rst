@@ -715,13 +715,9 @@ wires. Fill, extraction and the GDS follow as in the full flow.
 
 The ECO scripts stay in the flow (``FLOW_MODE=eco``) for a change on a
 released layout, with ``BASE_COMMIT`` naming the release whose layout is
-the start; after release 1.3 the start is release 1.3's layout. As they
-stand they place new cells, which changes the base layers, and the ECO's
-sign-off configuration must include its frozen table, as release 1.2's
-did. A change in metal alone takes its cells from the spare groups
-instead (section 11.3). No script maps a patch onto spares yet, and the
-spare check and list take every spare as unused, so such a change must
-also record the spares that it uses.
+the start. They place new cells, which changes the base layers. A change
+in metal alone takes its cells from the spare groups instead
+(``FLOW_MODE=metal``, section 11.5), as release 1.4 does.
 
 11 Spare Cells
 ==============
@@ -815,6 +811,69 @@ buffer           cut a long net and drive its far part
 The nearest spare of a function is found in the generated list of spare
 cells (integration notes, section 7).
 
+11.4 Record of used spares
+--------------------------
+
+A fix lists every spare that it wires in the record of used spares
+(``build/flow/eco/spare_use.tsv``), one row per spare below a header line:
+instance, master, group, use and signal, separated by tabs. The use is
+``logic`` or ``hold`` for a gate, buffer or inverter, whose signal is the
+net that its output drives alone, and ``register`` for a flop, whose
+signal is the register's name in the new netlist. A TIEHIx1 that a fix
+connects is listed as ``logic``. Spares keep their instance names, and a
+spare missing from the record must stay tied as section 11.2 describes.
+An input that a used gate leaves on a tie cell must not stop another of
+its inputs from reaching the output, so an or term may stay low but an
+and term is never left partly on the tie net. A used flop takes its clock
+from a leaf of the tree, its scan enable from the register that it follows
+in its chain, and a place in exactly one chain of the scan description,
+where it counts towards the 5% balance of section 9.1. Every site stays
+within 15 um of a spare cell, used or not, since the placement does not
+change. The spare check, the chain checks and the spare list read the
+record (Project Checks, section 3).
+
+11.5 Metal-only change
+----------------------
+
+A metal-only change starts from the final layout of a release, fill
+included, and adds, removes, moves or resizes no cell. The changed
+register inputs are found as in section 10.2. Each keeps its old logic
+and gets one added condition, N = O | c, N = O & ~c or N = O ^ c, placed
+on the gate input nearest the registers where it takes effect, so that
+the old logic's late paths keep their length. Every net from that input
+up to the changed register input has one load, so the correction reaches
+no other logic. One place in a shared cone may serve many inputs. The condition is a new register's output where one serves, a
+product of nets of the old cone that lie within three gates of the
+registers otherwise, or else the miter's difference rebuilt over the
+registers and ports. Random patterns alone cannot tell two wide AND terms
+apart, so patterns next to the condition (one register or port flipped)
+are added, and every place and condition is taken only where a SAT proof
+shows that the patched cone equals the new one. New registers take their
+cones from the new netlist as in section 10.2.
+
+The patch is mapped by ABC onto the functions that the spare groups give
+(section 11.1), including a gate with inputs joined or held low (an AO21
+with B low is an AND2, with A1 and A2 joined an OR2). A net with more
+than six loads is split by place behind spare buffers. Each patch cell
+then takes the nearest free spare of a master that gives its function
+(a spare that the start layout's record lists as used is not free),
+the cells whose functions the fewest masters give going first; the places
+are refined over eight rounds and the round with the least half-perimeter
+wire is kept. A new register takes a spare flop and follows the nearest
+chained flop clocked straight from its own clock port (section 11.3).
+Logic that a change leaves without loads stays in place with its inputs on
+the nearest group's tie net, and is listed. The nets whose pins changed
+lose their wires and are routed again; the router may also move the wires
+of their neighbours, which only the metal masks see. Timing may be
+repaired only with spare buffers and inverters and by routing: a path
+that misses setup has its load moved in front of the fanout buffer on it,
+for up to three rounds. Repair stops at zero slack rather than at the
+10 ps margin of the full flow, because each move loads the net in front of
+the buffer, and moving the loads of every path within 10 ps made the worst
+slack worse. The sign-off's frozen table holds the base
+layers, ports, pins, pin order and outline against the start, and
+``check-masks`` holds every layer below M1, and V0, to the released GDS.
+
 12 Revision History
 ====================
 
@@ -835,4 +894,7 @@ Release  Change
          repair at global route alone (section 9.2). The RTL of 1.2 is laid out
          anew from synthesis in the frozen outline; function, ports and registers
          are unchanged
+1.4      ``DROPS`` stops at all ones, ``STATUS`` bits 30:24 ``PEAK`` and ``ID``
+         version 0x03 (interface specification, section 4), made in metal
+         alone on the release 1.3 layout with its spare cells (section 11.5)
 =======  ==========================================================================

@@ -72,6 +72,28 @@ Run   Change                             Reached         WNS (ps)   TNS (ps)   H
       checkout, commit 7e75437
 31    release bars on the build of run   sign-off        +28.7      0          +5.6     0         0 (deck)     11,841
       30, commit 0632fe8 (release 1.3)
+32    release 1.4 in metal: OR at the    finish          -296.5     -6,471     +7.0     0         0            11,841
+      changed inputs (run 32 record)
+33    condition from nets of the old     finish          -383.7     -9,904     +7.0     0         0            11,841
+      cone
+34    spare gates with inputs joined     finish          -281.0     -6,367     +7.0     0         0            11,841
+      or held low
+35    fanout split behind spare          finish          -157.3     -702       +7.0     0         0            11,841
+      buffers
+36    correction on an early gate        finish          -205.9     -3,086     +7.0     0         0            11,841
+      input
+37    divisors near the registers        finish          -241.8     -1,859     +7.0     0         0            11,841
+38    one place in the carry chain       finish          -202.2     -1,480     +7.0     0         0            11,841
+39    RTL: flag next to the count        finish          -470.1     -7,208     +7.0     0         0            11,841
+40    RTL: count wraps, held flag        finish          -3.2       -3.2       +7.0     0         0            11,841
+      reads all ones
+41    load moved in front of a fanout    finish, views   >= 0       0          +6.4     0         0            11,841
+      buffer (release 1.4 layout)
+42    sign-off frozen, slack and         sign-off        +5.5       0          +5.6     0         not run      11,841
+      electrical on run 41
+43    whole sign-off from a clean        sign-off        +5.5       0          +5.6     0         0 (deck)     11,841
+      checkout, commit 47bb0dc;
+      crossings failed
 ====  =================================  ==============  =========  =========  =======  ========  ===========  ==================
 
 The layout tool's logs of runs 1 to 8 were not kept, so those rows carry
@@ -87,7 +109,11 @@ comparison and its sign-off, share one record (``runs/run21_eco.rst``),
 and run 24 has its own (``runs/run24_release.rst``). Runs 25 to 31,
 release 1.3 laid out anew with spare cells and its sign-offs, share one
 record (``runs/run25_spares.rst``). The cell areas of runs 25 to 29 are
-the layout tool's design area less the macros.
+the layout tool's design area less the macros. Runs 32 to 44, release 1.4 made
+in metal alone on release 1.3's layout and its sign-offs, share one record
+(``runs/run32_metal.rst``); runs 32 to 41 rewire spare cells only, so the
+cell area stays release 1.3's, and they were routed without global-route
+overflow.
 
 2 Decisions of Runs 1 to 8
 ==========================

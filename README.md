@@ -19,74 +19,83 @@ final layout (`make picture`), colours the standard cells by unit, marks
 the spare groups, names the macros and marks the port groups on each edge.
 
 The design is **signed off** at release 1.3 (`doc/release_1.3.rst`), the
-tape-out database: release 1.2's RTL laid out anew by the whole flow, from
-synthesis, with 92 groups of spare cells placed as part of the design
-(specification, section 11), so that a late fix can be made in metal
-alone. The whole sign-off run 30, on commit 7e75437 from a clean checkout,
-ended SIGNOFF PASS (`runs/run25_spares.rst`). Release 1.3 is commit
-0632fe8, and the release sign-off run 31 on it ended SIGNOFF PASS under
-the release bars, with every recorded figure equal to run 30's. Release 1.2
-(`doc/release_1.2.rst`), commit 20caee0, added the adaptation hold by ECO
-on release 1.1's layout; release 1.1 is commit e69c769 and release 1.0
-commit a478b0a.
+tape-out database, commit 0632fe8. Release 1.4 (`doc/release_1.4.rst`) is
+its first metal spin: `DROPS` stops at all ones, `STATUS` bits 30:24 give
+the queue's peak level and the `ID` version is 0x03, made on release 1.3's
+routed layout by rewiring 184 of its spare cells, with no cell added,
+removed, moved or resized and every layer below M2 unchanged
+(specification, section 11.5). The whole sign-off run 43, on commit
+47bb0dc from a clean checkout, passed 29 checks and failed one, crossings,
+on the status snapshot bits that the change put on spare flops, whose
+names the crossing list did not hold (`runs/run32_metal.rst`). Commit
+70c42e6 lists them, and the crossing check alone then passed. Release 1.4
+is commit 17514f9; its release sign-off run 44 had not ended when these records were written. Release 1.2 is commit 20caee0, release 1.1
+commit e69c769 and release 1.0 commit a478b0a.
 
 ## Targets and results
 
 The table gives each target of the specification, the hold cell target
-of release 1.1 and the spare cell targets of release 1.3, against the
-measured figure. Figures come from sign-off run 30 (`runs/run25_spares.rst`,
-section 3), the whole sign-off of commit 7e75437 rebuilt from a clean
-checkout, unless the row names another source. Its layout is byte for
-byte the one of flow run 29.
+of release 1.1, the spare cell targets of release 1.3 and the metal-only
+target of release 1.4, against the measured figure. Figures come from
+sign-off run 43 (`runs/run32_metal.rst`, section 5), the whole sign-off
+of commit 47bb0dc rebuilt from a clean checkout, unless the row names
+another source. Its layout is byte for byte the one of flow run 41.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| clk_core | 1.35 GHz (740.7 ps) at SS, 0.63 V, 100 C, 22 ps setup uncertainty, 5% OCV | setup slack +28.7 ps (SS), +94.7 ps (TT), +128.9 ps (FF) | run 30 |
-| pclk | 250 MHz, 120 ps setup uncertainty | met in both modes | run 30 |
-| Hold | 8 ps uncertainty, every corner | +5.6 ps (FF), +14.4 ps (TT), +26.5 ps (SS) | run 30 |
-| Shift mode | 100 MHz on 16 chains, no chain mixing clocks | setup +259.8 ps (SS), hold +5.6 ps (FF); 15 clk_core chains of 874 to 902 registers and 1 pclk chain of 295, shift simulated through all 16 | run 30, `check-scan-shift` |
-| Update rate | at most 648/LANES + 42 = 150 cycles | 128 cycles at six lanes | run 30, bench `workload` and `overflow` |
+| clk_core | 1.35 GHz (740.7 ps) at SS, 0.63 V, 100 C, 22 ps setup uncertainty, 5% OCV | setup slack +5.5 ps (SS), +94.5 ps (TT), +128.9 ps (FF) | run 43 |
+| pclk | 250 MHz, 120 ps setup uncertainty | met in both modes | run 43 |
+| Hold | 8 ps uncertainty, every corner | +5.6 ps (FF), +12.5 ps (TT), +25.0 ps (SS) | run 43 |
+| Shift mode | 100 MHz on 16 chains, no chain mixing clocks | setup +164.3 ps (SS), hold +5.6 ps (FF); 15 clk_core chains of 875 to 904 registers and 1 pclk chain of 302, shift simulated through all 16 | run 43, `check-scan-shift` |
+| Update rate | at most 648/LANES + 42 = 150 cycles | 128 cycles at six lanes | run 43, bench `workload` and `overflow` |
 | Lanes | planned 6, accepted 3 to 12 | 6 hardened (`runs/run00_size.rst`); 3, 4 and 12 simulated at 236, 182 and 74 cycles against 258, 204 and 96 | run 0, run 11 |
-| Size | about 82,000 instances, 13 SRAM macros | 76,855 placed cells (63,861 synthesized, 1,380 spare), 13 macros | run 30, `check-cells` |
-| Size ceiling (sign-off) | at most 1.5 x 164,000 synthesized cells | 63,861 | run 30 |
+| Size | about 82,000 instances, 13 SRAM macros | 76,855 placed cells (64,317 synthesized, 1,380 spare, 184 of them used), 13 macros | run 43, `check-cells` |
+| Size ceiling (sign-off) | at most 1.5 x 164,000 synthesized cells | 64,317 | run 43 |
 | Vt mix | SLVT at most 28% of instances | 2.0% | `check-cells` |
-| Outline | 1.6:1 at 63% starting utilization, die at most 25,160 um2 | die 200.826 x 125.280 um (1.603, 25,159.5 um2), core 196.506 x 120.960 um, 63.0% | run 30, `check-floorplan-placed` |
-| Static IR drop | 3% per rail, 1.5 mW a bank, 2.0 mW for the queue | 0.31% (2.1 mV) at 99.7 mW, fed at the M9 pins | run 30 (estimate: typical-only macro views) |
-| Sample stream | input 482 ps | met | run 30 |
-| Kernel stream | output and krn_ready input 333 ps | met | run 30 |
-| APB | 2.0 ns in and out | met | run 30 |
-| Layers | signals M1 to M7, grid on M8 and M9 | no signal above M7 | run 30, `check-floorplan-routed` |
+| Outline | 1.6:1 at 63% starting utilization, die at most 25,160 um2 | die 200.826 x 125.280 um (1.603, 25,159.5 um2), core 196.506 x 120.960 um, 63.0% | run 43, `check-floorplan-placed` |
+| Static IR drop | 3% per rail, 1.5 mW a bank, 2.0 mW for the queue | 0.31% (2.1 mV) at 99.8 mW, fed at the M9 pins | run 43 (estimate: typical-only macro views) |
+| Sample stream | input 482 ps | met | run 43 |
+| Kernel stream | output and krn_ready input 333 ps | met | run 43 |
+| APB | 2.0 ns in and out | met | run 43 |
+| Layers | signals M1 to M7, grid on M8 and M9 | no signal above M7 | run 43, `check-floorplan-routed` |
 | Bit slices | every scripted flop within 1 um of its site, order kept | 1,656 flops, largest move 0.000 um | `check-slices` |
-| DRC and LVS | no error beyond a stock block's | 0 violations, LVS clean | run 30 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, 17 of 20 | run 30 |
-| Coverage | 90% of lines and branches | 100% and 100% | run 30 |
-| Hold cells (release 1.1) | at most 4,700 | 3,978, of which 2,349 on endpoints that meet hold without them | run 30, `check-hold-buffers` |
-| Spare cells (release 1.3) | 1% to 2% of placed cells, every site within 15 um of a group, more groups among the control units | 1,380 cells (1.80%) in 92 groups, farthest site 14.96 um, 2.54 groups per 1,000 control-unit cells against 1.03 | run 30, `check-spares` |
+| DRC and LVS | no error beyond a stock block's | 0 violations, LVS clean | run 43 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, 17 of 20; four planted faults of the new functions caught | run 43 |
+| Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches (the all-ones arm of `DROPS`, reached only by `check-drops-preset`) | run 43 |
+| Hold cells (release 1.1) | at most 4,700 | 3,978, as in release 1.3 | `check-hold-buffers` |
+| Spare cells (release 1.3) | 1% to 2% of placed cells, every site within 15 um of a group, more groups among the control units | 1,380 cells (1.80%) in 92 groups, farthest site 14.96 um, 2.54 groups per 1,000 control-unit cells against 1.03; 184 used by release 1.4 | `check-spares` |
+
+| Metal-only change (release 1.4) | no cell added, removed, resized or moved; layers below M1, and V0, unchanged | 0, 0, 0, 0; 356 nets rerouted; masks M2 to M7 and V1 to V6 changed | run 43 (frozen), `check-masks` |
 
 ## Status
 
-Release 1.3 keeps release 1.2's RTL, limits and outline and lays them out
-again from synthesis, with spare cells placed after global placement and
-locked before detailed placement. Every standard-cell site lies within
-15 um of one of the 92 groups, and the control units have 2.5 groups for
-every 1,000 of their cells against 1.0 elsewhere (`check-spares`). The
-clock gates now keep their LVT cells in timing repair, and hold repair
-runs at global route alone (specification, sections 9.2 and 9.3). The
-testbench's `windows` run now sweeps `HOLD` across a window take and
-catches a design that drops the window in assembly, the gap H4 of release
-1.2's review. A review of release 1.3 found nine faults of the spare plan,
-the ECO mode and the documents, listed with their fixes in
-`doc/design_review.rst` (section 5).
+Release 1.4 keeps release 1.3's layout and lays the RTL change into it in
+metal alone: `make` rebuilds release 1.3's layout from its commit, byte
+for byte, derives the patch from the new RTL against that layout's
+netlist, maps it onto the spare groups' functions and wires the spares
+(`flow/eco_diff.py`, `flow/spare_map.py`, `flow/eco_metal.tcl`). Every
+correction is proved by SAT before it is taken, and the final netlist is
+proved equal to the new RTL. The masks of M2 to M7 and V1 to V6 change,
+and the abstract is byte for byte release 1.3's (`check-masks`,
+`doc/integration.rst`). The spare check, the chain check and the spare
+list now read the record of used spares, and the sign-off includes the
+frozen table again. A review of release 1.4 found 14 faults of the flow
+and the documents, listed with their fixes in `doc/design_review.rst`
+(section 6).
 
-Sign-off run 30 passed every check, and nothing stands in a pending list.
-Its figures are recorded in `runs/signoff.csv`, and the release
-sign-off of run 31 matched all of them. Four
-mutants of the draw survive over all modules and three in control logic,
-within the bars (run 12 record, section 3; run 18 record, section 3). The
-sign-off configuration does not list the spares under its structure
-allowances as planned: the check finds nothing in them, and it fails an
-allowance that matches no finding. Every project check
-(`checks/README.rst`) passes on the layout of run 30.
+Sign-off run 43 passed every check but crossings (29 passed: frozen 5 of
+5, equivalence, slack, DRC, LVS, faults 4 of 4 among them), and its
+figures are recorded in `runs/signoff.csv`. The worst setup slack is
++5.5 ps at SS, hold +5.6 ps at FF, shift-mode setup +164.3 ps; 0 cells
+added, removed, resized or moved and 356 nets rerouted (frozen figures).
+Four mutants of the draw survive over all modules and three in control
+logic, within the bars. The draw holds no mutant of the new functions, so
+four planted faults stand in for them. Every project check
+(`checks/README.rst`) passes on release 1.4's layout (flow run 41, which
+run 43 rebuilt byte for byte), `check-masks` and `check-drops-preset`
+among them. CI (`.ci/run` on a clean clone of 70c42e6 with an empty home
+folder) passed in 3,816 s, beside run 43; the rebuild of release 1.3's
+layout adds about four minutes to it.
 
 Two bounds hold the size. The locked limits set a ceiling of 164,000
 cells, twice the specification's estimate of about 82,000 instances,
@@ -99,9 +108,12 @@ Only six lanes are hardened; `make lanes` runs the testbench on the RTL at
 3, 4 and 12 lanes (`runs/lanes.rst`). The macros have typical timing views
 only, so paths through them, power and IR drop are estimates. The IR drop
 is read with the block fed at every M9 pin shape; bumps or a top grid will
-raise it (`doc/integration.rst`, section 5). The spare check and list take
-every spare as unused, and no script yet maps a fix onto spares
-(specification, section 10.5).
+raise it (`doc/integration.rst`, section 5). The worst setup slack at SS
+is +5.5 ps against release 1.3's +28.7 ps: the new paths run through spare
+cells, and the metal-only repair stops at zero slack rather than at the
+full flow's 10 ps margin. The stop of `DROPS` needs 2^32 drops, so it is
+tested by a preset of the counter in `check-drops-preset`, outside the
+sign-off's testbench runs, and by planted faults (`signoff/cid.toml`).
 
 ## Using the repository
 
@@ -114,9 +126,10 @@ those four tools; the rest of the project is tool-neutral.
 | Command | Result |
 |---|---|
 | `make ci` | the test command: model self-test and vector check, sign-off lock, design, bench, mutants and coverage, the layout from synthesis through detailed routing with its criteria, early sign-off of the placement, equivalence of the final netlist with the RTL, and the project's own checks (the timing model at SS only) |
-| `make` | RTL to GDS by the whole flow, and the hand-off views (`build/flow/final/`, `build/flow/views/`) |
-| `make FLOW_MODE=eco BASE_COMMIT=...` | a changed RTL laid into the routed layout of the release at that commit, as release 1.2 was (specification, sections 10 and 10.5); the clone needs its history |
-| `make frozen-table` | for such an ECO, the sign-off's frozen table written from the ECO's record |
+| `make` | release 1.4: release 1.3's layout rebuilt from its commit, the change wired into its spare cells in metal alone, and the hand-off views (`build/flow/final/`, `build/flow/views/`); the clone needs its history (specification, section 11.5) |
+| `make FLOW_MODE=full` | RTL to GDS by the whole flow, as release 1.3 was laid out |
+| `make FLOW_MODE=eco BASE_COMMIT=...` | a changed RTL laid into the routed layout of the release at that commit with new cells, as release 1.2 was (specification, section 10) |
+| `make frozen-table` | for an ECO or a metal-only change, the sign-off's frozen table written from its record |
 | `make spare-list` | `doc/spare_cells.tsv`, every spare cell of the final layout; `flow/spare_list.py --near X Y --function F` finds the nearest |
 | `make picture` | the layout and floorplan pictures of `doc/images/` from the final layout |
 | `make signoff` | everything from a clean checkout, the whole sign-off run and the project's own checks |
@@ -141,5 +154,6 @@ when the content of its inputs changes.
 | `doc/release_1.1.rst` | release 1.1: hold cell recovery, its sign-off and what stays open |
 | `doc/release_1.2.rst` | release 1.2: adaptation hold by ECO, its sign-off and what stays open |
 | `doc/release_1.3.rst` | release 1.3: spare cells, laid out anew, its sign-off and what stays open |
+| `doc/release_1.4.rst` | release 1.4: the first metal spin on release 1.3's spare cells, its sign-off and what stays open |
 | `doc/spare_cells.tsv` | the spare cells of the layout, generated by `flow/spare_list.py` |
 | `runs/runs.rst` | table of layout and sign-off runs and their decisions |
