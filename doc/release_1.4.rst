@@ -14,7 +14,7 @@ commit (0632fe8), and ``make`` rebuilds it from there, byte for byte,
 before it lays the change in. The limits and the outline do not change.
 Sign-off run 43 passed every check but crossings, which commit 70c42e6
 mended; the release sign-off run 44 is the whole run on the release
-commit (section 4).
+commit, which ended SIGNOFF PASS (section 4).
 
 1 Changes
 =========
@@ -116,8 +116,10 @@ The project's checks pass on the same layout; ``make equiv`` proves the
 final netlist equal to the new RTL. CI passed on a clean clone of
 70c42e6 in 3,816 s. The run record is ``runs/run32_metal.rst``.
 
-Run 44, ``make signoff-release`` on commit 17514f9 in run 43's clone, had
-not ended when this note was written.
+Run 44, ``make signoff-release`` on commit 17514f9 in run 43's clone,
+ended SIGNOFF PASS under the release bars: every check passed, the
+crossing check included, and every recorded figure came out within 2%
+of run 43's.
 
 5 Open Items and Weak Points
 ============================

@@ -243,5 +243,20 @@ takes about 390 s.
 
 Run 44 runs ``make signoff-release`` in run 43's clone after pulling the
 release commit 17514f9, which adds the crossing entries and run 43's
-figures; no stage of the layout runs again. It had not ended when this
-record was written.
+figures; no stage of the layout ran again. It ran from 06:20 to 07:50. Lines of
+its log:
+
+.. code-block:: text
+
+   signoff run signoff/cid.toml --release --out build/signoff/release -j 4
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       5 of 5 items passed, 336 s
+   PASS  crossings    7 of 7 items passed, 648 s
+   PASS  slack        36 of 36 items passed, 1155 s
+   PASS  drc          3 of 3 items passed, 4599 s
+   PASS  mutants      2 of 2 items passed, 4912 s
+   PASS  faults       4 of 4 items passed, 516 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS cid: 31 passed; not applicable: antenna, rebuilt, levels
+
+Every check passed under the release bars, the crossing check included, and every recorded figure came out within 2% of run 43's.

@@ -94,6 +94,8 @@ Run   Change                             Reached         WNS (ps)   TNS (ps)   H
 43    whole sign-off from a clean        sign-off        +5.5       0          +5.6     0         0 (deck)     11,841
       checkout, commit 47bb0dc;
       crossings failed
+44    release bars on the build of run   sign-off        +5.5       0          +5.6     0         0 (deck)     11,841
+      43, commit 17514f9 (release 1.4)
 ====  =================================  ==============  =========  =========  =======  ========  ===========  ==================
 
 The layout tool's logs of runs 1 to 8 were not kept, so those rows carry

@@ -29,7 +29,7 @@ removed, moved or resized and every layer below M2 unchanged
 on the status snapshot bits that the change put on spare flops, whose
 names the crossing list did not hold (`runs/run32_metal.rst`). Commit
 70c42e6 lists them, and the crossing check alone then passed. Release 1.4
-is commit 17514f9; its release sign-off run 44 had not ended when these records were written. Release 1.2 is commit 20caee0, release 1.1
+is commit 17514f9; its release sign-off run 44 (`make signoff-release`, the whole sign-off under the release bars) ended SIGNOFF PASS, with every recorded figure within 2%% of run 43's. Release 1.2 is commit 20caee0, release 1.1
 commit e69c769 and release 1.0 commit a478b0a.
 
 ## Targets and results
