@@ -1,8 +1,25 @@
 # ==========================================================================
-# Makefile : cid from RTL to GDS and hand-off views
+# Makefile : cid and cid3 from RTL to GDS and hand-off views
 # ==========================================================================
 
 .DEFAULT_GOAL := all
+
+# --------------------------------------------------------------------------
+# Block
+# --------------------------------------------------------------------------
+# Two products share the RTL: cid with six lanes, and the three-lane
+# derivative cid3. BLOCK picks one; every target below builds that block,
+# in a build folder of its own.
+BLOCK ?= cid
+
+ifeq ($(BLOCK),cid)
+TOP         := cid
+BLOCK_BUILD := build
+OTHER_TOPS  := rtl/cid3.sv
+LANES       ?= 6
+TOP_PARAMETERS = LANES=$(LANES)
+PLANNED_CELLS := 82000
+SPARE_LIST  := doc/spare_cells.tsv
 
 # Release 1.4 is a metal-only change on the routed layout of the release at
 # BASE_COMMIT (FLOW_MODE=metal): the patch is wired into that layout's spare
@@ -11,30 +28,49 @@
 # layout with new cells.
 FLOW_MODE   ?= metal
 BASE_COMMIT ?= 0632fe883c6f471a8cfe6ab29ca54c533892de7f
+else ifeq ($(BLOCK),cid3)
+TOP         := cid3
+BLOCK_BUILD := build/cid3
+OTHER_TOPS  :=
+LANES       := 3
+TOP_PARAMETERS :=
+PLANNED_CELLS := 55000
+SPARE_LIST  := doc/cid3_spare_cells.tsv
+
+# The derivative has no released layout to start from.
+override FLOW_MODE := full
+else
+$(error BLOCK must be cid or cid3)
+endif
+
 ifneq ($(FLOW_MODE),full)
-CHECK_PLACED_DEF    = build/flow/eco_patch.def
-CHECK_PLACED_CHAINS = build/flow/scan_chains.tsv
+CHECK_PLACED_DEF    = $(FLOW)/eco_patch.def
+CHECK_PLACED_CHAINS = $(FLOW)/scan_chains.tsv
 endif
 ifeq ($(FLOW_MODE),metal)
-CHECK_SPARE_USE  = build/flow/eco/spare_use.tsv
-CHECK_DEAD_CELLS = build/flow/eco/dead_cells.tsv
+CHECK_SPARE_USE  = $(FLOW)/eco/spare_use.tsv
+CHECK_DEAD_CELLS = $(FLOW)/eco/dead_cells.tsv
 endif
+
+BUILD        := build
+FLOW         := $(BLOCK_BUILD)/flow
+CHECK_FLOW   := $(FLOW)
+CHECKS_BUILD := $(BLOCK_BUILD)/checks
+CHECK_TOP    := $(TOP)
+CHECK_SPARE_LIST := $(SPARE_LIST)
 
 include tools/tools.mk
 include checks/checks.mk
 include checks/lanes.mk
 include proofs/proofs.mk
 
-LANES        ?= 6
 FLOW_THREADS ?= 8
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 SIGNOFF_SDC_DIR := /opt/signoff
 
-BUILD     := build
-FLOW      := $(BUILD)/flow
 SYNTH_DIR := $(FLOW)/synth
-RTL_FILES := $(sort $(wildcard rtl/*.sv))
+RTL_FILES := $(filter-out $(OTHER_TOPS),$(sort $(wildcard rtl/*.sv)))
 
 .DELETE_ON_ERROR:
 .PHONY: frozen-table check-frozen-table all base synth floorplan place cts groute route finish gds views images ci flow-ci model-test \
@@ -70,7 +106,8 @@ endef
 LAYOUT_ENV = FLOW_BUILD_DIR=$(abspath $(FLOW)) \
              PLATFORM_DIR=$(PLATFORM_DIR) \
              FLOW_THREADS=$(FLOW_THREADS) \
-             FLOW_NETLIST=$(abspath $(SYNTH_DIR)/cid.v) \
+             FLOW_TOP=$(TOP) \
+             FLOW_NETLIST=$(abspath $(SYNTH_DIR)/$(TOP).v) \
              FLOW_SDC=$(abspath constraints/func.sdc)
 
 # Runs one stage script, times it, and holds its log to the log check.
@@ -89,13 +126,13 @@ LAYOUT_COMMON := flow/settings.tcl constraints/func.sdc
 # --------------------------------------------------------------------------
 # Synthesis
 # --------------------------------------------------------------------------
-synth: $(SYNTH_DIR)/cid.v
+synth: $(SYNTH_DIR)/$(TOP).v
 
 $(FLOW)/stamps/synth.sha: $(RTL_FILES) FORCE
 	$(call stamp,$(RTL_FILES) tools/synth.tcl constraints/func.sdc $(SIGNOFF_SDC_DIR)/sdc.tcl,\
 	  $(SYNTH_VERSION) $(LANES) $(FLOW_THREADS) $(SYNTH_EFFORT) $(SYNTH_FIGURES) $(SYNTH_DONT_USE))
 
-$(SYNTH_DIR)/cid.v: $(FLOW)/stamps/synth.sha
+$(SYNTH_DIR)/$(TOP).v: $(FLOW)/stamps/synth.sha
 	@mkdir -p $(FLOW)/logs $(SYNTH_DIR)
 	@echo "stage synth"
 	@start=$$(date +%s); $(SYNTH_RUN) > $(FLOW)/logs/synth.log 2>&1; status=$$?; \
@@ -141,7 +178,7 @@ $(BASE_FLOW)/final/cid.odb: $(BASE)/stamp.sha
 # --------------------------------------------------------------------------
 floorplan: $(FLOW)/floorplan.odb
 
-$(FLOW)/stamps/floorplan.sha: $(SYNTH_DIR)/cid.v FORCE
+$(FLOW)/stamps/floorplan.sha: $(SYNTH_DIR)/$(TOP).v FORCE
 	$(call stamp,$< $(LAYOUT_COMMON) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl,$(LAYOUT_VERSION) $(FLOW_THREADS))
 
 $(FLOW)/floorplan.odb: $(FLOW)/stamps/floorplan.sha
@@ -279,7 +316,7 @@ endif
 # --------------------------------------------------------------------------
 FINAL := $(FLOW)/final
 
-finish: $(FINAL)/cid.gds $(START_FILES)
+finish: $(FINAL)/$(TOP).gds $(START_FILES)
 
 # A metal-only change keeps the start layout's fill.
 FINISH_ENV := $(if $(filter metal,$(FLOW_MODE)),KEEP_FILL=1)
@@ -287,7 +324,7 @@ FINISH_ENV := $(if $(filter metal,$(FLOW_MODE)),KEEP_FILL=1)
 $(FLOW)/stamps/finish.sha: $(FLOW)/route.odb FORCE
 	$(call stamp,$< $(LAYOUT_COMMON) flow/finish.tcl,$(LAYOUT_VERSION) $(FLOW_THREADS) $(FINISH_ENV))
 
-$(FINAL)/cid.odb: $(FLOW)/stamps/finish.sha
+$(FINAL)/$(TOP).odb: $(FLOW)/stamps/finish.sha
 	$(call run_stage,finish,$(FINISH_ENV))
 
 GDS_LEFS  := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -299,15 +336,15 @@ GDS_CELLS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
              $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 
 # The kit has no layout for its SRAM macros, so they stay empty cells.
-$(FINAL)/cid.gds: $(FINAL)/cid.odb flow/gds_merge.py
+$(FINAL)/$(TOP).gds: $(FINAL)/$(TOP).odb flow/gds_merge.py
 	@echo "stage gds"
 	@klayout -zz -r flow/gds_merge.py \
 	   -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(GDS_LEFS)" \
-	   -rd def_file=$(FINAL)/cid.def -rd top=cid -rd cells="$(GDS_CELLS)" \
+	   -rd def_file=$(FINAL)/$(TOP).def -rd top=$(TOP) -rd cells="$(GDS_CELLS)" \
 	   -rd allow_empty='fake(regfile|ram).*' -rd out=$@ > $(FLOW)/logs/gds.log 2>&1 \
 	   || { tail -n 20 $(FLOW)/logs/gds.log; exit 1; }
 
-gds: $(FINAL)/cid.gds
+gds: $(FINAL)/$(TOP).gds
 
 # --------------------------------------------------------------------------
 # Hold agreement
@@ -329,7 +366,7 @@ HOLD_GROUTE_SOURCE := $(if $(filter full,$(FLOW_MODE)),$(FLOW)/groute.odb,$(if $
 $(FLOW)/reports/hold_groute.tsv: $(HOLD_GROUTE_SOURCE) flow/hold_agreement.tcl
 	$(call hold_slack,groute)
 
-$(FLOW)/reports/hold_final.tsv: $(FINAL)/cid.odb flow/hold_agreement.tcl
+$(FLOW)/reports/hold_final.tsv: $(FINAL)/$(TOP).odb flow/hold_agreement.tcl
 	$(call hold_slack,final)
 
 # --------------------------------------------------------------------------
@@ -337,10 +374,10 @@ $(FLOW)/reports/hold_final.tsv: $(FINAL)/cid.odb flow/hold_agreement.tcl
 # --------------------------------------------------------------------------
 VIEWS := $(FLOW)/views
 VIEW_CORNERS := SS TT FF
-VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/cid_$(corner).lib) $(VIEWS)/cid.lef \
-              $(VIEWS)/cid.v $(VIEWS)/cid.spef $(VIEWS)/cid.gds $(VIEWS)/func.sdc $(VIEWS)/shift.sdc \
-              $(VIEWS)/scan_chains.tsv $(VIEWS)/cid_scan.def
-VIEW_INPUTS := $(FINAL)/cid.odb flow/views.tcl flow/settings.tcl
+VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib) $(VIEWS)/$(TOP).lef \
+              $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).spef $(VIEWS)/$(TOP).gds $(VIEWS)/func.sdc $(VIEWS)/shift.sdc \
+              $(VIEWS)/scan_chains.tsv $(VIEWS)/$(TOP)_scan.def
+VIEW_INPUTS := $(FINAL)/$(TOP).odb flow/views.tcl flow/settings.tcl
 
 views: $(VIEW_FILES)
 
@@ -368,24 +405,24 @@ MODEL_SDC := $(FLOW)/model_func.sdc
 $(MODEL_SDC): $(VIEWS)/func.sdc
 	@grep -v '^set_driving_cell' $< > $@
 
-$(VIEWS)/cid_%.lib: $(MODEL_SDC) $(VIEW_INPUTS)
+$(VIEWS)/$(TOP)_%.lib: $(MODEL_SDC) $(VIEW_INPUTS)
 	$(call run_view,model_$*,VIEW_STEP=model VIEW_CORNER=$* VIEW_SDC=$(abspath $(MODEL_SDC)))
 
-$(VIEWS)/cid.lef: $(VIEW_INPUTS)
+$(VIEWS)/$(TOP).lef: $(VIEW_INPUTS)
 	$(call run_view,abstract,VIEW_STEP=abstract)
 
-$(VIEWS)/cid_scan.def: $(FLOW)/route.odb $(VIEW_INPUTS)
+$(VIEWS)/$(TOP)_scan.def: $(FLOW)/route.odb $(VIEW_INPUTS)
 	$(call run_view,scan,VIEW_STEP=scan)
 
-$(VIEWS)/cid.v: $(FINAL)/cid.odb
+$(VIEWS)/$(TOP).v: $(FINAL)/$(TOP).odb
 	@mkdir -p $(VIEWS)
-	@cp $(FINAL)/cid.v $@
+	@cp $(FINAL)/$(TOP).v $@
 
-$(VIEWS)/cid.spef: $(FINAL)/cid.odb
+$(VIEWS)/$(TOP).spef: $(FINAL)/$(TOP).odb
 	@mkdir -p $(VIEWS)
-	@cp $(FINAL)/cid.spef $@
+	@cp $(FINAL)/$(TOP).spef $@
 
-$(VIEWS)/cid.gds: $(FINAL)/cid.gds
+$(VIEWS)/$(TOP).gds: $(FINAL)/$(TOP).gds
 	@mkdir -p $(VIEWS)
 	@cp $< $@
 
@@ -402,14 +439,14 @@ images: $(IMAGES)/floorplan.png $(IMAGES)/place.png $(IMAGES)/cts.png $(IMAGES)/
 
 define draw
 	@mkdir -p $(IMAGES)
-	@FLOW_BUILD_DIR=$(abspath $(FLOW)) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=$(FLOW_THREADS) \
+	@FLOW_BUILD_DIR=$(abspath $(FLOW)) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=$(FLOW_THREADS) FLOW_TOP=$(TOP) \
 	 IMAGE_DEF=$(1) IMAGE_FILE=$@ IMAGE_RESOLUTION=0.1 QT_QPA_PLATFORM=offscreen \
 	 openroad -exit flow/image.tcl > $(FLOW)/logs/image_$(notdir $(basename $@)).log 2>&1 \
 	 || { tail -n 20 $(FLOW)/logs/image_$(notdir $(basename $@)).log; exit 1; }
 endef
 
-$(IMAGES)/final.png: $(FINAL)/cid.odb flow/image.tcl
-	$(call draw,$(FINAL)/cid.def)
+$(IMAGES)/final.png: $(FINAL)/$(TOP).odb flow/image.tcl
+	$(call draw,$(FINAL)/$(TOP).def)
 
 $(IMAGES)/%.png: $(FLOW)/%.odb flow/image.tcl
 	$(call draw,$(FLOW)/$*.def)
@@ -418,22 +455,23 @@ $(IMAGES)/%.png: $(FLOW)/%.odb flow/image.tcl
 # record. The floorplan picture needs Qt's fonts, which KLayout loads only
 # with its GUI application, so it runs with -z on the offscreen platform
 # rather than with -zz.
-picture: $(FINAL)/cid.odb flow/image.tcl flow/floorplan_image.py
+picture: $(FINAL)/$(TOP).odb flow/image.tcl flow/floorplan_image.py
 	@mkdir -p doc/images $(FLOW)/logs
-	@FLOW_BUILD_DIR=$(abspath $(FLOW)) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=$(FLOW_THREADS) \
-	 IMAGE_DEF=$(FINAL)/cid.def IMAGE_FILE=doc/images/cid_layout.png IMAGE_RESOLUTION=0.4 QT_QPA_PLATFORM=offscreen \
+	@FLOW_BUILD_DIR=$(abspath $(FLOW)) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=$(FLOW_THREADS) FLOW_TOP=$(TOP) \
+	 IMAGE_DEF=$(FINAL)/$(TOP).def IMAGE_FILE=doc/images/$(TOP)_layout.png IMAGE_RESOLUTION=0.4 QT_QPA_PLATFORM=offscreen \
 	 openroad -exit flow/image.tcl > $(FLOW)/logs/image_picture.log 2>&1 \
 	 || { tail -n 20 $(FLOW)/logs/image_picture.log; exit 1; }
 	@QT_QPA_PLATFORM=offscreen klayout -z -r flow/floorplan_image.py \
-	   -rd def_file=$(FINAL)/cid.def -rd lefs="$(GDS_LEFS)" \
-	   -rd out=doc/images/cid_floorplan.png > $(FLOW)/logs/image_floorplan.log 2>&1 \
+	   -rd def_file=$(FINAL)/$(TOP).def -rd lefs="$(GDS_LEFS)" \
+	   -rd out=doc/images/$(TOP)_floorplan.png > $(FLOW)/logs/image_floorplan.log 2>&1 \
 	   || { tail -n 20 $(FLOW)/logs/image_floorplan.log; exit 1; }
 
-# The spare cells of the final layout, committed with the picture
+# The spare cells of the final layout, committed with the picture, one
+# list a block
 .PHONY: spare-list
-spare-list: $(FINAL)/cid.odb flow/spare_list.py
-	@python3 flow/spare_list.py --def $(FINAL)/cid.def --lefs "$(GDS_LEFS)" \
-	   $(if $(CHECK_SPARE_USE),--use $(CHECK_SPARE_USE)) --out doc/spare_cells.tsv
+spare-list: $(FINAL)/$(TOP).odb flow/spare_list.py
+	@python3 flow/spare_list.py --def $(FINAL)/$(TOP).def --lefs "$(GDS_LEFS)" \
+	   $(if $(CHECK_SPARE_USE),--use $(CHECK_SPARE_USE)) --out $(SPARE_LIST)
 
 # --------------------------------------------------------------------------
 # Flow criteria
@@ -449,7 +487,7 @@ flow-ci: $(FLOW)/route.odb
 # --------------------------------------------------------------------------
 # Model and sign-off
 # --------------------------------------------------------------------------
-SIGNOFF        := signoff run signoff/cid.toml
+SIGNOFF        := signoff run signoff/$(TOP).toml
 SIGNOFF_OUT    := $(BUILD)/signoff
 SIGNOFF_JOBS   ?= 4
 SIGNOFF_FLAGS  ?=
@@ -493,7 +531,7 @@ check-frozen-table: $(ECO)/frozen.toml
 SIGNOFF_NEEDS := finish views $(if $(filter eco metal,$(FLOW_MODE)),check-frozen-table)
 
 signoff: $(SIGNOFF_NEEDS)
-	$(SIGNOFF) --out $(SIGNOFF_OUT)/cid -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) --out $(SIGNOFF_OUT)/$(TOP) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) checks
 
 # The release bars, on the same build: nothing may stay open.
@@ -513,7 +551,7 @@ ci: model-test signoff-function flow-ci signoff-early
 # --------------------------------------------------------------------------
 # Equivalence of the final netlist with the RTL
 # --------------------------------------------------------------------------
-equiv: $(FINAL)/cid.odb
+equiv: $(FINAL)/$(TOP).odb
 	$(equiv_recipe)
 
 clean-flow:

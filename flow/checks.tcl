@@ -32,27 +32,27 @@ if {[file exists $pending_file]} {
     }
     close $handle
 }
-set pending_keys {
-    macros               cid:macros
-    supply_pins          cid:grid
-    grid_VDD             cid:grid
-    grid_VSS             cid:grid
-    unrouted_nets        cid:routing
-    router_drc           cid:routing
+set pending_keys [subst {
+    macros               $top:macros
+    supply_pins          $top:grid
+    grid_VDD             $top:grid
+    grid_VSS             $top:grid
+    unrouted_nets        $top:routing
+    router_drc           $top:routing
     slvt_share           slvt
-    unconstrained_report cid:constrained
-    unconstrained        cid:constrained
-    setup_slow           cid:slack
-    hold_slow            cid:slack
-    setup_fast           cid:slack
-    hold_fast            cid:slack
-}
+    unconstrained_report $top:constrained
+    unconstrained        $top:constrained
+    setup_slow           $top:slack
+    hold_slow            $top:slack
+    setup_fast           $top:slack
+    hold_fast            $top:slack
+}]
 
 proc verdict {name good detail} {
     set open 0
     if {!$good && [dict exists $::pending_keys $name]} {
         set key [dict get $::pending_keys $name]
-        set open [expr {$key in $::pending || "cid:*" in $::pending}]
+        set open [expr {$key in $::pending || "$::top:*" in $::pending}]
     }
     set word [expr {$good ? "PASS" : ($open ? "OPEN" : "FAIL")}]
     set line [format "%-5s %-26s %s" $word $name $detail]

@@ -25,8 +25,8 @@ check_placement
 set final_dir $build_dir/final
 file mkdir $final_dir
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $final_dir/cid.spef
-read_spef $final_dir/cid.spef
+write_spef $final_dir/$top.spef
+read_spef $final_dir/$top.spef
 report_stage final
 report_power -corner slow > $build_dir/reports/final_power.rpt
 
@@ -65,7 +65,7 @@ close $ir
 # --------------------------------------------------------------------------
 # Outputs
 # --------------------------------------------------------------------------
-write_verilog -remove_cells {FILLER* TAPCELL*} $final_dir/cid.v
+write_verilog -remove_cells {FILLER* TAPCELL*} $final_dir/$top.v
 global_connect
-write_db  $final_dir/cid.odb
-write_def $final_dir/cid.def
+write_db  $final_dir/$top.odb
+write_def $final_dir/$top.def

@@ -95,11 +95,21 @@ def mangled(unit):
     return re.sub(r"[\[\].]", "_", unit)
 
 
+# cid3 holds the shared RTL as one instance, so unit names count from the
+# path of that instance, which the queue macro's name gives.
+root = ""
+for instance in top.each_inst():
+    found = re.match(r"^(.*)u_queue\.", instance.property("name") or "")
+    if instance.cell.name == "fakeram7_64x256" and found:
+        root = found.group(1)
+
 cell_boxes = {}
 spare_groups = {}
 macros = []
 for instance in top.each_inst():
     name = instance.property("name")
+    if name is not None and root and name.startswith(root):
+        name = name[len(root):]
     master = instance.cell.name
     kind = macro_class.get(master, "")
     if name is None or kind.startswith(("CORE SPACER", "CORE WELLTAP", "ENDCAP")):

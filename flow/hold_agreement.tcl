@@ -20,9 +20,9 @@ if {$stage eq "groute"} {
 } else {
     read_physical
     read_timing_libs
-    read_db $build_dir/final/cid.odb
+    read_db $build_dir/final/$top.odb
     read_constraints 1
-    read_spef $build_dir/final/cid.spef
+    read_spef $build_dir/final/$top.spef
 }
 
 # --------------------------------------------------------------------------

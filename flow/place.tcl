@@ -16,13 +16,23 @@ source $flow_dir/slices.tcl
 # --------------------------------------------------------------------------
 # Global placement
 # --------------------------------------------------------------------------
-global_placement -timing_driven -virtual_cts -density $place_density -random_seed $place_seed
+set placement_options [list -timing_driven -virtual_cts -density $place_density -random_seed $place_seed]
+if {$place_routability} {
+    lappend placement_options -routability_driven
+}
+global_placement {*}$placement_options
 
 # --------------------------------------------------------------------------
 # Scan chains
 # --------------------------------------------------------------------------
 source $flow_dir/scan_stitch.tcl
 global_placement -incremental -density $place_density -random_seed $place_seed
+
+# The floorplan's density limits guide the global placement alone. The
+# bit-slice columns stand under them, which legalization would refuse.
+foreach blockage [[ord::get_db_block] getBlockages] {
+    odb::dbBlockage_destroy $blockage
+}
 
 # --------------------------------------------------------------------------
 # Repair

@@ -5,6 +5,7 @@
 set flow_dir  [file dirname [file normalize [info script]]]
 set build_dir $::env(FLOW_BUILD_DIR)
 set platform  $::env(PLATFORM_DIR)
+set top       $::env(FLOW_TOP)
 set_thread_count $::env(FLOW_THREADS)
 file mkdir $build_dir/reports
 
@@ -49,11 +50,27 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* D
 set core_utilization 0.63
 set core_aspect      1.6
 set core_margin      2.16
-set core_rows        448
-set core_sites       3639
+
+# Core rows and sites of each block, frozen with its RTL from the
+# derivation of its first synthesis. A block without an entry takes the
+# derivation of its own netlist.
+set frozen_outline {
+    cid  {448 3639}
+}
 set sample_channel   5.4
 set macro_halo       1.08
 set bank_channel_min 14.0
+
+# Three lanes: the queue's pins face west, into a channel between it and
+# lane 1's east stack. The channel holds the window registers and the hold
+# buffers of the queue's inputs, so it is as wide as a row piece that
+# keeps its taps (bank_channel_min).
+set queue_channel    14.04
+
+# Read data pins of a bank span 6.24 um from its data edge; the placement
+# density over them, in per cent, where four banks meet.
+set read_pin_span     6.24
+set read_band_density 45.0
 set tap_distance     25
 
 # Macro pins sit on M4 at a pitch of 0.096 um. Their tracks (0.048 um) and
@@ -80,6 +97,11 @@ set pdn_m9_pitch    10.800
 # Placement
 # --------------------------------------------------------------------------
 set place_density   0.62
+
+# With four banks a lane, 512 data pins of a lane meet at the middle of its
+# channel, so the derivative's placement spreads cells where the router
+# runs short.
+set place_routability [dict get {cid 0 cid3 1} $top]
 set place_seed      1
 set max_fanout      24
 set scan_chains     15
@@ -196,6 +218,30 @@ proc open_stage {name} {
 # The database escapes the brackets of the flat netlist's names.
 proc plain_name {object} {
     string map {\\ ""} [$object getName]
+}
+
+# cid3 holds the shared RTL as one instance, so unit names count from the
+# path of that instance, which the queue macro's name gives.
+proc design_root {} {
+    if {![info exists ::design_root]} {
+        set ::design_root ""
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[[$inst getMaster] getName] eq "fakeram7_64x256" &&
+                [regexp {^(.*)u_queue\.} [plain_name $inst] -> root]} {
+                set ::design_root $root
+            }
+        }
+    }
+    return $::design_root
+}
+
+proc unit_name {object} {
+    set name [plain_name $object]
+    set root [design_root]
+    if {[string first $root $name] == 0} {
+        set name [string range $name [string length $root] end]
+    }
+    return $name
 }
 
 # Resized cells lose their supply pins' connections, so every stage joins

@@ -3,9 +3,11 @@
 # ==========================================================================
 
 # Each lane's word registers and broadcast copies stand in columns between
-# its two banks, one bit a row, centred on the banks' data pins (rdata and
-# wdata, bits ascending upwards). The columns are fixed, and the placer
-# fills the lane's logic around them.
+# its banks, one bit a row, centred on the banks' data pins (rdata and
+# wdata, bits ascending upwards). With two banks a lane they face each
+# other across the columns; with four, two stacks face each other, and the
+# data pins of a stack's two banks meet at its middle. The columns are
+# fixed, and the placer fills the lane's logic around them.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
@@ -18,7 +20,7 @@ set registers [dict keys $slice_columns]
 set pattern   "^g_lane\\\[(\\d+)\\\]\\.u_lane\\.([join $registers |])\\\[(\\d+)\\\]"
 set flops {}
 foreach inst [$block getInsts] {
-    if {[regexp $pattern [plain_name $inst] -> lane register bit]} {
+    if {[regexp $pattern [unit_name $inst] -> lane register bit]} {
         dict set flops $lane $register $bit $inst
     }
 }
@@ -80,19 +82,34 @@ set placed 0
 dict for {lane by_register} $flops {
     set macros {}
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock] && [string first "g_lane\[$lane\]." [plain_name $inst]] == 0} {
-            lappend macros [list [[$inst getBBox] xMin] $inst]
+        if {[[$inst getMaster] isBlock] && [string first "g_lane\[$lane\]." [unit_name $inst]] == 0} {
+            set box [$inst getBBox]
+            lappend macros [list [$box xMin] [$box yMin] $inst]
         }
     }
-    lassign [lsort -integer -index 0 $macros] left right
-    set left  [lindex $left 1]
-    set right [lindex $right 1]
-    if {[$left getOrient] ne "MY" || [$right getOrient] ne "R0"} {
-        error "lane $lane banks are not MY and R0"
+    set macros [lsort -integer -index 0 $macros]
+    if {[llength $macros] == 2} {
+        lassign [lmap entry $macros {lindex $entry 2}] left right
+        if {[$left getOrient] ne "MY" || [$right getOrient] ne "R0"} {
+            error "lane $lane banks are not MY and R0"
+        }
+        set pins_mid [expr {[[$right getBBox] yMin] + round(6.75 * $dbu)}]
+    } elseif {[llength $macros] == 4} {
+        set west [lsort -integer -index 1 [lrange $macros 0 1]]
+        set east [lsort -integer -index 1 [lrange $macros 2 3]]
+        lassign [lmap entry [concat $west $east] {lindex $entry 2}] west_low west_high east_low east_high
+        if {[$west_low getOrient] ne "R180" || [$west_high getOrient] ne "MY" ||
+            [$east_low getOrient] ne "MX" || [$east_high getOrient] ne "R0"} {
+            error "lane $lane banks are not R180 and MY on the west, MX and R0 on the east"
+        }
+        set left  $west_low
+        set right $east_low
+        set pins_mid [expr {([[$east_low getBBox] yMax] + [[$east_high getBBox] yMin]) / 2}]
+    } else {
+        error "lane $lane has [llength $macros] banks"
     }
     set channel_x0 [expr {[[$left getBBox] xMax] + round($macro_halo * $dbu)}]
     set channel_x1 [expr {[[$right getBBox] xMin] - round($macro_halo * $dbu)}]
-    set pins_mid   [expr {[[$right getBBox] yMin] + round(6.75 * $dbu)}]
 
     dict for {register share} $slice_columns {
         if {![dict exists $by_register $register]} {

@@ -26,7 +26,7 @@ set control_pattern "^([join $spare_control_units |])\\."
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set box [$inst getBBox]
-    set name [plain_name $inst]
+    set name [unit_name $inst]
     if {[$master isBlock]} {
         set pins {}
         foreach iterm [$inst getITerms] {
