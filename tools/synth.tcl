@@ -1,5 +1,5 @@
 # ==========================================================================
-# synth.tcl : gatesyn script, cid at the slow corner
+# synth.tcl : gatesyn script, either block at the slow corner
 # ==========================================================================
 
 set out_dir $::env(SYNTH_DIR)
@@ -67,4 +67,4 @@ report_estimate -path_count 4 > $out_dir/estimate.rpt
 report_cell_usage             > $out_dir/cell_usage.rpt
 report_memories               > $out_dir/memories.rpt
 write_register_record -flat $out_dir/registers.tsv
-write_netlist -flat -paths $out_dir/cid.v
+write_netlist -flat -paths $out_dir/$::env(SYNTH_TOP).v

@@ -18,8 +18,8 @@ SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQN* DHL
 
 SYNTH_ENV = SYNTH_DIR=$(abspath $(SYNTH_DIR)) \
             SYNTH_THREADS=$(FLOW_THREADS) \
-            SYNTH_TOP=cid \
-            SYNTH_PARAMETERS='LANES=$(LANES)' \
+            SYNTH_TOP=$(TOP) \
+            SYNTH_PARAMETERS='$(TOP_PARAMETERS)' \
             SYNTH_INCLUDE='' \
             SYNTH_SOURCES='$(abspath $(RTL_FILES))' \
             SYNTH_SDC=$(abspath constraints/func.sdc) \
@@ -61,8 +61,8 @@ define equiv_job
 	@{ echo "input_paths:"; \
 	   echo "  - [$(2)]"; \
 	   echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
-	   echo "verilog_design1_top: cid"; \
-	   echo "verilog_design2_top: cid"; \
+	   echo "verilog_design1_top: $(TOP)"; \
+	   echo "verilog_design2_top: $(TOP)"; \
 	   echo "liberty_files: $(EQUIV_LIBS)"; \
 	   echo "clock: [clk_core, pclk]"; \
 	   echo "control_rule: off"; \
@@ -86,17 +86,17 @@ UNSCAN = sed -e 's/, scan_in, scan_out);/, scan_in);/' -e 's/^  output \[15:0\] 
 define equiv_recipe
 	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/synth/in $(EQUIV_DIR)/layout/in
 	@echo "stage equiv"
-	@gatesyn ref --top cid -G LANES=$(LANES) $(addprefix --lib ,$(SLOW_CELL_LIBS) $(MACRO_LIBS)) \
+	@gatesyn ref --top $(TOP) $(addprefix -G ,$(TOP_PARAMETERS)) $(addprefix --lib ,$(SLOW_CELL_LIBS) $(MACRO_LIBS)) \
 	   --remove-port scan_out -o $(EQUIV_DIR)/synth/in/ref.v $(RTL_FILES) > $(FLOW)/logs/equiv_ref.log 2>&1 \
 	   || { tail -n 20 $(FLOW)/logs/equiv_ref.log; exit 1; }
 	@cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/synth/in/stages
-	@$(UNSCAN) $(SYNTH_DIR)/cid.v > $(EQUIV_DIR)/synth/in/net.v
+	@$(UNSCAN) $(SYNTH_DIR)/$(TOP).v > $(EQUIV_DIR)/synth/in/net.v
 	$(call equiv_job,$(EQUIV_DIR)/synth,'in/ref.v'$(comma) 'in/ref.v.boxes',\
 	   echo "mode: replace"; echo "golden_x: free"; echo "coarse_cells: true"; echo "hints: ['in/stages']";)
 	$(call equiv_run,$(EQUIV_DIR)/synth,synth)
 	@cp $(EQUIV_DIR)/synth/in/net.v $(EQUIV_DIR)/layout/in/golden.v
 	@cp $(EQUIV_DIR)/synth/in/ref.v.boxes $(EQUIV_DIR)/layout/in/
-	@$(UNSCAN) $(FINAL)/cid.v > $(EQUIV_DIR)/layout/in/net.v
+	@$(UNSCAN) $(FINAL)/$(TOP).v > $(EQUIV_DIR)/layout/in/net.v
 	$(call equiv_job,$(EQUIV_DIR)/layout,'in/golden.v'$(comma) 'in/ref.v.boxes',echo "registers: paired";)
 	$(call equiv_run,$(EQUIV_DIR)/layout,layout)
 endef
