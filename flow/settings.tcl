@@ -56,6 +56,7 @@ set core_margin      2.16
 # derivation of its own netlist.
 set frozen_outline {
     cid  {448 3639}
+    cid3 {408 3318}
 }
 set sample_channel   5.4
 set macro_halo       1.08
@@ -142,6 +143,14 @@ set hold_margin     7
 set hold_cells      {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set setup_margin    10
 
+# Sign-off takes the ports' reference pin at the mean clock arrival of the
+# extracted layout. In cid3's first layout the sample registers, at the
+# south edge, were clocked 13 ps after that pin and missed input hold by up
+# to 2.9 ps at FF, 10 ps worse than the flow's global-route view. The
+# derivative's clocked inputs are therefore repaired for hold against a
+# minimum delay this much below the budget's (ps).
+set port_hold_margin [dict get {cid 0 cid3 10} $top]
+
 # --------------------------------------------------------------------------
 # Routing
 # --------------------------------------------------------------------------
@@ -193,6 +202,13 @@ proc read_constraints {tree_built} {
     set_input_delay  {*}[at_mean_arrival pclk]     -min 0 [get_ports {scan_in[15]}]
     set_output_delay {*}[at_mean_arrival clk_core] -min 0 [get_ports [string map {scan_in scan_out} $core_scan]]
     set_output_delay {*}[at_mean_arrival pclk]     -min 0 [get_ports {scan_out[15]}]
+
+    if {$::port_hold_margin > 0} {
+        set margin [expr {-$::port_hold_margin}]
+        set_input_delay {*}[at_mean_arrival clk_core] -min $margin [get_ports {smp_valid smp_data[*] krn_ready}]
+        set_input_delay {*}[at_mean_arrival pclk]     -min $margin \
+            [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] apb_pstrb[*] apb_pprot[*]}]
+    }
 
     source $::platform/setRC.tcl
     set_wire_rc -clock -layer M5
