@@ -488,7 +488,7 @@ flow-ci: $(FLOW)/route.odb
 # Model and sign-off
 # --------------------------------------------------------------------------
 SIGNOFF        := signoff run signoff/$(TOP).toml
-SIGNOFF_OUT    := $(BUILD)/signoff
+SIGNOFF_OUT    := $(BLOCK_BUILD)/signoff
 SIGNOFF_JOBS   ?= 4
 SIGNOFF_FLAGS  ?=
 
@@ -541,12 +541,36 @@ signoff-release: $(SIGNOFF_NEEDS)
 # --------------------------------------------------------------------------
 # Continuous integration
 # --------------------------------------------------------------------------
-# CI holds the timing model to flat timing at the slow corner only, to stay
-# near half an hour; 'make checks' judges all three.
-ci: model-test signoff-function flow-ci signoff-early
+# CI builds both blocks side by side, each in its own build folder, and
+# shows each block's output whole when it ends. It holds the timing model
+# to flat timing at the slow corner only, to stay near half an hour; 'make
+# checks' judges all three.
+.PHONY: ci-block ci-cid ci-cid3 cid3
+.NOTPARALLEL: ci-block
+
+ci: model-test
+	$(MAKE) -j 2 --output-sync=recurse ci-cid ci-cid3
+
+ci-cid ci-cid3: ci-%: FORCE
+	@start=$$(date +%s); \
+	 $(MAKE) BLOCK=$* ci-block; status=$$?; \
+	 echo "CI of $* ended with status $$status after $$(( $$(date +%s) - start )) s"; exit $$status
+
+ci-block: signoff-function flow-ci signoff-early
 	$(MAKE) finish
 	$(MAKE) equiv
 	$(MAKE) checks CHECK_VIEWS_CORNERS=SS
+
+# --------------------------------------------------------------------------
+# The derivative's targets
+# --------------------------------------------------------------------------
+# make TARGET-cid3 is make BLOCK=cid3 TARGET; make cid3 builds its layout
+# and hand-off views.
+cid3:
+	$(MAKE) BLOCK=cid3 all
+
+%-cid3: FORCE
+	$(MAKE) BLOCK=cid3 $*
 
 # --------------------------------------------------------------------------
 # Equivalence of the final netlist with the RTL
