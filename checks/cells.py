@@ -10,7 +10,6 @@ from kit import SPARE_PREFIX, CheckError, cell_class, is_slvt, is_spare, run
 import netlist
 
 SLVT_LIMIT = 0.28
-PLANNED_CELLS = 82000
 RATIO_RANGE = (0.75, 1.25)
 MACROS = 13
 
@@ -44,10 +43,10 @@ def def_masters(path):
     return masters
 
 
-def masters_of(path):
+def masters_of(path, top):
     if path.endswith(".def"):
         return def_masters(path)
-    module = netlist.read_verilog(path, "cid")
+    module = netlist.read_verilog(path, top)
     return [(name, master) for master, name, _ in module.instances]
 
 
@@ -55,13 +54,15 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--synthesized", required=True, help="netlist of synthesis")
     parser.add_argument("--final", required=True, help="final DEF or netlist")
+    parser.add_argument("--top", required=True, help="top module of the netlists")
+    parser.add_argument("--planned", type=int, required=True, help="planned instances of the block")
     args = parser.parse_args()
 
     # SLVT share of the final layout
     classes = Counter()
     slvt = 0
     spares = Counter()
-    for name, master in masters_of(args.final):
+    for name, master in masters_of(args.final, args.top):
         kind = cell_class(master)
         if is_spare(name):
             spares["slvt" if is_slvt(master) else "other"] += 1
@@ -80,11 +81,12 @@ def main():
         sum(spares.values()), SPARE_PREFIX, spares["slvt"]))
 
     # Size of the synthesized netlist
-    synthesized = Counter(cell_class(master) for name, master in masters_of(args.synthesized) if not is_spare(name))
+    synthesized = Counter(cell_class(master) for name, master in masters_of(args.synthesized, args.top)
+                          if not is_spare(name))
     cells = sum(count for kind, count in synthesized.items() if kind not in ("physical", "macro"))
-    ratio = cells / PLANNED_CELLS
+    ratio = cells / args.planned
     print("cells: synthesized %s: %d cells, %d macros, %.3f of the planned %d"
-          % (args.synthesized, cells, synthesized["macro"], ratio, PLANNED_CELLS))
+          % (args.synthesized, cells, synthesized["macro"], ratio, args.planned))
 
     faults = []
     if share > SLVT_LIMIT:
@@ -94,7 +96,7 @@ def main():
     if synthesized["macro"] != MACROS or classes["macro"] != MACROS:
         faults.append("%d and %d macros, not %d" % (synthesized["macro"], classes["macro"], MACROS))
     figures = "SLVT %.1f%% of %d (limit %.0f%%), synthesized %d cells = %.3f of %d (%.2f to %.2f)" % (
-        100 * share, counted, 100 * SLVT_LIMIT, cells, ratio, PLANNED_CELLS, RATIO_RANGE[0], RATIO_RANGE[1])
+        100 * share, counted, 100 * SLVT_LIMIT, cells, ratio, args.planned, RATIO_RANGE[0], RATIO_RANGE[1])
     if faults:
         print("FAIL cells: %s; %s" % ("; ".join(faults), figures))
         return 1

@@ -14,6 +14,7 @@ import odb
 import chains
 import netlist
 from kit import BANK, CheckError, QUEUE_RAM, cell_class, load_def, plain, run
+from units import block_root, unit_name
 
 # --------------------------------------------------------------------------
 # Targets
@@ -26,6 +27,13 @@ TOP_SIGNAL_LEVEL = 7
 BIN_UM = 20.0
 BIN_MIN_FREE = 0.5
 DENSITY_LIMIT = 0.85
+
+# A lane's banks stand in a west and an east stack that face each other
+# across its datapath. In a stack of two, the lower bank is also flipped in
+# y, so that the data pins of both banks meet at the stack's middle.
+BANKS = 12
+LANE = re.compile(r"^g_lane\[(\d+)\]\.")
+ORIENTATIONS = {("west", False): "MY", ("west", True): "R180", ("east", False): "R0", ("east", True): "MX"}
 
 SIDES = (
     (r"^smp_", "south"),
@@ -182,9 +190,10 @@ def check_pins(block, findings):
 # --------------------------------------------------------------------------
 # Macros
 # --------------------------------------------------------------------------
-def check_macros(block, halo, findings):
+def check_macros(block, halo, findings, lanes=None):
     rows = rows_of(block)
     core = core_of(rows)
+    root = block_root(block)
     banks = {}
     macros = []
     for inst in block.getInsts():
@@ -198,7 +207,7 @@ def check_macros(block, halo, findings):
         if box[0] < core[0] or box[1] < core[1] or box[2] > core[2] or box[3] > core[3]:
             findings.append("macro %s outside the core" % plain(inst.getName()))
         if master == BANK:
-            lane = re.match(r"^g_lane\[(\d+)\]\.", plain(inst.getName()))
+            lane = LANE.match(unit_name(inst.getName(), root))
             if lane is None:
                 findings.append("bank %s belongs to no lane" % plain(inst.getName()))
                 continue
@@ -209,27 +218,54 @@ def check_macros(block, halo, findings):
     if len(macros) != 13:
         findings.append("%d macros, not 13" % len(macros))
 
-    # Bank orientation and pin edge, lane by lane
+    # Arrangement from the banks found
+    per_lane = BANKS // len(banks) if banks and BANKS % len(banks) == 0 else 0
+    if lanes is not None and len(banks) != lanes:
+        findings.append("banks in %d lanes, not the block's %d" % (len(banks), lanes))
+    if sorted(banks) != list(range(len(banks))) or per_lane == 0 or per_lane % 2:
+        findings.append("banks in lanes %s, which cannot hold %d banks in two stacks a lane"
+                        % (" ".join(map(str, sorted(banks))) or "none", BANKS))
+        per_lane = 0
+    print("floorplan: %d banks in %d lanes, two stacks of %d a lane" % (BANKS, len(banks), per_lane // 2))
+
+    # Bank orientation and pin edges, stack by stack
     oriented = 0
-    for lane, pair in sorted(banks.items()):
-        if len(pair) != 2:
-            findings.append("lane %d has %d banks" % (lane, len(pair)))
+    for lane, group in sorted(banks.items()):
+        if per_lane == 0:
+            break
+        if len(group) != per_lane:
+            findings.append("lane %d has %d banks" % (lane, len(group)))
             continue
-        pair.sort(key=lambda item: item[1][0] + item[1][2])
-        for (inst, box), side, orient in zip(pair, ("left", "right"), ("MY", "R0")):
-            data_pins = [iterm.getBBox() for iterm in inst.getITerms()
-                         if re.match(r"^(rdata_out|wdata_in)\[", iterm.getMTerm().getName())]
-            if not data_pins:
-                raise CheckError("bank %s has no data pins" % plain(inst.getName()))
-            pin_x = sum(microns(block, pin.xCenter()) for pin in data_pins) / len(data_pins)
-            facing = "east" if pin_x > (box[0] + box[2]) / 2 else "west"
-            wanted = "east" if side == "left" else "west"
-            if inst.getOrient() != orient or facing != wanted:
-                findings.append("lane %d %s bank %s is %s with data pins %s (wanted %s, %s)"
-                                % (lane, side, plain(inst.getName()), inst.getOrient(), facing, orient, wanted))
-            else:
-                oriented += 1
-    print("floorplan: %d of 12 banks oriented to face their lane" % oriented)
+        group.sort(key=lambda item: item[1][0] + item[1][2])
+        for side, stack in (("west", group[:per_lane // 2]), ("east", group[per_lane // 2:])):
+            stack.sort(key=lambda item: item[1][1] + item[1][3])
+            if min(box[2] for _, box in stack) <= max(box[0] for _, box in stack):
+                findings.append("lane %d %s stack: banks %s do not stand one above another"
+                                % (lane, side, " ".join(plain(inst.getName()) for inst, _ in stack)))
+            middle = (stack[0][1][1] + stack[-1][1][3]) / 2
+            for inst, box in stack:
+                centre_y = (box[1] + box[3]) / 2
+                flipped = len(stack) > 1 and centre_y < middle
+                orient = ORIENTATIONS[(side, flipped)]
+                data_pins = [iterm.getBBox() for iterm in inst.getITerms()
+                             if re.match(r"^(rdata_out|wdata_in)\[", iterm.getMTerm().getName())]
+                if not data_pins:
+                    raise CheckError("bank %s has no data pins" % plain(inst.getName()))
+                pin_x = sum(microns(block, pin.xCenter()) for pin in data_pins) / len(data_pins)
+                pin_y = sum(microns(block, pin.yCenter()) for pin in data_pins) / len(data_pins)
+                facing = ["east" if pin_x > (box[0] + box[2]) / 2 else "west"]
+                wanted = ["east" if side == "west" else "west"]
+                if len(stack) > 1:
+                    facing.append("north" if pin_y > centre_y else "south")
+                    wanted.append("north" if flipped else "south")
+                place = side if len(stack) == 1 else "%s %s" % (side, "lower" if centre_y < middle else "upper")
+                if inst.getOrient() != orient or facing != wanted:
+                    findings.append("lane %d %s bank %s is %s with data pins %s (wanted %s, %s)"
+                                    % (lane, place, plain(inst.getName()), inst.getOrient(), " and ".join(facing),
+                                       orient, " and ".join(wanted)))
+                else:
+                    oriented += 1
+    print("floorplan: %d of %d banks oriented to face their lane" % (oriented, BANKS))
 
     # Keep-outs: no row and no cell within the halo of a macro
     crowded = 0
@@ -361,6 +397,7 @@ def main():
     parser.add_argument("--def", dest="layout", required=True, help="placed or routed DEF")
     parser.add_argument("--chains", required=True, help="scan description")
     parser.add_argument("--stage", required=True, choices=("placed", "routed"))
+    parser.add_argument("--lanes", type=int, help="lanes of the block")
     args = parser.parse_args()
 
     findings = []
@@ -371,7 +408,7 @@ def main():
     block = load_def(args.layout)
     ratio = check_outline(block, findings)
     pins = check_pins(block, findings)
-    check_macros(block, float(settings["macro_halo"]), findings)
+    check_macros(block, float(settings["macro_halo"]), findings, args.lanes)
     if args.stage == "routed":
         check_layers(block, findings)
     try:

@@ -10,6 +10,7 @@ import statistics
 
 import timer
 from kit import SPARE_PREFIX, CheckError, base_cell, cell_class, is_spare, load_def, plain, run
+from units import block_root, unit_name
 
 # Hold repair names every cell that it inserts hold<N>.
 HOLD_NAME = re.compile(r"^hold\d+$")
@@ -113,6 +114,7 @@ class Design:
     """Instances of the routed DEF by plain name, and the hold cells among them."""
 
     def __init__(self, block):
+        self.root = block_root(block)
         self.insts = {}
         self.hold = []
         self.spares = 0
@@ -164,7 +166,7 @@ class Design:
                 return "scan-in off chain order"
             same = self.clock_net(end_inst) == self.clock_net(start_inst)
             return "scan-in hop, same leaf" if same else "scan-in hop, other leaf"
-        return "functional: %s" % unit_of(name)
+        return "functional: %s" % unit_of(unit_name(name, self.root))
 
 
 def read_chains(path):
@@ -204,7 +206,7 @@ def endpoint_timing(args):
         if len(values) != 1:
             raise CheckError("%s: expected one hold uncertainty for all clocks, found %s" % (sdc, sorted(values)))
         uncertainty[mode] = float(values.pop())
-        sessions["%s_%s" % (mode, args.corner)] = (timer.design(args.corner, args.netlist, args.spef)
+        sessions["%s_%s" % (mode, args.corner)] = (timer.design(args.corner, args.netlist, args.spef, args.top)
                                                    + "set ::clock_tree_built 1\nread_sdc {%s}\n" % os.path.abspath(sdc)
                                                    + REPORT)
     outputs = timer.run_sessions(sessions, os.path.join(args.out, "sessions"), args.timeout, args.parallel)
@@ -265,6 +267,7 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--chains", required=True)
     parser.add_argument("--netlist", required=True)
+    parser.add_argument("--top", required=True, help="top module of the netlist")
     parser.add_argument("--spef", required=True)
     parser.add_argument("--sdc", required=True, help="folder with func.sdc and shift.sdc")
     parser.add_argument("--corner", default="FF")

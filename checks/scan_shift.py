@@ -7,6 +7,7 @@ import os
 
 import chains
 import netlist
+from filelist import write_defines
 from kit import CELL_LEFS, CheckError, run, write_filelist
 
 EXTRA_BITS = 64
@@ -19,11 +20,12 @@ def main():
     parser.add_argument("--macro-models", nargs="+", required=True)
     parser.add_argument("--bench", required=True)
     parser.add_argument("--out", required=True, help="build folder")
+    parser.add_argument("--top", required=True, help="top module of the netlist, which the bench instantiates")
     args = parser.parse_args()
 
     # Lengths from the description, inversions from the netlist's cells
     described = chains.read_description(args.chains)
-    module = netlist.read_verilog(args.netlist, "cid")
+    module = netlist.read_verilog(args.netlist, args.top)
     graph = netlist.Graph.from_verilog(module, netlist.read_lef_pins(CELL_LEFS))
     traced, _ = chains.trace_all(graph)
     lengths = [len(described.get(chain, [])) for chain in range(chains.CHAINS)]
@@ -39,8 +41,9 @@ def main():
         out.write("    localparam bit CHAIN_INVERTED [16] = '{%s};\n" % ", ".join(map(str, inverted)))
         out.write("    localparam int SHIFT_EDGES = %d;\n" % (max(lengths) + EXTRA_BITS))
         out.write("endpackage\n")
-    write_filelist(os.path.join(args.out, "scan_shift.f"), [package] + args.macro_models + [args.netlist, args.bench],
-                   os.path.join(args.out, "models"))
+    defines = write_defines(args.out, ["CHECK_TOP=" + args.top])
+    write_filelist(os.path.join(args.out, "scan_shift.f"),
+                   [defines, package] + args.macro_models + [args.netlist, args.bench], os.path.join(args.out, "models"))
     print("scan_shift: %d chains of %d to %d registers, %d inverted"
           % (chains.CHAINS, min(lengths), max(lengths), sum(inverted)))
     return 0

@@ -22,7 +22,9 @@ module cid_scan_tb;
     wire          apb_pready;
     wire          apb_pslverr;
 
-    cid dut (
+    // The block under test is cid or cid3, defined by the check's file
+    // list. Without the define the bench does not compile.
+    `CHECK_TOP dut (
         .clk_core    (clk_core),
         .rst_core_n  (1'b1),
         .pclk        (pclk),

@@ -59,6 +59,7 @@ def main():
     parser.add_argument("--check", required=True, choices=sorted(JUDGES))
     parser.add_argument("--log", required=True)
     parser.add_argument("--timeout", type=int, required=True, help="seconds")
+    parser.add_argument("--lanes", type=int, help="lanes that the log's FIGURE lanes must give")
     parser.add_argument("command", nargs=argparse.REMAINDER)
     args = parser.parse_args()
     command = args.command[1:] if args.command[:1] == ["--"] else args.command
@@ -82,6 +83,11 @@ def main():
         raise CheckError("the simulation exited with %d (%s); log %s" % (result.returncode, tail, args.log))
 
     passed, figures = JUDGES[args.check](result.stdout)
+    if args.lanes is not None:
+        reported = re.findall(r"^FIGURE lanes (\d+)$", result.stdout, re.M)
+        if reported != [str(args.lanes)]:
+            passed = False
+            figures += "; FIGURE lanes %s, not %d" % (" ".join(reported) or "missing", args.lanes)
     print("%s %s: %s" % ("PASS" if passed else "FAIL", args.check, figures))
     return 0 if passed else 1
 

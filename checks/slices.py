@@ -11,9 +11,9 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from kit import SPARE_PREFIX, CheckError, is_spare, load_def, plain, run
+from units import block_root, unit_name
 
 TOLERANCE_UM = 1.0
-LANES = 6
 SLICED = re.compile(r"^g_lane\[(\d+)\]\.u_lane\.(read_q|update_q|write_q|bcast_u_q|bcast_x_q)\[\d+\]")
 
 
@@ -59,10 +59,12 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--sites", required=True, help="sites written by the bit-slice script")
     parser.add_argument("--def", dest="layout", required=True, help="final DEF")
+    parser.add_argument("--lanes", type=int, required=True, help="lanes of the block")
     args = parser.parse_args()
 
     sites = read_sites(args.sites)
     block = load_def(args.layout)
+    root = block_root(block)
     scale = block.getDbUnitsPerMicron()
     placed = {}
     all_names = []
@@ -117,12 +119,13 @@ def main():
         findings.append("%d neighbours out of bit order, such as %s" % (len(reordered), reordered[0]))
 
     # Every lane's word and broadcast registers are scripted
-    unscripted = sorted(name for name in all_names if SLICED.match(name) and name not in sites)
-    lanes = {int(SLICED.match(name).group(1)) for name in sites if SLICED.match(name)}
+    unscripted = sorted(name for name in all_names
+                        if SLICED.match(unit_name(name, root)) and name not in sites)
+    lanes = {int(match.group(1)) for match in (SLICED.match(unit_name(name, root)) for name in sites) if match}
     if unscripted:
         findings.append("%d lane registers without a site, such as %s" % (len(unscripted), unscripted[0]))
-    if lanes != set(range(LANES)):
-        findings.append("scripted registers in lanes %s, not all %d" % (sorted(lanes), LANES))
+    if lanes != set(range(args.lanes)):
+        findings.append("scripted registers in lanes %s, not all %d" % (sorted(lanes), args.lanes))
 
     print("slices: %d scripted registers in %d columns, %d found in %s" % (len(sites), len(columns), len(placed), args.layout))
     print("slices: spares: {:,} cells named {}* are not counted here".format(

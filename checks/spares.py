@@ -18,6 +18,7 @@ import chains
 import slices
 from kit import (PLATFORM, SPARE_PREFIX, SPARE_USES, CheckError, base_cell, cell_class, load_def, plain,
                  read_spare_use, run)
+from units import block_root, unit_name
 
 # --------------------------------------------------------------------------
 # Targets
@@ -137,6 +138,7 @@ class Layout:
     def __init__(self, path, prefix):
         block = load_def(path)
         self.block = block
+        self.root = block_root(block)
         self.scale = float(block.getDbUnitsPerMicron())
         self.groups = {}
         self.strays = []
@@ -159,7 +161,7 @@ class Layout:
                 self.macros.append(inst)
             elif kind != "physical" and inst.isPlaced():
                 box = self.box(inst.getBBox())
-                unit = UNIT.match(name)
+                unit = UNIT.match(unit_name(name, self.root))
                 self.cells.append(((box[0] + box[2]) / 2, (box[1] + box[3]) / 2, unit.group(1) if unit else None))
         self.tie_nets = {}
         for group, members in self.groups.items():
@@ -700,7 +702,7 @@ def check_keepouts(layout, spare_boxes, slices_path, settings, findings):
     absent = []
     for name in slices.read_sites(slices_path):
         inst = layout.by_name.get(name)
-        lane = LANE.match(name)
+        lane = LANE.match(unit_name(name, layout.root))
         if lane is None:
             raise CheckError("%s: %s belongs to no lane" % (slices_path, name))
         if inst is None:

@@ -31,14 +31,14 @@ def corner_libs(corner):
     return paths
 
 
-def design(corner, netlist, spef):
+def design(corner, netlist, spef, top):
     """Tcl that loads one corner's libraries, the flat netlist and its parasitics."""
     for path in (netlist, spef):
         if not os.path.isfile(path):
             raise CheckError("missing file %s" % path)
     lines = ["read_liberty {%s}" % path for path in corner_libs(corner)]
     lines += ["read_verilog {%s}" % os.path.abspath(netlist),
-              "link_design cid",
+              "link_design %s" % top,
               "read_spef {%s}" % os.path.abspath(spef)]
     return "\n".join(lines) + "\n"
 

@@ -48,16 +48,16 @@ def sides_of(boxes, width, height):
     return sides
 
 
-def read_abstract(path):
+def read_abstract(path, top):
     """Outline, class and pins of the abstract: (width, height, class, {pin: (type, direction, boxes)})."""
     if not os.path.isfile(path):
         raise CheckError("missing file %s" % path)
     db = odb.dbDatabase.create()
     odb.read_lef(db, TECH_LEF)
     library = odb.read_lef(db, path)
-    master = library.findMaster("cid") if library is not None else None
+    master = library.findMaster(top) if library is not None else None
     if master is None:
-        raise CheckError("%s holds no macro cid" % path)
+        raise CheckError("%s holds no macro %s" % (path, top))
     scale = float(db.getTech().getDbUnitsPerMicron())
     pins = {}
     for mterm in master.getMTerms():
@@ -98,10 +98,11 @@ def main():
     parser.add_argument("--lef", required=True, help="abstract of the block")
     parser.add_argument("--def", dest="layout", required=True, help="routed layout")
     parser.add_argument("--settings", required=True, help="flow settings with the pin layers")
+    parser.add_argument("--top", required=True, help="cell of the abstract")
     args = parser.parse_args()
 
     layers = pin_layers(args.settings)
-    width, height, kind, abstract = read_abstract(args.lef)
+    width, height, kind, abstract = read_abstract(args.lef, args.top)
     die_width, die_height, layout = read_layout(args.layout)
     findings = []
 

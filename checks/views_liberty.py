@@ -118,7 +118,7 @@ def netlist_ports(path):
     return ports
 
 
-def wrapper(ports, path):
+def wrapper(ports, path, top):
     """A top that holds the model and brings its ports out by the same names."""
     buses = {}
     for port, kind in ports.items():
@@ -127,10 +127,10 @@ def wrapper(ports, path):
         entry = buses.setdefault(name, [kind, []])
         if bit is not None:
             entry[1].append(bit)
-    lines = ["module cid_wrap (%s);" % ", ".join(sorted(buses))]
+    lines = ["module %s_wrap (%s);" % (top, ", ".join(sorted(buses)))]
     for name, (kind, bits) in sorted(buses.items()):
         lines.append("  %s %s%s;" % (kind, "[%d:%d] " % (max(bits), min(bits)) if bits else "", name))
-    lines.append("  cid u_cid (%s);" % ", ".join(".%s(%s)" % (name, name) for name in sorted(buses)))
+    lines.append("  %s u_%s (%s);" % (top, top, ", ".join(".%s(%s)" % (name, name) for name in sorted(buses))))
     lines.append("endmodule")
     with open(path, "w") as out:
         out.write("\n".join(lines) + "\n")
@@ -154,9 +154,9 @@ def optimism(kind, model, flat):
     return model - flat if kind == "early" else flat - model
 
 
-def macro_ports(path):
+def macro_ports(path, top):
     """Ports whose paths inside the block reach a macro, from the netlist."""
-    module = netlist.read_verilog(path, "cid")
+    module = netlist.read_verilog(path, top)
     graph = netlist.Graph.from_verilog(module, netlist.read_lef_pins(CELL_LEFS))
     pins_of = {}
     for (inst, pin), net in graph.pin_net.items():
@@ -188,7 +188,8 @@ def macro_ports(path):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--models", required=True, help="folder of cid_CORNER.lib")
+    parser.add_argument("--models", required=True, help="folder of TOP_CORNER.lib")
+    parser.add_argument("--top", required=True, help="cell of the models and top module of the netlists")
     parser.add_argument("--corners", nargs="+", default=list(timer.CORNERS))
     parser.add_argument("--ports-netlist", required=True, help="delivered netlist, for the port list")
     parser.add_argument("--netlist", required=True, help="routed netlist for flat timing")
@@ -202,7 +203,8 @@ def main():
 
     ports = netlist_ports(args.ports_netlist)
     clocks, kept = read_constraints(args.sdc)
-    wrapper(ports, os.path.join(args.out, "cid_wrap.v"))
+    wrapped = os.path.join(args.out, "%s_wrap.v" % args.top)
+    wrapper(ports, wrapped, args.top)
     settings = {"clock_ports": " ".join(CLOCK_PORTS), "clocks": " ".join(sorted(clocks)), "data_slew": DATA_SLEW_PS,
                 "clock_slew": CLOCK_SLEW_PS, "load": LOAD_FF}
     crossings = "".join("set_false_path -from [get_clocks %s] -to [get_clocks %s]\n" % (a, b)
@@ -214,17 +216,19 @@ def main():
     models = {}
     sessions = {}
     for corner in args.corners:
-        path = os.path.join(args.models, "cid_%s.lib" % corner)
+        path = os.path.join(args.models, "%s_%s.lib" % (args.top, corner))
         models[corner] = liberty.read(path)
-        sessions["flat_" + corner] = (timer.design(corner, args.netlist, args.spef) + "\n".join(kept) + "\n"
+        sessions["flat_" + corner] = (timer.design(corner, args.netlist, args.spef, args.top) + "\n".join(kept) + "\n"
                                       + crossings + PASSES % settings)
-        sessions["model_" + corner] = ("read_liberty {%s}\nread_verilog {%s}\nlink_design cid_wrap\n"
-                                       % (os.path.abspath(path), os.path.abspath(os.path.join(args.out, "cid_wrap.v")))
+        sessions["model_" + corner] = ("read_liberty {%s}\nread_verilog {%s}\nlink_design %s_wrap\n"
+                                       % (os.path.abspath(path), os.path.abspath(wrapped), args.top)
                                        + "\n".join(model_kept) + "\n" + crossings + PASSES % settings)
 
     # Ports, clocks and resets of each model
     for corner in args.corners:
-        pins = liberty.cell_pins(models[corner], "cid")
+        if models[corner].args != ["%s_%s" % (args.top, corner)]:
+            findings.append("%s: library %s, not %s_%s" % (corner, " ".join(models[corner].args), args.top, corner))
+        pins = liberty.cell_pins(models[corner], args.top)
         for port, kind in sorted(ports.items()):
             if port not in pins:
                 findings.append("%s: port %s missing" % (corner, port))
@@ -248,7 +252,7 @@ def main():
         extremes = {"optimistic": (0.0, "none"), "pessimistic": (0.0, "none")}
         flat = port_values(outputs["flat_" + corner], clocks)
         model = port_values(outputs["model_" + corner], clocks)
-        pins = liberty.cell_pins(models[corner], "cid")
+        pins = liberty.cell_pins(models[corner], args.top)
         for pattern, clock, kinds in CLOCKED:
             for port in sorted(port for port in ports if re.match(pattern, port)):
                 for kind in kinds:
@@ -284,7 +288,7 @@ def main():
                  " (such as %s %s)" % (extra[0][2], extra[0][0]) if extra else ""))
 
     # Paths through the macros' typical-only views
-    through = macro_ports(args.netlist)
+    through = macro_ports(args.netlist, args.top)
     print("views_liberty: %d ports have paths through a macro%s" % (
         len(through), ": " + ", ".join("%s (%s)" % item for item in sorted(through.items())[:5]) if through else ""))
 

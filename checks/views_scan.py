@@ -12,7 +12,7 @@ from kit import CELL_LEFS, CheckError, plain, run
 ROW = re.compile(r"^#\s+(\d+)\s+(\w+)\s+(\d+)\s+(\d+)\s+(even|odd, inverting)\s*$")
 
 
-def read_scan_def(path):
+def read_scan_def(path, top):
     """Chains of a DEF SCANCHAINS section and the table in its comments."""
     try:
         text = open(path).read()
@@ -24,8 +24,8 @@ def read_scan_def(path):
         if match:
             table[int(match.group(1))] = (match.group(2), int(match.group(3)), int(match.group(4)), match.group(5))
     words = " ".join(line.split("#", 1)[0] for line in text.splitlines()).split()
-    if "DESIGN" not in words or words[words.index("DESIGN") + 1] != "cid":
-        raise CheckError("%s names no DESIGN cid" % path)
+    if "DESIGN" not in words or words[words.index("DESIGN") + 1] != top:
+        raise CheckError("%s names no DESIGN %s" % (path, top))
     if "SCANCHAINS" not in words or "END" not in words:
         raise CheckError("%s has no SCANCHAINS section" % path)
     start = words.index("SCANCHAINS")
@@ -67,10 +67,11 @@ def main():
     parser.add_argument("--scan-def", required=True)
     parser.add_argument("--netlist", required=True, help="delivered netlist")
     parser.add_argument("--chains", required=True, help="scan description")
+    parser.add_argument("--top", required=True, help="design of the scan DEF and top module of the netlist")
     args = parser.parse_args()
 
-    written, table = read_scan_def(args.scan_def)
-    module = netlist.read_verilog(args.netlist, "cid")
+    written, table = read_scan_def(args.scan_def, args.top)
+    module = netlist.read_verilog(args.netlist, args.top)
     graph = netlist.Graph.from_verilog(module, netlist.read_lef_pins(CELL_LEFS))
     findings, traced, lengths, registers = chains.check(graph, args.chains)
     tracer = chains.Tracer(graph)

@@ -86,6 +86,7 @@ def main():
     parser.add_argument("--source", required=True, help="folder of the sign-off constraints")
     parser.add_argument("--delivered", required=True, help="folder of the delivered constraints")
     parser.add_argument("--netlist", required=True)
+    parser.add_argument("--top", required=True, help="top module of the netlist")
     parser.add_argument("--spef", required=True)
     parser.add_argument("--corners", nargs="+", default=["SS"])
     parser.add_argument("--out", required=True)
@@ -103,7 +104,7 @@ def main():
                 raise CheckError("missing constraints %s" % path)
         findings += plain_findings(delivered)
         for corner in args.corners:
-            design = timer.design(corner, args.netlist, args.spef)
+            design = timer.design(corner, args.netlist, args.spef, args.top)
             sessions["%s_%s_source" % (mode, corner)] = (
                 design + "set ::clock_tree_built 1\nread_sdc {%s}\n" % source
                 + "foreach clock [all_clocks] { puts \"MEAN\\t[get_name $clock]\\t[mean_clock_arrival $clock]\" }\n"

@@ -38,8 +38,9 @@ module cid_xprop_tb;
     wire  [15:0]  scan_out;
 
     // Idle buses carry X, as the bus protocols allow, so that nothing
-    // unselected can reach a control output unseen.
-    cid dut (
+    // unselected can reach a control output unseen. The block under test is
+    // cid or cid3, defined by the check's file list.
+    `CHECK_TOP dut (
         .clk_core    (clk_core),
         .rst_core_n  (rst_core_n),
         .pclk        (pclk),

@@ -18,6 +18,8 @@ FREE = "-"
 
 MEMBER = re.compile(r"^(g\d{2,})_(?:(tie)|([a-z][a-z0-9]*)_\d+)$")
 UNIT = re.compile(r"^(.*?\bu_[^.]*)\.")
+QUEUE_RAM = "fakeram7_64x256"
+QUEUE_PATH = re.compile(r"^(.*)u_queue\.")
 PLACEMENT = re.compile(r"\+\s*(?:PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)")
 PHYSICAL = ("CORE SPACER", "CORE WELLTAP", "ENDCAP")
 
@@ -118,10 +120,21 @@ def read_components(path):
 # --------------------------------------------------------------------------
 # List from the final layout
 # --------------------------------------------------------------------------
+# cid3 holds the shared RTL as one instance, so unit names count from the
+# path of that instance, which the queue RAM's name gives.
+def design_root(components):
+    queues = [name for name, master, _, _, _ in components if master == QUEUE_RAM]
+    match = QUEUE_PATH.match(queues[0]) if len(queues) == 1 else None
+    if match is None:
+        fail("the layout's queue RAMs (%s) give no root for the unit names" % (" ".join(queues) or "none"))
+    return match.group(1)
+
+
 def write_list(args):
     prefix, reach = read_settings(args.settings)
     cells = read_lefs(args.lefs.split())
     components, units = read_components(args.layout)
+    root = design_root(components)
 
     spares = {}
     placed = []
@@ -140,7 +153,7 @@ def write_list(args):
             function = "tie" if match.group(2) else match.group(3)
             spares.setdefault(prefix + match.group(1), []).append((name, function, master, centre, box))
         elif kind != "BLOCK" and not kind.startswith(PHYSICAL):
-            unit = UNIT.match(name)
+            unit = UNIT.match(name[len(root):] if name.startswith(root) else name)
             if unit:
                 placed.append((centre, unit.group(1)))
     if not spares:
