@@ -495,6 +495,7 @@ SIGNOFF_FLAGS  ?=
 model-test:
 	python3 model/selftest.py
 	python3 model/cases.py --check
+	python3 model/cases.py --lanes 3 --complete --check --out tests/cases/cid3
 
 signoff-function:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function -j $(SIGNOFF_JOBS)

@@ -1169,14 +1169,18 @@ def main():
     parser.add_argument("--check", action="store_true", help="compare with the files in --out and write nothing")
     parser.add_argument("--lanes", type=int, choices=pacing.LANE_COUNTS,
                         help="pace the windows for this lane count and write only the runs that it changes")
+    parser.add_argument("--complete", action="store_true",
+                        help="with --lanes, also write the runs that pacing leaves as they are")
     arguments = parser.parse_args()
+    if arguments.complete and not arguments.lanes:
+        parser.error("--complete needs --lanes")
     unknown = set(arguments.runs) - set(RUNS)
     if unknown:
         parser.error(f"unknown runs {sorted(unknown)}")
     stale = []
     for name in arguments.runs or RUNS:
         case = RUNS[name]()
-        if arguments.lanes and not pacing.pace(case, arguments.lanes, FIELDS):
+        if arguments.lanes and not pacing.pace(case, arguments.lanes, FIELDS) and not arguments.complete:
             print(f"{name}: unchanged at {arguments.lanes} lanes, not written")
             continue
         if arguments.check:

@@ -3,6 +3,15 @@
 // ============================================================================
 `timescale 1ns / 1ps
 
+// Module under test and vector folder. A derivative names its own top and
+// paced vectors here, because the sign-off bench takes no parameter override.
+`ifndef CID_TB_DUT
+`define CID_TB_DUT cid
+`endif
+`ifndef CID_TB_CASES
+`define CID_TB_CASES "tests/cases/"
+`endif
+
 module cid_tb;
 
   // --------------------------------------------------------------------------
@@ -82,7 +91,7 @@ module cid_tb;
   logic [15:0]  scan_in     = '0;
   logic [15:0]  scan_out;
 
-  cid dut (
+  `CID_TB_DUT dut (
     .clk_core    (clk_core),
     .rst_core_n  (rst_core_n),
     .smp_valid   (smp_valid),
@@ -2029,7 +2038,7 @@ module cid_tb;
   initial begin
     string folder;
     #0.01;
-    folder = {"tests/cases/", test, "/"};
+    folder = {`CID_TB_CASES, test, "/"};
 
     // missing or short files leave these fills, which no vector can hold
     foreach (plan[index]) plan[index] = '0;
