@@ -151,6 +151,10 @@ set setup_margin    10
 # minimum delay this much below the budget's (ps).
 set port_hold_margin [dict get {cid 0 cid3 10} $top]
 
+# Hand-off constraints: the derivative's reference registers are picked
+# against the means that OpenSTA gives in each mode (flow/views.tcl).
+set views_mean_in_sta [dict get {cid 0 cid3 1} $top]
+
 # --------------------------------------------------------------------------
 # Routing
 # --------------------------------------------------------------------------

@@ -15,10 +15,51 @@ read_physical
 # The sign-off constraints take their port budgets from a helper of the
 # sign-off command, which references them to a register near the mean
 # clock arrival on the layout at hand. Here the three corners are loaded
-# together, the mean is taken from the helper, and one register near it
-# at every corner is written into the file in place of the helper.
+# together, the mean is taken from the helper, and one register near it at
+# every corner is written into the file in place of the helper.
 if {$step eq "sdc"} {
     set corners {SS TT FF}
+    set mode $::env(VIEW_MODE)
+    set source_sdc $::env(VIEW_SOURCE_SDC)
+    set handle [open $source_sdc]
+    set source_text [read $handle]
+    close $handle
+    set budgets [regexp -all -inline -line {^set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$} $source_text]
+    if {![llength $budgets]} {
+        error "$source_sdc takes no budget from at_mean_arrival"
+    }
+    set clocks [lsort -unique [lmap {line name clock} $budgets {set clock}]]
+
+    # Means in OpenSTA
+    # This timer passes the rising edge through a clock gate whose SE is
+    # held at 1, where OpenSTA passes none, so in shift mode its mean counts
+    # the gated registers that sign-off leaves out (277.0 against 274.0 ps
+    # at SS on cid3). The derivative therefore takes each corner's mean from
+    # the helper in an OpenSTA session of its own, as sign-off runs it.
+    # cid keeps the means of this session, with which its release 1.4 views
+    # were written.
+    set sessions {}
+    if {$views_mean_in_sta} {
+        foreach corner $corners {
+            set script $build_dir/reports/views_mean_${mode}_$corner.tcl
+            set handle [open $script w]
+            foreach lib [concat [corner_libs $corner] $macro_libs] {
+                puts $handle [list read_liberty $lib]
+            }
+            puts $handle [list read_verilog $build_dir/final/$top.v]
+            puts $handle [list link_design $top]
+            puts $handle [list read_spef $build_dir/final/$top.spef]
+            puts $handle "set ::clock_tree_built 1"
+            puts $handle [list read_sdc $source_sdc]
+            puts $handle [list foreach clock $clocks {
+                puts "MEAN\t$clock\t[mean_clock_arrival $clock]"
+            }]
+            puts $handle "puts DONE"
+            close $handle
+            dict set sessions $corner [open "|[list sta -no_splash -threads 1 -exit $script] 2>@1"]
+        }
+    }
+
     define_corners {*}$corners
     foreach corner $corners {
         foreach lib [concat [corner_libs $corner] $macro_libs] {
@@ -31,8 +72,6 @@ if {$step eq "sdc"} {
     # The budgets are measured on the clock tree as the file is read, so the
     # parasitics go in first.
     read_spef $build_dir/final/$top.spef
-    set mode $::env(VIEW_MODE)
-    set source_sdc $::env(VIEW_SOURCE_SDC)
     set ::clock_tree_built 1
     read_sdc $source_sdc
 
@@ -62,6 +101,32 @@ if {$step eq "sdc"} {
         set ::gated($key) $result
     }
 
+    # Means
+    set means {}
+    foreach clock $clocks {
+        foreach corner $corners {
+            dict set means $clock $corner [mean_clock_arrival $clock $corner]
+        }
+    }
+    dict for {corner channel} $sessions {
+        set text [read $channel]
+        set log $build_dir/reports/views_mean_${mode}_$corner.log
+        set handle [open $log w]
+        puts -nonewline $handle $text
+        close $handle
+        if {[catch {close $channel} message] || ![regexp -line {^DONE$} $text]} {
+            error "OpenSTA gave no $corner means, see $log"
+        }
+        foreach clock $clocks {
+            if {![regexp -line "^MEAN\t$clock\t(\[-0-9.e]+)\$" $text -> mean]} {
+                error "no $corner mean of $clock from OpenSTA, see $log"
+            }
+            puts [format "mean %s %s %s here %.3f OpenSTA %.3f" $mode $clock $corner \
+                [dict get $means $clock $corner] $mean]
+            dict set means $clock $corner $mean
+        }
+    }
+
     # Reference pins
     # The reference register is taken from those that no clock gate drives.
     # In shift mode scan_en holds the gates open by case analysis, and a
@@ -69,18 +134,12 @@ if {$step eq "sdc"} {
     # reference without a clock, and the port paths unconstrained.
     set reference_note {}
     set reference_words {}
-    set handle [open $source_sdc]
-    set source_text [read $handle]
-    close $handle
-    foreach {line name clock} [regexp -all -inline -line {^set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$} $source_text] {
-        set means {}
-        foreach corner $corners {
-            dict set means $corner [mean_clock_arrival $clock $corner]
-        }
+    foreach {line name clock} $budgets {
+        set clock_means [dict get $means $clock]
         set ranked {}
         foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
             if {[get_property [$pin instance] is_macro] || [behind_gate [get_nets -of_objects $pin]]} continue
-            set off [expr {abs([register_arrival $pin $clock SS] - [dict get $means SS])}]
+            set off [expr {abs([register_arrival $pin $clock SS] - [dict get $clock_means SS])}]
             lappend ranked [list $off [get_full_name $pin] $pin]
         }
         if {![llength $ranked]} {
@@ -91,7 +150,7 @@ if {$step eq "sdc"} {
             set pin [lindex $entry 2]
             set off 0
             foreach corner $corners {
-                set off [expr {max($off, abs([register_arrival $pin $clock $corner] - [dict get $means $corner]))}]
+                set off [expr {max($off, abs([register_arrival $pin $clock $corner] - [dict get $clock_means $corner]))}]
             }
             if {![llength $best] || $off < [lindex $best 0]} {
                 set best [list $off $pin]
@@ -102,15 +161,12 @@ if {$step eq "sdc"} {
         dict set reference_words $name "-clock $clock -reference_pin \[get_pins {$pin_name}\]"
         lappend reference_note "#   $clock: $pin_name"
         foreach corner $corners {
-            set mean [dict get $means $corner]
+            set mean [dict get $clock_means $corner]
             set at [register_arrival $pin $clock $corner]
             lappend reference_note [format "#     %-3s mean %6.1f ps, reference %6.1f ps, %+5.1f ps" \
                 $corner $mean $at [expr {round(10 * ($at - $mean)) / 10.0}]]
             puts [format "reference %s %s %s mean %.3f pin %.3f" $mode $clock $corner $mean $at]
         }
-    }
-    if {![dict size $reference_words]} {
-        error "$source_sdc takes no budget from at_mean_arrival"
     }
 
     # Commands are copied in order. Variables are replaced by what they
