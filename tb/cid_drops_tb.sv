@@ -3,6 +3,12 @@
 // ============================================================================
 `timescale 1ns / 1ps
 
+// Queue of the module under test. The derivative wraps the shared RTL, so
+// its queue stands one level deeper (bench.dut.u_cid.u_queue).
+`ifndef CID_TB_QUEUE
+`define CID_TB_QUEUE bench.dut.u_queue
+`endif
+
 module cid_drops_tb;
 
   cid_tb bench ();
@@ -14,14 +20,14 @@ module cid_drops_tb;
   initial begin
     wait (bench.drops_preset_due);
     @(negedge bench.clk_core);
-    if (bench.dut.u_queue.dropped_q !== 1'b0 || bench.dut.u_queue.drop !== 1'b0)
+    if (`CID_TB_QUEUE.dropped_q !== 1'b0 || `CID_TB_QUEUE.drop !== 1'b0)
       bench.fatal("a drop was in flight at the DROPS preset");
-    force bench.dut.u_queue.drops_q = bench.drops_preset;
+    force `CID_TB_QUEUE.drops_q = bench.drops_preset;
     @(negedge bench.clk_core);
-    release bench.dut.u_queue.drops_q;
+    release `CID_TB_QUEUE.drops_q;
     @(negedge bench.clk_core);
-    if (bench.dut.u_queue.drops_q !== bench.drops_preset)
-      bench.fatal($sformatf("the DROPS register holds %08h after its preset to %08h", bench.dut.u_queue.drops_q, bench.drops_preset));
+    if (`CID_TB_QUEUE.drops_q !== bench.drops_preset)
+      bench.fatal($sformatf("the DROPS register holds %08h after its preset to %08h", `CID_TB_QUEUE.drops_q, bench.drops_preset));
     bench.drops_preset_done = 1'b1;
   end
 
