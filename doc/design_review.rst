@@ -489,3 +489,82 @@ byte for byte as it was.
      - low
      - Fixed in the interface specification, section 5.
      - not covered
+
+7 Review of the Three-Lane Derivative
+=====================================
+
+The three-lane derivative ``cid3`` (specification, section 12) was
+reviewed before design work by one reviewer, from the requirements and
+the plan alone. The review looked for faults of ordinary operation, of
+limits, errors and mode changes, and of the budgets across the whole
+derivative, and worked concrete cases by reading. It
+recomputed the following and found them sound: the update bound of 258
+cycles with 236 simulated, the bank ownership, the cell, core and die
+estimates, the width and height of the south band, the pin counts on each
+edge, the bank power at three lanes (about 3.2 mW a bank with the
+specified power), the sign-off's cell ceiling and the 16 chains. The
+faults are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 30 12
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - D1
+     - The sign-off bench instantiates ``cid`` and reads vectors paced for
+       six lanes. At three lanes a window arrives every 128 cycles and one
+       leaves every 236, so the 64-window queue is full after about 76
+       updates and windows are dropped. On the RTL the bench elaborates six
+       lanes and reports ``FIGURE lanes 6``, and the netlist of ``cid3``
+       holds no module ``cid``.
+     - high
+     - The derivative's design description selects the module under test
+       and the vectors paced for three lanes through the bench's defines,
+       whose defaults leave the bench of ``cid`` as released. The model
+       generates the three-lane vectors, which are committed with the
+       others, and the derivative's runs take at most 40 s together.
+     - the derivative's bench and gate-level runs at sign-off, with
+       ``FIGURE lanes 3`` and the update interval held to 258 (run 49:
+       passed, 236 cycles); the bench runs of ``cid``, unchanged
+   * - D2
+     - The derivative as a second level in ``make signoff`` would leave
+       ``cid`` unsigned until the derivative passes, and CI would place and
+       route both levels on every change.
+     - medium
+     - The two blocks are two products of one design, each with its own
+       sign-off run, run record and state in the README. CI builds both
+       side by side within its time.
+     - each block's sign-off run (``cid3``: run 49); CI's time on a clean
+       clone
+   * - D3
+     - With every requirement kept, the planned size stayed at 82,000
+       instances, so the project's size check (0.75 to 1.25 of the
+       planned count) would fail on a block of about 56,000 placed cells.
+     - medium
+     - The derivative is planned at about 55,000 instances, 82,000 less a
+       third, and its area is reported against the measured die
+       (specification, sections 12.2 and 12.8).
+     - the project's size check on the derivative (run 49: 48,020
+       cells, 0.873 of 55,000)
+   * - D4
+     - Spare groups add cells that do no work, and spare flops could leave
+       endpoints unconstrained or off the scan chains.
+     - none
+     - No change. ``cid`` has carried 1,380 spare cells since release 1.3
+       and passed sign-off with them, and the derivative follows the same
+       rule (specification, section 12.6).
+     - the derivative's spare check and sign-off run (run 49: 1,110
+       spare cells, sign-off passed)
+   * - D5
+     - The rate at 258 cycles was given as 4.9 M updates/s instead of
+       5.2 M. The bands were derived from a core of 1.6:1 while the outline
+       rule sets the die at 1.6:1, which put the north band at 50 um
+       instead of 51 um.
+     - low
+     - Corrected. The die is 1.6:1 and the bands are derived from its
+       core.
+     - the derivative's outline derivation (specification, section 12.3)

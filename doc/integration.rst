@@ -415,3 +415,38 @@ away (``check-spares``). A further metal-only fix follows the same flow
 (``FLOW_MODE=metal`` with ``BASE_COMMIT`` at release 1.4's commit), which
 leaves the spares that its start layout records as used out of the choice
 (specification, section 11.5).
+
+8 Three-Lane Derivative
+=======================
+
+``cid3`` is delivered as a second hardened block beside ``cid``, built
+from the same RTL at three lanes (specification, section 12). Its ports,
+sides, pin layers, budgets, clocks, resets, modes and scan are those of
+sections 1, 3 and 4, and its views are those of section 2 with the cell
+and library names ``cid3``, ``cid3_SS``, ``cid3_TT`` and ``cid3_FF``, so
+that both blocks can stand in one library. ``make cid3`` writes them into
+``build/cid3/flow/views/`` from the layout of sign-off run 49. The
+figures that differ from ``cid``'s are listed below.
+
+==========================  ===============================  ===============================
+Item                        cid                              cid3
+==========================  ===============================  ===============================
+outline                     200.826 x 125.280 um             183.492 x 114.480 um
+clk_core insertion, SS      section 3.2                      277.7 ps mean at the registers
+clk_core chains             875 to 904 registers             717 to 747 registers
+pclk chain                  302 registers                    302 registers
+power, workload at TT       99.8 mW                          75.2 mW
+static IR drop              0.31%                            0.34%
+spare cells                 1,380 in 92 groups               1,110 in 74 groups, none used
+==========================  ===============================  ===============================
+
+The reference registers of ``cid3``'s constraint files are taken against
+the mean clock arrival that the sign-off helper gives in each mode, which
+leaves out the gated registers in shift mode (274.0 ps at SS against
+277.0 ps in functional mode). ``func.sdc`` is referenced to
+``u_cid.u_scalar.alpha_q[7]`` and ``shift.sdc`` to
+``u_cid.u_queue.rd_data_q[77]`` on clk_core, both to
+``u_cid.u_cdc.copy_q[31]`` on pclk. ``cid``'s files keep release 1.4's
+choice, taken against the functional mean in both modes, which lies 0.3 ps
+from the shift-mode mean at SS (section 2.2). The spare cells of ``cid3``
+are listed in ``doc/cid3_spare_cells.tsv``.

@@ -232,7 +232,27 @@ samples in the first clk_core cycle       ignored, since P is invalid until the 
 after rst_core_n rises
 ========================================  ==========================================================
 
-6 Revision History
+6 Three-Lane Derivative
+=======================
+
+The derivative ``cid3`` (section 12 of the specification) has the ports,
+streams, registers, errors and ordering of sections 1 to 5, with the two
+differences below.
+
+==================  ==============================  ==============================
+Item                cid                             cid3
+==================  ==============================  ==============================
+``ID`` 7:0 LANES    6, ``ID`` reads 0xC1D0_0306     3, ``ID`` reads 0xC1D0_0303
+update interval     at most 150 cycles, 128 in      at most 258 cycles, 236 in
+                    simulation                      simulation
+==================  ==============================  ==============================
+
+The reset decimation of 1,024 samples gives a window every 256 cycles,
+which the engine keeps up with at 236 cycles an update. A decimation of
+1,032 samples or more keeps the window rate within the bound of 258
+cycles.
+
+7 Revision History
 ==================
 
 The changes of the interface in each release are listed below.

@@ -41,8 +41,8 @@ Unit                Clock       Function
 
 The number of lanes is the parameter ``LANES``. It is 6 in this design, and
 the RTL accepts 3, 4, 6 and 12. The banks stay at twelve for every value.
-The floorplan and the testbench's vectors are written for six lanes, the
-only count that is hardened.
+Six lanes are hardened as ``cid``, which the sections below describe, and
+three as the derivative ``cid3`` (section 12).
 
 2 Function
 ==========
@@ -874,8 +874,202 @@ slack worse. The sign-off's frozen table holds the base
 layers, ports, pins, pin order and outline against the start, and
 ``check-masks`` holds every layer below M1, and V0, to the released GDS.
 
-12 Revision History
-====================
+12 Three-Lane Derivative
+========================
+
+12.1 Design
+-----------
+
+The derivative ``cid3`` is a second block built from the same RTL with
+``LANES`` at 3, for a read channel that needs an update every 258 cycles or
+fewer. Its top module ``cid3`` holds the shared RTL as the instance
+``u_cid``, and its hand-off views carry the cell name ``cid3``, so that
+both blocks can stand in one library. It has its own outline, floorplan,
+sign-off run and views, and ``cid`` is unchanged by it.
+
+The function is that of sections 2 to 6 at three lanes. The ports, clocks,
+modes, constraints and budgets are those of ``cid`` (section 6.1 and the
+interface specification, section 1), and so are the 13 macros, the scan
+of 16 chains, the clock gating, the limit on the SLVT share, the routing
+layers and the IR drop limit of 3% of the supply.
+
+12.2 Banks and update rate
+--------------------------
+
+At three lanes, lane l owns rows 12 l to 12 l + 11 of P, which banks 4 l
+to 4 l + 3 hold (section 2.5). Each lane reads its twelve rows of 18 words
+in turn, so a pass takes 216 cycles.
+
+The update interval must not exceed 648/3 + 42 = 258 cycles. With the
+depths of section 2.6 it is 648/3 - 1 + 5 + 16 = 236 cycles (648/N + 20
+at N lanes), and the testbench measured 236 at three lanes (runs table,
+run 11). At 1.35 GHz the bound gives 5.2 million updates a second and
+the simulated interval 5.7 million.
+
+The planned size is about 55,000 instances, the 82,000 of ``cid`` less a
+third. The project's size check holds the synthesized cell count to 0.75
+to 1.25 of it (41,250 to 68,750 cells).
+
+12.3 Outline
+------------
+
+The outline is derived as in section 7.1, from the synthesized netlist
+after the scan swap and the port buffers. The cells and the macros fill
+the core at 63%, so the core area A is (S + 4,365.1)/0.63 um2, where S
+is the cell area in um2. The die is 1.6 times as wide as high and the margin m
+between core and die is 2.16 um on every side, so a core of height h is
+1.6 h + 1.2 m wide, and h is the root of::
+
+    1.6 h^2 + 1.2 m h - A = 0
+
+The height is rounded to an even number of rows of 0.270 um and the width
+to whole sites of 0.054 um. The same rule gives the outline of ``cid`` in
+section 7.1. The derived outline is fixed with the derivative's RTL, from
+its first synthesis (runs table, run 45). The figures are listed below.
+
+==============================  ==============================================
+Item                            Value
+==============================  ==============================================
+standard cells, synthesized     48,020 cells, 7,247 um2
+standard cells, after scan      8,088.9 um2
+swap and port buffers
+macros                          12 x 8.36 x 28.0 + 33.25 x 46.8 = 4,365.1 um2
+core at 63% utilization         19,768.2 um2
+core                            179.172 x 110.160 um (408 rows, 3,318 sites)
+die                             183.492 x 114.480 um (21,006.2 um2, 1.603:1)
+starting utilization            63.1%
+==============================  ==============================================
+
+12.4 Floorplan
+--------------
+
+The three lanes and the queue share a south band, and every other unit
+lies in the north band. Lanes 0 and 1 are placed west of the queue and
+lane 2 east of it. Each lane's four banks stand in two stacks of two that
+face each other across the lane's datapath, the west stack mirrored (MY)
+and the east stack as drawn (R0), so that the data pins of both stacks
+face the datapath. The lower bank of each stack is also flipped
+vertically (R180 in the west stack, MX in the east), so that the data
+pins of both banks meet at the stack's middle. The lane's registers are
+placed by script in bit-ordered columns there, and one column for each
+register serves all four banks within about 15 um.
+
+The upper bank's origin is on the 2.16 um macro grid. The pins of a
+flipped bank count down from its top edge and land on M4 tracks only if
+its origin lies 0.008 um above a multiple of the 0.048 um track pitch, so
+the two banks of a stack stand 2.184 um apart instead of two halos
+(2.16 um). The south band is as tall as a stack with its halos, and the
+north band takes the rest of the core height.
+
+The queue sits 6.48 um above the south edge, as in ``cid``, so that the
+sample registers have a channel under it. Its pins face west in R0, into a
+channel of 14.04 um between lane 1's east stack and the queue. The channel
+holds the capture unit's window registers and the hold buffers of the
+queue's inputs, so it is as wide as the shortest row piece that keeps its
+taps (14 um). In the first layout, a channel of 8 um had no rows, and those
+registers and buffers stood in lane 1's datapath, whose wires to the queue
+crossed lane 1's east stack and overflowed global routing there (runs
+table, run 45). The queue with its halos (35.41 um) and the channel leave
+the rest of the core width to the three lanes in equal parts. Each lane's
+datapath takes the width that its two stacks (10.52 um each with halos)
+leave.
+
+The read data of a lane's four banks, 256 pins, enter its datapath within
+a band of about 15 um at the stack's middle, and their wires need most of
+the horizontal tracks there. Global placement holds the cells in that band
+to 45% density, and the derivative is placed with routability-driven
+spreading (runs table, runs 46 and 47).
+
+The north band holds the weight unit and the kernel registers along the
+north edge, and the broadcast root, the scalar unit and the sequencer in
+the middle, just above the lanes and the queue. Capture lies above the
+queue, fed by the sample registers, and the APB registers and the
+synchronizers lie on the east edge beside their pins.
+
+The regions are listed below. Their heights add up to the core height.
+The south band's density counts the lanes' cells against the lanes' area
+less the banks and their halos, and the north band's counts every other
+cell against the band's whole area.
+
+==============  ===============  ===============  ==================================================
+Region          Height           Density          Contents
+==============  ===============  ===============  ==================================================
+south band      61.48 um         68.0%            lanes 0 and 1 west of the queue and lane 2 east
+                                                  of it, four banks each; the queue macro 6.48 um
+                                                  above the south edge, the sample registers under
+                                                  it and its pin channel to the west
+north band      48.68 um         60.2%            weight unit and kernel registers along the north
+                                                  edge; broadcast root, scalar unit and sequencer
+                                                  in the middle; capture above the queue
+east edge                                         APB registers and synchronizers beside the pins
+core            110.16 um        57.0%
+==============  ===============  ===============  ==================================================
+
+12.5 Pins and layers
+--------------------
+
+The pins are on the sides of section 7.3. The sample stream enters on the
+south edge, below the queue and its channel, and the kernel stream leaves
+on the north edge, above lane 1 and the queue. The APB, pclk and presetn
+are on the east edge above the south band. clk_core and rst_core_n are on
+the west edge in the lower half of the north band, and the scan ports on
+the west edge at the height of the band that their chains serve. Signals
+are routed on M1 to M7, and M8 and M9 carry the grid of section 8.
+
+12.6 Spare cells
+----------------
+
+The derivative is a tape-out database of its own and carries spare groups
+by the rule of section 11 (release 1.3). The groups hold the cells of
+section 11.1 and are placed, tied and named as section 11.2 describes,
+with the same keep-outs around the lanes' bit-slice columns and the
+macros' pins. The rule and the figures of the layout are listed below.
+
+=======================================  ================================  ===============
+Item                                     Rule                              Layout
+=======================================  ================================  ===============
+spare groups                             15 cells each                     74 groups
+spare cells, share of placed cells       1% to 2%                          1,110, 1.89%
+farthest site from a group               at most 15 um                     14.90 um
+=======================================  ================================  ===============
+
+12.7 Scan chains
+----------------
+
+The 16 chains are split by clock as in section 6.4. Chains 0 to 14 take
+the clk_core registers in horizontal bands from south to north, ordered
+by clock leaf as section 9.1 describes, and chain 15 takes every pclk
+register. The chain lengths are listed below.
+
+=============================  =================================  ===============
+Chains                         Rule                               Layout
+=============================  =================================  ===============
+0 to 14, clk_core              lengths within 5% of one another   717 to 747
+15, pclk                       every pclk register                302
+=============================  =================================  ===============
+
+12.8 Area against cid
+---------------------
+
+The requirements expect three lanes to take about a third off the area.
+The lanes' own logic is about half of the cell area, and the twelve banks
+and the queue stay, so the die shrinks by much less. The plan estimated a
+die some 17% smaller than that of ``cid``. The measured figures of the
+first layout (runs table, run 45) are listed below. The die is 16.5%
+smaller, the standard-cell area 24%, and neither reaches a third.
+
+==============================  ========================  ========================
+Item                            cid                       cid3
+==============================  ========================  ========================
+synthesized cells               64,317                    48,020 (-25.3%)
+cells after scan swap           10,642 um2                8,089 um2 (-24.0%)
+lanes' cells                    5,214 um2 (six lanes)     2,835 um2 (three lanes)
+die                             200.826 x 125.280 um      183.492 x 114.480 um
+die area                        25,159.5 um2              21,006.2 um2 (-16.5%)
+==============================  ========================  ========================
+
+13 Revision History
+===================
 
 The releases of this specification are listed below.
 

@@ -7,7 +7,8 @@ cid: Runs
 
 Every run below is of the full-size design (six lanes, twelve banks and the
 queue), from the RTL through the stage named, except run 11, which
-simulates the RTL at three, four and twelve lanes and makes no layout.
+simulates the RTL at three, four and twelve lanes and makes no layout, and
+runs 45 to 49, which are of the three-lane derivative ``cid3``.
 Setup and hold are the worst slack at the slow and fast corners, from the
 layout tool's own timing unless the sign-off command is named. Overflow
 counts global-route edges over their adjusted capacity. DRC counts the
@@ -96,6 +97,16 @@ Run   Change                             Reached         WNS (ps)   TNS (ps)   H
       crossings failed
 44    release bars on the build of run   sign-off        +5.5       0          +5.6     0         0 (deck)     11,841
       43, commit 17514f9 (release 1.4)
+45    cid3: first floorplan, 8 um queue  global route    >= 0       0          +8.2     358       not run      9,149
+      channel without rows
+46    cid3: 14.04 um queue channel,      global route    >= 0       0          +7.3     94        not run      9,048
+      routability-driven placement
+47    cid3: read band at 45% density     sign-off        +31.1      0          -2.9     73        0            9,174
+                                         timing                                (FF)
+48    cid3: input hold repaired with a   sign-off        +11.8      0          +2.5     72        0            9,188
+      10 ps port margin                  timing
+49    cid3: whole sign-off from a clean  sign-off        +11.8      0          +2.5     72        0 (deck)     9,116
+      checkout, commit 1beacf3
 ====  =================================  ==============  =========  =========  =======  ========  ===========  ==================
 
 The layout tool's logs of runs 1 to 8 were not kept, so those rows carry
@@ -115,7 +126,13 @@ the layout tool's design area less the macros. Runs 32 to 44, release 1.4 made
 in metal alone on release 1.3's layout and its sign-offs, share one record
 (``runs/run32_metal.rst``); runs 32 to 41 rewire spare cells only, so the
 cell area stays release 1.3's, and they were routed without global-route
-overflow.
+overflow. Runs 45 to 49, the derivative ``cid3`` from its first
+synthesis to its first whole sign-off, share one record
+(``runs/run45_cid3.rst``); their overflow is the count of gcell edges over
+their adjusted capacity, none over its full capacity, their setup and
+hold from run 47 on are the sign-off command's, and their cell area
+is the layout tool's design area less the macros (run 49: the sign-off's
+cell area).
 
 2 Decisions of Runs 1 to 8
 ==========================
