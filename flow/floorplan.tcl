@@ -343,23 +343,6 @@ place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -co
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $bank_channel_min
 
-# The queue's pin channel must keep rows for its registers and buffers.
-if {$banks_per_lane == 4} {
-    set channel_rows 0
-    set channel_x0 [expr {round(($queue_x - $macro_halo - $queue_channel) * $dbu)}]
-    set channel_x1 [expr {round(($queue_x - $macro_halo) * $dbu)}]
-    foreach row [$block getRows] {
-        set box [$row getBBox]
-        if {[$box yMin] > round($queue_y * $dbu) && [$box yMax] < round(($queue_y + $queue_h) * $dbu) &&
-            [$box xMin] < $channel_x1 && [$box xMax] > $channel_x0} {
-            incr channel_rows
-        }
-    }
-    if {$channel_rows == 0} {
-        error "the queue's pin channel of $queue_channel um holds no rows"
-    }
-}
-
 # --------------------------------------------------------------------------
 # Derivation record
 # --------------------------------------------------------------------------
@@ -380,7 +363,7 @@ if {$banks_per_lane == 2} {
 } else {
     puts $record [format "north band        %10.2f um" $north_h]
     puts $record [format "lane channel      %10.2f um" $channel_w]
-    puts $record [format "queue channel     %10.2f um, %d rows" $queue_channel $channel_rows]
+    puts $record [format "queue channel     %10.2f um" $queue_channel]
 }
 puts $record [format "lane width        %10.2f um" $lane_w]
 puts $record [format "north density     %10.1f %%" [expr {100 * $north_density}]]

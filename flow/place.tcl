@@ -31,9 +31,7 @@ global_placement -incremental -density $place_density -random_seed $place_seed
 # The floorplan's density limits guide the global placement alone. The
 # bit-slice columns stand under them, which legalization would refuse.
 foreach blockage [[ord::get_db_block] getBlockages] {
-    if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
-        odb::dbBlockage_destroy $blockage
-    }
+    odb::dbBlockage_destroy $blockage
 }
 
 # --------------------------------------------------------------------------

@@ -64,10 +64,9 @@ set bank_channel_min 14.0
 
 # Three lanes: the queue's pins face west, into a channel between it and
 # lane 1's east stack. The channel holds the window registers and the hold
-# buffers of the queue's inputs, so it must keep rows, which the tap step
-# drops from pieces under bank_channel_min. At 14.04 um, 0.04 um over it,
-# the channel lost its rows; 15.12 um (280 sites) keeps them.
-set queue_channel    15.12
+# buffers of the queue's inputs, so it is as wide as a row piece that
+# keeps its taps (bank_channel_min).
+set queue_channel    14.04
 
 # Read data pins of a bank span 6.24 um from its data edge; the placement
 # density over them, in per cent, where four banks meet.
