@@ -568,3 +568,94 @@ faults are listed below.
      - Corrected. The die is 1.6:1 and the bands are derived from its
        core.
      - the derivative's outline derivation (specification, section 12.3)
+
+8 Review of the Derivative's Floorplan as Built
+===============================================
+
+The derivative's floorplan departs from the plan: the lower bank of each
+stack is flipped, the queue's pin channel is widened, the lanes' read
+bands are placed at a lower density, and the flow adds a hold margin on
+the clocked inputs and takes the views' means from OpenSTA. These were
+reviewed, apart from their author, from the scripts, the documents and
+the layout of sign-off run 49. The review recomputed the pin tracks of the
+flipped banks, the slice columns against the banks' pins, the widths and
+heights, the outline derivation and the run record's figures, and ran no
+flow stage or sign-off. It found the faults below. The fix of F3 and F5
+was laid out as run 50 and taken back, because it pushed the spare cells
+over their bound; the layout stays run 49's, and the faults are recorded
+for the next layout change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 30 12
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - F1
+     - Each slice column ascends in bit order with the upper banks' data
+       pins, but a flipped lower bank's pins descend, so every pair of
+       bits between a column and a lower bank crosses (2,016 of 2,016
+       pairs of ``read_q`` and ``write_q`` in the six lower banks). No
+       check looks at the order of the pins that a column serves.
+     - high
+     - Not fixed. The order of the lower banks' words would have to be
+       reversed in the bank wrapper, or the stacks laid out anew; both
+       change the RTL or the floorplan's plan and are left to the next
+       layout change. The specification now states the crossing.
+     - not covered; ``check-slices`` holds only the scripted sites
+   * - F2
+     - The specification said that one column serves all four banks
+       within about 15 um. The ``write_q`` column lies between the two
+       banks' write-data pins and reaches the farthest bit 23 um away
+       vertically (39 um Manhattan), ``read_q`` 31 um.
+     - high
+     - The specification was corrected to the measured distances. A
+       column that serves four banks cannot stand within 15 um of both
+       write-data groups, which lie 17 um apart.
+     - specification, section 12.4
+   * - F3
+     - The 14.04 um queue channel held no rows, because the tap step drops
+       pieces under 14 um and the piece came out just under it. The
+       window registers and the hold buffers of the queue's inputs stood
+       in lane 1's datapath, as in run 45, and the worst hold path at FF
+       (+2.5 ps) ran from ``window_q[110]`` to the queue.
+     - high
+     - Not fixed. Run 50 widened the channel to 15.12 um (172 rows) and
+       stopped the floorplan when it held none: setup at SS rose from 12.1
+       to 30.0 ps and hold at FF from 4.2 to 6.2 ps in the flow, and the
+       hold cells fell from 3,175 to 2,222. The channel's sites then
+       needed spare groups of their own, and the spares came to 2.08% of
+       the placed cells, over the bound of 2%, so the change was taken
+       back. The spare plan must first cover the channel within the
+       bound.
+     - run 50 (runs table)
+   * - F4
+     - The port hold margin of 10 ps put three to five hold cells on 130
+       of the 137 sample inputs, and run 49's worst setup path at SS
+       (+11.8 ps) was a sample input through four of them. Only 68 of the
+       137 sample registers stood under the queue; the run record said
+       that they all did.
+     - medium
+     - The record was corrected. Placing the sample registers under the
+       queue by script, and then lowering the margin, is left to the next
+       layout change.
+     - run 50's sign-off timing
+   * - F5
+     - The read bands' density limit was met only at global placement
+       (50.6% to 53.1% in the layouts, against 45%), and placement removed
+       every blockage of the block, not only those limits.
+     - low
+     - Not fixed. The fix went with run 50 and was taken back with it. The
+       layout holds no other blockage, so nothing else was removed. The
+       specification gives the final density.
+     - not covered
+   * - F6
+     - The cid column of the area comparison mixed releases: 64,317
+       synthesized cells of release 1.4 against 10,642 um2 of release
+       1.0.
+     - very low
+     - Corrected to figures of one release.
+     - specification, section 12.8

@@ -950,9 +950,17 @@ face each other across the lane's datapath, the west stack mirrored (MY)
 and the east stack as drawn (R0), so that the data pins of both stacks
 face the datapath. The lower bank of each stack is also flipped
 vertically (R180 in the west stack, MX in the east), so that the data
-pins of both banks meet at the stack's middle. The lane's registers are
-placed by script in bit-ordered columns there, and one column for each
-register serves all four banks within about 15 um.
+read-data pins of both banks meet at the stack's middle. The lane's
+registers are placed by script in columns there, one bit a row, bits
+ascending upwards, one column for each register serving all four banks.
+The column ascends with the upper banks' pins, while a flipped bank's
+pins descend, so every pair of bits between a column and a lower bank
+crosses. ``read_q`` reaches its farthest bank pin 15.8 um away vertically
+(31 um Manhattan). ``write_q`` stands between the two banks' write-data
+pins, which lie 17 um apart, and reaches its farthest 23 um away
+vertically (39 um Manhattan). The layout meets timing with these lengths,
+and the order is a fault of the floorplan that the review of section 8
+of the design review records.
 
 The upper bank's origin is on the 2.16 um macro grid. The pins of a
 flipped bank count down from its top edge and land on M4 tracks only if
@@ -962,14 +970,16 @@ the two banks of a stack stand 2.184 um apart instead of two halos
 north band takes the rest of the core height.
 
 The queue sits 6.48 um above the south edge, as in ``cid``, so that the
-sample registers have a channel under it. Its pins face west in R0, into a
-channel of 14.04 um between lane 1's east stack and the queue. The channel
-holds the capture unit's window registers and the hold buffers of the
-queue's inputs, so it is as wide as the shortest row piece that keeps its
-taps (14 um). In the first layout, a channel of 8 um had no rows, and those
-registers and buffers stood in lane 1's datapath, whose wires to the queue
-crossed lane 1's east stack and overflowed global routing there (runs
-table, run 45). The queue with its halos (35.41 um) and the channel leave
+sample registers have a channel under it, where 68 of the 137 stand; the
+others were placed at its ends, above the queue or in the north band. Its
+pins face west in R0, into a channel of 14.04 um between lane 1's east
+stack and the queue. The channel was meant to hold the capture unit's
+window registers and the hold buffers of the queue's inputs, but the tap
+step drops row pieces under 14 um and this piece came out just under it,
+so it has no rows, and those cells stand in lane 1's datapath as in the
+first layout (8 um, runs table, run 45). A channel of 15.12 um with rows
+was laid out as run 50 and improved timing, but put the spare cells over
+their bound of 2% of the placed cells, and was taken back. The queue with its halos (35.41 um) and the channel leave
 the rest of the core width to the three lanes in equal parts. Each lane's
 datapath takes the width that its two stacks (10.52 um each with halos)
 leave.
@@ -978,7 +988,8 @@ The read data of a lane's four banks, 256 pins, enter its datapath within
 a band of about 15 um at the stack's middle, and their wires need most of
 the horizontal tracks there. Global placement holds the cells in that band
 to 45% density, and the derivative is placed with routability-driven
-spreading (runs table, runs 46 and 47).
+spreading (runs table, runs 46 and 47). Legalization, repair and hold
+cells raise the band to 51.8% to 53.1% in the final layout.
 
 The north band holds the weight unit and the kernel registers along the
 north edge, and the broadcast root, the scalar unit and the sequencer in
@@ -1054,16 +1065,18 @@ Chains                         Rule                               Layout
 The requirements expect three lanes to take about a third off the area.
 The lanes' own logic is about half of the cell area, and the twelve banks
 and the queue stay, so the die shrinks by much less. The plan estimated a
-die some 17% smaller than that of ``cid``. The measured figures of the
-first layout (runs table, run 45) are listed below. The die is 16.5%
-smaller, the standard-cell area 24%, and neither reaches a third.
+die some 17% smaller than that of ``cid``. The measured figures are
+listed below, for ``cid`` from release 1.3's layout, which release 1.4
+keeps, and for ``cid3`` from its first layout (runs table, run 45). The
+die is 16.5% smaller, the standard-cell area 23.7%, and neither reaches a
+third.
 
 ==============================  ========================  ========================
-Item                            cid                       cid3
+Item                            cid (release 1.3)         cid3
 ==============================  ========================  ========================
-synthesized cells               64,317                    48,020 (-25.3%)
-cells after scan swap           10,642 um2                8,089 um2 (-24.0%)
-lanes' cells                    5,214 um2 (six lanes)     2,835 um2 (three lanes)
+synthesized cells               63,861                    48,020 (-24.8%)
+cells after scan swap           10,604.7 um2              8,088.9 um2 (-23.7%)
+lanes' cells                    5,192.5 um2 (six lanes)   2,835.3 um2 (three lanes)
 die                             200.826 x 125.280 um      183.492 x 114.480 um
 die area                        25,159.5 um2              21,006.2 um2 (-16.5%)
 ==============================  ========================  ========================

@@ -1,12 +1,13 @@
 ==========================================================
-Runs 45 to 49: The Three-Lane Derivative cid3
+Runs 45 to 50: The Three-Lane Derivative cid3
 ==========================================================
 
 The derivative ``cid3`` is the shared RTL at three lanes with its own
 outline and floorplan (specification, section 12). Runs 45 to 48 took it
 from its first synthesis through global routing, detailed routing and
 sign-off timing, and run 49 is its first whole sign-off from a clean
-checkout. Every run used eight threads for the layout
+checkout. Run 50 tried a fix that a review of the built floorplan
+asked for, and was taken back. Every run used eight threads for the layout
 (``make BLOCK=cid3 FLOW_THREADS=8``), except runs 45 to 47 to global
 route, which used four.
 
@@ -81,8 +82,8 @@ inputs::
    fail hold/func/FF: -0.002899 ns (at least 0), smp_data[133] to
         u_cid.u_capture.smp_data_q[133]$_DFF_P_/D; 13 of 23564 endpoints miss
 
-The sample registers stand at the south edge, under the queue, and their
-clock arrived 13 ps after the ports' reference pin (0.1498 against
+The failing sample registers stood at the south edge, and their clock
+arrived 13 ps after the ports' reference pin (0.1498 against
 0.1366 ns at FF), while the flow's global-route view had given those
 paths its full 7 ps hold margin. Run 48 repairs the derivative's clocked
 inputs for hold against a minimum input delay 10 ps below the budget's,
@@ -98,8 +99,11 @@ Run    Setup SS     Hold FF     Skew        Latency    Hold cells
 48     +11.8 ps     +2.5 ps     23.2 ps     278 ps     3,175
 =====  ===========  ==========  ==========  =========  ==========
 
-Setup fell by 19 ps with the clock tree built anew; its worst path was not
-analysed.
+Setup fell by 19 ps. The review of section 6 found the cause: run 49's
+worst setup path at SS runs from ``smp_data[100]`` to
+``smp_data_q[100]`` through its port buffer and four hold cells, and 130 of
+the 137 sample inputs carry three to five hold cells from the margin. Only
+68 of the 137 sample registers stand under the queue.
 
 4 Whole Sign-off
 ================
@@ -194,15 +198,62 @@ the views step had referenced the shift-mode file to the functional mean
 registers (274.0 ps). ``cid``'s files keep release 1.4's choice, 0.3 ps
 from the shift-mode mean.
 
-6 Not Done
+6 Review of the Built Floorplan and Run 50
+==========================================
+
+A review of run 49's floorplan, apart from its author, found six faults
+(design review, section 8). The two that concern the data pins stand:
+each column ascends in bit order with the upper banks' pins while the
+flipped lower banks' pins descend, so all 2,016 bit pairs to the lower
+banks cross, and ``write_q`` lies between the two write-data groups, up
+to 23 um from a pin. The review also found that the 14.04 um queue
+channel holds no rows. Run 49's floorplan DEF has no row in it, and
+65 of the queue's write-data gates and 49 of the 232 window registers
+stand in lane 1's datapath, as in run 45.
+
+Run 50 widened the channel to 15.12 um, stopped the floorplan when the
+channel holds no row (it stopped at 14.04 um), and removed only the
+read bands' density limits after global placement. The channel got 172
+rows, and against run 49:
+
+=====================================  ==========  ==========
+Figure                                 Run 49      Run 50
+=====================================  ==========  ==========
+global route, edges over capacity      72          47
+flow setup, slow corner                +12.1 ps    +30.0 ps
+flow hold, fast corner                 +4.2 ps     +6.2 ps
+hold cells                             3,175       2,222
+spare groups, cells                    74, 1,110   82, 1,230
+spare share of placed cells            1.89%       2.08%
+=====================================  ==========  ==========
+
+Sign-off timing passed 36 of 36 items on run 50. The channel's sites,
+however, needed spare groups of their own, and with fewer hold cells the
+spares came to 2.08% of the placed cells, over release 1.3's bound of 2%::
+
+   - spare cells are 2.08% of the placed standard cells, not 1% to 2%
+   FAIL spares: 1 faults; 82 groups, 1,230 cells, 2.08% of placed cells (1% to 2%), ...
+
+A trial placement with a control-unit reach of 14.5 um in place of 13 um
+planned 78 groups, still near the bound, and was not pursued, because it
+would tune a release rule's setting to the count. Run 50 was taken back,
+and the layout, spare list and pictures stay run 49's. The next layout
+change must let the spare plan cover the channel within the bound before
+the channel gets its rows.
+
+7 Not Done
 ==========
 
 - The outline is not among the locked limits, so no sign-off goal holds
   the die area yet, and the release bars were not run.
 - The sample stream's pins stand at both ends of the queue's span rather
-  than under its middle, and the broadcast root and scalar unit were
-  placed in the north-west, not above the queue as planned. Timing met,
-  and neither was changed.
+  than under its middle, only 68 of the 137 sample registers stand under
+  the queue, and the broadcast root and scalar unit were placed in the
+  north-west, not above the queue as planned. Timing met, and none was
+  changed.
+- The faults of the review that stand (design review, section 8, F1 to
+  F5) are left for the next layout change, with run 50's finding that
+  the channel's rows need a spare plan within the bound.
 - Hold at FF is +2.5 ps, thinner than ``cid``'s +5.6 ps.
 - The hold-cell limit of release 1.1 (4,700) is ``cid``'s and was applied
   to ``cid3`` unscaled.

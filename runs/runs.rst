@@ -107,6 +107,8 @@ Run   Change                             Reached         WNS (ps)   TNS (ps)   H
       10 ps port margin                  timing
 49    cid3: whole sign-off from a clean  sign-off        +11.8      0          +2.5     72        0 (deck)     9,116
       checkout, commit 1beacf3
+50    cid3: queue channel 15.12 um with  sign-off        see        0          see      47        0            9,208
+      rows; taken back (spares 2.08%)    timing          record                record
 ====  =================================  ==============  =========  =========  =======  ========  ===========  ==================
 
 The layout tool's logs of runs 1 to 8 were not kept, so those rows carry
@@ -126,8 +128,8 @@ the layout tool's design area less the macros. Runs 32 to 44, release 1.4 made
 in metal alone on release 1.3's layout and its sign-offs, share one record
 (``runs/run32_metal.rst``); runs 32 to 41 rewire spare cells only, so the
 cell area stays release 1.3's, and they were routed without global-route
-overflow. Runs 45 to 49, the derivative ``cid3`` from its first
-synthesis to its first whole sign-off, share one record
+overflow. Runs 45 to 50, the derivative ``cid3`` from its first
+synthesis to its first whole sign-off and a fix taken back, share one record
 (``runs/run45_cid3.rst``); their overflow is the count of gcell edges over
 their adjusted capacity, none over its full capacity, their setup and
 hold from run 47 on are the sign-off command's, and their cell area

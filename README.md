@@ -95,9 +95,7 @@ logic, within the bars. The draw holds no mutant of the new functions, so
 four planted faults stand in for them. Every project check
 (`checks/README.rst`) passes on release 1.4's layout (flow run 41, which
 run 43 rebuilt byte for byte), `check-masks` and `check-drops-preset`
-among them. CI (`.ci/run` on a clean clone of 70c42e6 with an empty home
-folder) passed in 3,816 s, beside run 43; the rebuild of release 1.3's
-layout adds about four minutes to it.
+among them. CI now covers both blocks (below).
 
 Two bounds hold the size. The locked limits set a ceiling of 164,000
 cells, twice the specification's estimate of about 82,000 instances,
@@ -122,8 +120,12 @@ sign-off's testbench runs, and by planted faults (`signoff/cid.toml`).
 `cid3` holds the shared RTL with three lanes (`rtl/cid3.sv`), each owning
 four of the twelve banks, beside the same queue. Its three lanes and the
 queue share a south band, each lane's four banks in two facing stacks
-whose lower bank is flipped, so that one bit-ordered column of each lane
-register serves all four banks.
+whose lower bank is flipped, so that the read data of all four banks meet
+one column of each lane register. A review of the built floorplan found
+faults that are left for the next layout change: the flipped banks' bits
+run against the columns' order, the queue's pin channel has no rows, and
+only half of the sample registers stand under the queue
+(`doc/design_review.rst`, section 8).
 
 ![Layout of cid3](doc/images/cid3_layout.png)
 
@@ -155,7 +157,7 @@ bound and the planned size (specification, section 12).
 | Size ceiling (sign-off) | at most 1.5 x 110,000 synthesized cells | 47,934 counted by the size check | run 49 |
 | Vt mix | SLVT at most 28% of instances | 1.7% | `check-cells` |
 | Outline | 1.6:1 at 63% starting utilization, from the first synthesis | die 183.492 x 114.480 um (1.603, 21,006.2 um2), core 179.172 x 110.160 um, 63.1% | run 45, `check-floorplan-placed` |
-| Area against cid | about a third less (requirements) | die 16.5% less, standard cells 24.0% less; the 13 macros stay | specification, section 12.8 |
+| Area against cid | about a third less (requirements) | die 16.5% less, standard cells 23.7% less than release 1.3's; the 13 macros stay | specification, section 12.8 |
 | Static IR drop | 3% per rail | 0.34% (2.4 mV) at 75.2 mW, fed at the M9 pins | run 49 (estimate: typical-only macro views) |
 | Port budgets | as for `cid` | met | run 49 |
 | Layers | signals M1 to M7, grid on M8 and M9 | no signal above M7 | run 49, `check-floorplan-routed` |
@@ -190,6 +192,18 @@ those four tools; the rest of the project is tool-neutral.
 | `make cid3` | `cid3` from RTL to GDS and its hand-off views (`build/cid3/flow/final/`, `build/cid3/flow/views/`), cell name `cid3` |
 | `make TARGET-cid3` | any target above for `cid3` (`make BLOCK=cid3 TARGET`): `signoff-cid3`, `signoff-release-cid3`, `checks-cid3`, `picture-cid3`, `spare-list-cid3` (`doc/cid3_spare_cells.tsv`) |
 | `make lanes` | every testbench run on the RTL at 3, 4 and 12 lanes, with vectors paced for each count, and the update interval against its bound; outside CI |
+
+CI builds the two blocks side by side, each in its own build folder.
+`.ci/run` on a clean clone of commit 0ce0d5e with an empty home folder
+passed in 1,891 s: `cid` took 1,872 s and `cid3` 1,595 s. Of these, the
+sign-off's function checks (bench, coverage and mutants, four jobs each)
+took 945 and 797 s, the layouts 6.3 and 2.1 minutes (the rebuild of
+release 1.3's layout and the patch take most of `cid`'s), early sign-off
+312 and 232 s, and the project checks about seven minutes each. For part
+of the run the machine also ran a layout of `cid3` and a sign-off timing
+run. The earlier CI of `cid` alone took 3,816 s beside a whole sign-off.
+The commits after 0ce0d5e change only documents and records, since run
+50's change was taken back.
 
 `build/` is made by the first command; make it a link to a cache folder to
 keep builds out of the work tree. Each stage of the flow runs again only
