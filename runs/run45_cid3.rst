@@ -241,7 +241,32 @@ and the layout, spare list and pictures stay run 49's. The next layout
 change must let the spare plan cover the channel within the bound before
 the channel gets its rows.
 
-7 Not Done
+7 cid after the Derivative's Changes
+====================================
+
+Run 51 is the whole sign-off of ``cid`` at commit cf53eeb, the code of
+the derivative's work with its documents, made on a clean clone with an
+empty home folder by ``make signoff FLOW_THREADS=8``, without
+``--record``. It rebuilt release 1.3's layout from its commit and laid
+release 1.4's change into it, and its final DEF and netlist are byte for
+byte those of commit 4966f83, the head before this work, built beside it.
+The sign-off compared every recorded figure with ``runs/signoff.csv``::
+
+   PASS  frozen       5 of 5 items passed, 239 s
+   PASS  faults       4 of 4 items passed, 295 s
+   PASS  record       18 of 18 items passed, 0 s
+   figures: bench_lanes=6 bench_update_cycles=128 synth_cells=64317 die_area_um2=25159 ...
+            power_mw=99.753 period_ns=0.7407 setup_slack_ns=0.00547 hold_slack_ns=0.00561 ...
+   SIGNOFF PASS cid: 30 passed; not applicable: lock, antenna, rebuilt, levels
+
+The crossing check, which failed in run 43, passed 7 of 7 with the list
+that commit 70c42e6 mended. The project's checks that follow in the same
+command all passed with the figures of run 43, ``check-masks`` and
+``check-drops-preset`` among them (hold cells 3,978, spares 1.80%, largest
+slice move 0.000 um, views' constraints within 0.252 ps). The command took
+73 minutes, the sign-off 55 of them at four jobs.
+
+8 Not Done
 ==========
 
 - The outline is not among the locked limits, so no sign-off goal holds

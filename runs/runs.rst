@@ -109,6 +109,9 @@ Run   Change                             Reached         WNS (ps)   TNS (ps)   H
       checkout, commit 1beacf3
 50    cid3: queue channel 15.12 um with  sign-off        see        0          see      47        0            9,208
       rows; taken back (spares 2.08%)    timing          record                record
+51    cid: whole sign-off from a clean   sign-off        +5.5       0          +5.6     0         0 (deck)     11,841
+      checkout, commit cf53eeb, after
+      the derivative's changes
 ====  =================================  ==============  =========  =========  =======  ========  ===========  ==================
 
 The layout tool's logs of runs 1 to 8 were not kept, so those rows carry
@@ -134,7 +137,8 @@ synthesis to its first whole sign-off and a fix taken back, share one record
 their adjusted capacity, none over its full capacity, their setup and
 hold from run 47 on are the sign-off command's, and their cell area
 is the layout tool's design area less the macros (run 49: the sign-off's
-cell area).
+cell area). Run 51, the whole sign-off of ``cid`` after those changes, is
+recorded there too.
 
 2 Decisions of Runs 1 to 8
 ==========================

@@ -95,7 +95,11 @@ logic, within the bars. The draw holds no mutant of the new functions, so
 four planted faults stand in for them. Every project check
 (`checks/README.rst`) passes on release 1.4's layout (flow run 41, which
 run 43 rebuilt byte for byte), `check-masks` and `check-drops-preset`
-among them. CI now covers both blocks (below).
+among them. After the derivative's changes, sign-off run 51 on a clean
+clone of commit cf53eeb rebuilt the same final DEF and netlist and ended
+SIGNOFF PASS with 30 checks passed, every recorded figure within its
+bound, and every project check passed (`runs/run45_cid3.rst`, section 7).
+CI now covers both blocks (below).
 
 Two bounds hold the size. The locked limits set a ceiling of 164,000
 cells, twice the specification's estimate of about 82,000 instances,
