@@ -54,6 +54,10 @@ module cid_regs #(
     localparam logic [15:0] DECIM_RESET = 16'd1024;
     localparam logic [31:0] DELTA_RESET = 32'h0040_0000;
 
+    // The largest delta that keeps u and g inside Q1.17 with full-scale
+    // decisions at every m (specification, section 2.2): 0.25 in Q8.24.
+    localparam logic [31:0] DELTA_MAX   = 32'h0040_0000;
+
     function automatic logic [31:0] merge(input logic [31:0] old_word, input logic [31:0] new_word, input logic [3:0] strobe);
         for (int b = 0; b < 4; b++) begin
             merge[8*b +: 8] = strobe[b] ? new_word[8*b +: 8] : old_word[8*b +: 8];
@@ -112,7 +116,7 @@ module cid_regs #(
             LAMBDA:  value_ok = (lambda_merged[3:0] >= 4'd6) && (lambda_merged[3:0] <= 4'd12);
             DECIM:   value_ok = (decim_merged >= 32'd64) && (decim_merged <= 32'd65532) && (decim_merged[1:0] == 2'd0);
             SKEW:    value_ok = 1'b1;
-            DELTA:   value_ok = (delta_merged != 32'd0) && !delta_merged[31];
+            DELTA:   value_ok = (delta_merged != 32'd0) && (delta_merged <= DELTA_MAX);
             HOLD:    value_ok = 1'b1;
             default: value_ok = 1'b0;
         endcase
