@@ -63,14 +63,15 @@ module cid_queue (
     // Peak level
     // ----------------------------------------------------------------------
     // The highest level since a clear or a core reset. It follows the level
-    // one cycle later; init empties the queue but keeps the peak, as it
-    // keeps WINDOWS and DROPS.
+    // one cycle later; a clear restarts it from the level at that time, and
+    // init empties the queue but keeps the peak, as it keeps WINDOWS and
+    // DROPS.
     logic [6:0] peak_q;
 
     always_ff @(posedge clk) begin
-        if (rst || clear) begin
+        if (rst) begin
             peak_q <= '0;
-        end else if (level_q > peak_q) begin
+        end else if (clear || (level_q > peak_q)) begin
             peak_q <= level_q;
         end
     end
