@@ -748,10 +748,10 @@ def rectify(layout, new, changed, work, banned=(), shared=True):
     diff_inputs, diff_outputs, diff_body = read_blif_model(os.path.join(work, "diff.blif"))
     if len(diff_outputs) != len(changed):
         raise CheckError("the difference has %d outputs for %d inputs" % (len(diff_outputs), len(changed)))
-    shared = set(diff_inputs)
-    diff_lines = renamed(diff_body, shared, "d_")
+    diff_names = set(diff_inputs)
+    diff_lines = renamed(diff_body, diff_names, "d_")
     references = {name: ({"port": key[1]} if key[0] == "port" else {"pin": list(key)})
-                  for key, name in inputs.items() if name in shared}
+                  for key, name in inputs.items() if name in diff_names}
 
     term_names = {}
     term_nets = []
