@@ -16,13 +16,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # --------------------------------------------------------------------------
-# Mode
-# --------------------------------------------------------------------------
-# Shift mode holds scan_en high, so every scan flop loads its SI input and
-# every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
-
-# --------------------------------------------------------------------------
 # Derates
 # --------------------------------------------------------------------------
 set_timing_derate -early 0.95 -cell_delay
@@ -64,15 +57,34 @@ set_output_delay {*}$apb_reference -max 5000 [get_ports {scan_out[15]}]
 set_output_delay {*}$apb_reference -min 0    [get_ports {scan_out[15]}]
 
 # --------------------------------------------------------------------------
+# Scan enable
+# --------------------------------------------------------------------------
+# scan_en switches the scan flops between shift and capture and opens the
+# clock gates, so it is timed against each clock's registers at the SE and
+# TE pins.
+set_input_delay {*}$core_reference -max 5000 [get_ports scan_en]
+set_input_delay {*}$core_reference -min 0    [get_ports scan_en]
+set_input_delay {*}$apb_reference  -max 5000 -add_delay [get_ports scan_en]
+set_input_delay {*}$apb_reference  -min 0    -add_delay [get_ports scan_en]
+
+# Each clock's own delay holds the budget at its registers. The delay of the
+# other clock, seen at the same registers, is only bounded to one shift
+# period and has no hold check.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks pclk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk_core]
+
+# --------------------------------------------------------------------------
 # Functional ports
 # --------------------------------------------------------------------------
-# The functional ports carry no data while the chains shift, and their
-# budgets belong to functional mode. Each path is only bounded to one core
-# period and has no hold check.
+# The functional ports are held still while the chains shift and capture,
+# and their budgets belong to functional mode. Each path is only bounded to
+# one shift period and has no hold check.
 set functional_inputs  [get_ports {smp_valid smp_data[*] krn_ready apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] apb_pstrb[*] apb_pprot[*]}]
 set functional_outputs [get_ports {krn_valid krn_data[*] krn_beat[*] apb_prdata[*] apb_pready apb_pslverr}]
-set_max_delay 740 -ignore_clock_latency -from $functional_inputs
-set_max_delay 740 -ignore_clock_latency -to $functional_outputs
+set_max_delay 10000 -ignore_clock_latency -from $functional_inputs
+set_max_delay 10000 -ignore_clock_latency -to $functional_outputs
 set_false_path -hold -from $functional_inputs
 set_false_path -hold -to $functional_outputs
 

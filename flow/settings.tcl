@@ -151,10 +151,6 @@ set setup_margin    10
 # minimum delay this much below the budget's (ps).
 set port_hold_margin [dict get {cid 0 cid3 10} $top]
 
-# Hand-off constraints: the derivative's reference registers are picked
-# against the means that OpenSTA gives in each mode (flow/views.tcl).
-set views_mean_in_sta [dict get {cid 0 cid3 1} $top]
-
 # --------------------------------------------------------------------------
 # Routing
 # --------------------------------------------------------------------------
@@ -190,8 +186,12 @@ proc read_constraints {tree_built} {
     read_sdc $::env(FLOW_SDC)
 
     # The flow leaves scan_en free, so that the chains' SI paths get hold
-    # repair beside the functional D paths. Sign-off fixes it in each mode.
+    # repair beside the functional D paths, and holds scan_en to its shift
+    # budget's minimum at the SE and TE pins of each clock. Its setup
+    # budget belongs to shift mode, which sign-off times.
     unset_case_analysis [get_ports scan_en]
+    set_input_delay {*}[at_mean_arrival clk_core] -min 0 [get_ports scan_en]
+    set_input_delay {*}[at_mean_arrival pclk]     -min 0 -add_delay [get_ports scan_en]
 
     # Shift mode holds the scan ports against their clocks, which functional
     # mode leaves out. Those hold checks are added here, so that functional
