@@ -399,11 +399,13 @@ $(VIEWS)/%.sdc: constraints/%.sdc $(VIEW_INPUTS) $(SIGNOFF_SDC_DIR)/sdc.tcl
 	$(call run_view,sdc_$*,VIEW_STEP=sdc VIEW_MODE=$* VIEW_SOURCE_SDC=$(abspath $<))
 
 # Timing models come from the delivered functional constraints without the
-# driving cell, which the model would otherwise count into every arc.
+# driving cell, which the model would otherwise count into every arc, and
+# with scan_en free, so that the models carry its arcs to the SE and TE pins
+# that shift mode times.
 MODEL_SDC := $(FLOW)/model_func.sdc
 
 $(MODEL_SDC): $(VIEWS)/func.sdc
-	@grep -v '^set_driving_cell' $< > $@
+	@grep -v -e '^set_driving_cell' -e '^set_case_analysis 0 \[get_ports scan_en\]$$' $< > $@
 
 $(VIEWS)/$(TOP)_%.lib: $(MODEL_SDC) $(VIEW_INPUTS)
 	$(call run_view,model_$*,VIEW_STEP=model VIEW_CORNER=$* VIEW_SDC=$(abspath $(MODEL_SDC)))

@@ -34,6 +34,8 @@ CLOCKED = (
     (r"^apb_(psel|penable|pwrite|paddr\[\d+\]|pwdata\[\d+\]|pstrb\[\d+\])$", "pclk", ("setup", "hold")),
     (r"^krn_(valid|data\[\d+\]|beat\[\d+\])$", "clk_core", ("late", "early")),
     (r"^apb_(prdata\[\d+\]|pready|pslverr)$", "pclk", ("late", "early")),
+    (r"^scan_en$", "clk_core", ("setup", "hold")),
+    (r"^scan_en$", "pclk", ("setup", "hold")),
 )
 KEPT_COMMANDS = ("create_clock", "set_propagated_clock", "set_case_analysis", "set_timing_derate", "set_false_path")
 DROPPED_COMMANDS = ("set_clock_uncertainty", "set_input_delay", "set_output_delay", "set_max_delay",

@@ -9,10 +9,9 @@ import re
 import timer
 from kit import CheckError, run
 
-# The sign-off files' helper measures its own mean in this timer, which
-# passes no edge through the clock gates that scan_en holds open in shift
-# mode. Its shift-mode mean of clk_core was 2.3 ps below the functional
-# one at SS, so slack may differ by that much.
+# The delivered files reference each budget to one register near the mean
+# that the sign-off files' helper measures, so slack may differ by that
+# register's distance from the mean at each corner.
 TOLERANCE_PS = 3.0
 
 SDC_COMMANDS = {

@@ -31,33 +31,27 @@ if {$step eq "sdc"} {
     set clocks [lsort -unique [lmap {line name clock} $budgets {set clock}]]
 
     # Means in OpenSTA
-    # This timer passes the rising edge through a clock gate whose SE is
-    # held at 1, where OpenSTA passes none, so in shift mode its mean counts
-    # the gated registers that sign-off leaves out (277.0 against 274.0 ps
-    # at SS on cid3). The derivative therefore takes each corner's mean from
-    # the helper in an OpenSTA session of its own, as sign-off runs it.
-    # cid keeps the means of this session, with which its release 1.4 views
-    # were written.
+    # Each corner's mean comes from the helper in an OpenSTA session of its
+    # own, as sign-off runs it, so that no other corner's delays and no
+    # difference between the two timers reach the reference.
     set sessions {}
-    if {$views_mean_in_sta} {
-        foreach corner $corners {
-            set script $build_dir/reports/views_mean_${mode}_$corner.tcl
-            set handle [open $script w]
-            foreach lib [concat [corner_libs $corner] $macro_libs] {
-                puts $handle [list read_liberty $lib]
-            }
-            puts $handle [list read_verilog $build_dir/final/$top.v]
-            puts $handle [list link_design $top]
-            puts $handle [list read_spef $build_dir/final/$top.spef]
-            puts $handle "set ::clock_tree_built 1"
-            puts $handle [list read_sdc $source_sdc]
-            puts $handle [list foreach clock $clocks {
-                puts "MEAN\t$clock\t[mean_clock_arrival $clock]"
-            }]
-            puts $handle "puts DONE"
-            close $handle
-            dict set sessions $corner [open "|[list sta -no_splash -threads 1 -exit $script] 2>@1"]
+    foreach corner $corners {
+        set script $build_dir/reports/views_mean_${mode}_$corner.tcl
+        set handle [open $script w]
+        foreach lib [concat [corner_libs $corner] $macro_libs] {
+            puts $handle [list read_liberty $lib]
         }
+        puts $handle [list read_verilog $build_dir/final/$top.v]
+        puts $handle [list link_design $top]
+        puts $handle [list read_spef $build_dir/final/$top.spef]
+        puts $handle "set ::clock_tree_built 1"
+        puts $handle [list read_sdc $source_sdc]
+        puts $handle [list foreach clock $clocks {
+            puts "MEAN\t$clock\t[mean_clock_arrival $clock]"
+        }]
+        puts $handle "puts DONE"
+        close $handle
+        dict set sessions $corner [open "|[list sta -no_splash -threads 1 -exit $script] 2>@1"]
     }
 
     define_corners {*}$corners
@@ -128,10 +122,9 @@ if {$step eq "sdc"} {
     }
 
     # Reference pins
-    # The reference register is taken from those that no clock gate drives.
-    # In shift mode scan_en holds the gates open by case analysis, and a
-    # timer that passes no edge through such a gate would leave a gated
-    # reference without a clock, and the port paths unconstrained.
+    # The reference register is taken from those that no clock gate drives,
+    # because OpenSTA passes no edge through a gate whose enable a top holds
+    # at 1 by case analysis.
     set reference_note {}
     set reference_words {}
     foreach {line name clock} $budgets {
