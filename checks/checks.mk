@@ -37,14 +37,14 @@ CHECK_LAYOUT       = $(CHECK_ENV) timeout $(CHECK_TIMEOUT) openroad -threads 2 -
 CHECK_PYTHON       = $(CHECK_ENV) timeout $(CHECK_TIMEOUT) python3
 
 .PHONY: checks check-floorplan-placed check-floorplan-routed check-slices check-cells check-spares check-spare-list check-hold-buffers \
-        check-hold-agreement check-scan-shift check-xprop check-views check-views-sdc check-views-liberty check-views-lef check-views-scan \
-        check-masks check-drops-preset
+        check-hold-agreement check-scan-shift check-scan-enable check-xprop check-views check-views-sdc check-views-liberty \
+        check-views-lef check-views-scan check-masks check-drops-preset
 
 # A metal-only change is also held to the masks of the release it starts from.
 CHECK_METAL_ONLY ?= $(if $(filter metal,$(FLOW_MODE)),check-masks)
 
 checks: check-floorplan-placed check-floorplan-routed check-slices check-cells check-spares check-spare-list check-hold-buffers \
-        check-hold-agreement check-scan-shift check-xprop check-drops-preset check-views $(CHECK_METAL_ONLY)
+        check-hold-agreement check-scan-shift check-scan-enable check-xprop check-drops-preset check-views $(CHECK_METAL_ONLY)
 
 # --------------------------------------------------------------------------
 # Verdict
@@ -154,6 +154,16 @@ check-scan-shift:
 	  --bench checks/scan_shift_tb.sv --out $(SCAN_SHIFT_BUILD) && \
 	 $(CHECK_PYTHON) checks/simulate.py --check scan_shift --log $(SCAN_SHIFT_BUILD)/sim.log --timeout $(CHECK_SIM_TIMEOUT) \
 	  -- $(call SIM_NETLIST,cid_scan_tb,$(SCAN_SHIFT_BUILD)/scan_shift.f))
+
+# --------------------------------------------------------------------------
+# Scan enable timing
+# --------------------------------------------------------------------------
+# Shift mode's sign-off constraints on the routed netlist, at the slow and
+# the fast corner.
+check-scan-enable: $(CHECK_FINAL_NETLIST) $(CHECK_FINAL_SPEF) $(CHECK_SOURCE_SDC)/shift.sdc
+	$(call run_check,scan_enable,$(CHECK_PYTHON) checks/scan_enable.py --top $(CHECK_TOP) \
+	  --netlist $(CHECK_FINAL_NETLIST) --spef $(CHECK_FINAL_SPEF) --sdc $(CHECK_SOURCE_SDC)/shift.sdc \
+	  --out $(CHECKS_BUILD)/scan_enable/sessions)
 
 # --------------------------------------------------------------------------
 # Four-state reset simulation
