@@ -21,12 +21,11 @@ TOP_PARAMETERS = LANES=$(LANES)
 PLANNED_CELLS := 82000
 SPARE_LIST  := doc/spare_cells.tsv
 
-# Release 1.4 is a metal-only change on the routed layout of the release at
-# BASE_COMMIT (FLOW_MODE=metal): the patch is wired into that layout's spare
-# cells, and no cell is added or moved. FLOW_MODE=full lays the RTL out from
-# synthesis to GDS; FLOW_MODE=eco lays a changed RTL into the routed release
-# layout with new cells.
-FLOW_MODE   ?= metal
+# FLOW_MODE=full lays the RTL out from synthesis to GDS. FLOW_MODE=metal
+# wires a patch into the spare cells of the routed layout of the release at
+# BASE_COMMIT, with no cell added or moved, and FLOW_MODE=eco lays a changed
+# RTL into that layout with new cells.
+FLOW_MODE   ?= full
 BASE_COMMIT ?= 0632fe883c6f471a8cfe6ab29ca54c533892de7f
 else ifeq ($(BLOCK),cid3)
 TOP         := cid3

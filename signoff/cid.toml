@@ -1,7 +1,7 @@
 # ============================================================================
 # cid.toml : sign-off configuration of the identifier block
 # ============================================================================
-include = ["signoff/cid.limits.toml", "signoff/cid.eco.toml"]
+include = "signoff/cid.limits.toml"
 design  = "design.json"
 patience = 3
 
