@@ -264,8 +264,10 @@ The resets are listed below.
 ==============  ========  ==========  =========================================
 Reset           Clock     Active      Least assertion
 ==============  ========  ==========  =========================================
-``rst_core_n``  clk_core  low         16 pclk cycles (64 ns), clk_core running
-``presetn``     pclk      low         16 pclk cycles (64 ns), pclk running
+``rst_core_n``  clk_core  low         16 cycles of each clock (64 ns at the rated
+                                        clocks), clk_core running
+``presetn``     pclk      low         16 cycles of each clock (64 ns at the rated
+                                        clocks), pclk running
 ==============  ========  ==========  =========================================
 
 Both resets are asynchronous at the ports and are synchronized inside, so

@@ -113,10 +113,16 @@ The fields of STATUS are listed below.
 Bits   Name         Meaning
 =====  ===========  =============================================================
 0      P_VALID      P has been initialized and not lost to a core reset
-1      BUSY         an init is pending or running, or a pass is in progress
+1      BUSY         an init is pending or running, or a pass is in progress, from
+                    its first read to its last u leaving the lanes; BUSY is low
+                    between passes
 2      CORE_READY   the core is out of reset and holds the configuration
-3      CMD_PEND     a command has been written and not yet acknowledged
-4      CFG_PEND     a configuration write has not yet reached the core
+3      CMD_PEND     a command has been written and not yet acknowledged; outside
+                    resets it falls at most 12 pclk cycles after the write, at the
+                    rated clocks
+4      CFG_PEND     a configuration write has not yet reached the core; outside
+                    resets it falls at most 12 pclk cycles after the write, at the
+                    rated clocks
 5      HELD         the core's copy of HOLD
 13:8   STICKY       saturation flags: 8 P, 9 u, 10 g, 11 e, 12 w, 13 alpha clamp
 22:16  LEVEL        windows held in the queue, 0 to 64
@@ -124,9 +130,12 @@ Bits   Name         Meaning
 =====  ===========  =============================================================
 
 STATUS bits 0, 1, 5, 13:8, 22:16 and 30:24 and the three counters are a
-copy that the core sends over the status handshake. The copy is renewed every 18
-pclk cycles, and a read returns the newest copy. After a core reset or an
-APB reset the copy reads zero until the first transfer completes. HELD
+copy that the core sends over the status handshake. The core samples a new
+copy 64 clk_core cycles after the previous transfer ends, about every 18
+pclk cycles at the rated clocks, and a read returns a copy that the core
+sampled at most 70 clk_core cycles and 9 pclk cycles earlier. After a core
+reset or an APB reset the copy reads zero until the first transfer
+completes. HELD
 follows CFG_PEND's fall within one renewal, so software that waits for the
 hold to act polls HELD itself. The sticky flags and
 ``UPDATES`` are cleared by init, and the sticky flags, PEAK and all counters
@@ -166,8 +175,8 @@ a command while CORE_READY is low or CMD_PEND  CTRL
 is high
 =============================================  ====================================
 
-Reserved bits of SKEW, LAMBDA and HOLD are ignored on writes and read as
-zero. A write of zero to CTRL is accepted and does nothing.
+Reserved bits of CTRL, SKEW, LAMBDA and HOLD are ignored on writes and read
+as zero. A write of zero to CTRL is accepted and does nothing.
 
 5 Ordering
 ==========
@@ -179,7 +188,9 @@ Case                                      Outcome
 ========================================  ==========================================================
 queue port: capture write and sequencer   the read goes first; the window waits in the assembly
 read in one cycle                         register for one cycle
-window arriving at a full queue           dropped and counted; the windows already queued stay
+window arriving at a full queue           dropped and counted; the windows already queued stay.
+                                          A window that waits one cycle behind a read meets the
+                                          queue after that read, so at a full queue it is written
 window written or dropped in the cycle    counted after the clear (``WINDOWS`` or ``DROPS`` reads
 of a clear                                1); one a cycle earlier is cleared with the count
 configuration written after a command,    order is free: the later configuration may reach the
@@ -189,8 +200,10 @@ in flight                                 high until then); the core sees every 
                                           in write order, possibly skipping intermediate values
 m written during a pass                   takes effect at the next lambda add; the update in
                                           flight keeps its m
-skew or decimation written while          the core applies it as a break; the window in assembly
-streaming                                 is lost
+skew or decimation written while          the core applies it as a break; the window being
+streaming                                 assembled is lost; a complete window waiting in the
+                                          assembly register is written, or dropped and counted at
+                                          a full queue
 HOLD changed while streaming              the core applies it as a break, and no window is taken
                                           while its copy is 1; a window taken before the change
                                           reached the core is written, or dropped and counted at
@@ -222,6 +235,9 @@ core reset with HOLD at 1                 HOLD keeps its value; the core's copy 
                                           is taken either way, since P is invalid until init
 APB reset alone                           registers return to their reset values; the engine runs
                                           on with its own copy; nothing is sent to the core
+APB reset during the configuration        the core holds either the configuration from before the
+transfer that follows a core reset        APB reset or the reset values, never a mix; CORE_READY
+                                          rises with either
 APB reset with HOLD at 1                  HOLD reads 0, but the core keeps holding until the next
                                           configuration write or command reaches the core, since
                                           a command carries the whole configuration; HELD reads 1

@@ -249,6 +249,13 @@ is 236 cycles at three lanes, 182 at four and 74 at twelve. The figure
 ``update_cycles`` of the sustained workload of the testbench measures it,
 and the README gives its value.
 
+On an idle engine, update pass n starts 7 cycles after the valid cycle
+that completes window n + 1, and its update boundary comes 24 cycles after
+the pass starts, at every lane count. A window that waits behind a queue
+read (section 3.3) starts its pass one cycle later. A pass whose r(n) is
+not yet known starts when it is, one update interval after pass n - 1 (or
+the prime pass) started.
+
 The gains are formed in the broadcast unit, two a cycle, as their column
 pair is broadcast, and each lane takes the gain of its own row as that
 row's column pair passes. The broadcast unit holds one window register.
@@ -299,7 +306,7 @@ events:
 - a cycle with ``smp_valid`` low,
 - a change of either skew, of the decimation or of ``HOLD`` reaching the
   core,
-- an init command, which also drops the window held in the assembly
+- an init command, which also drops the window waiting in the assembly
   register,
 - the end of a core reset.
 
@@ -334,12 +341,12 @@ section 5 apply to it. Each change of the core's copy is a break (section
 3.2), so the first window after a hold is taken once F samples have
 followed its end. A write that leaves ``HOLD`` at its value changes
 nothing in capture. A window that capture took in the cycles before the
-change reached the core may still be in the assembly register, and it goes
-to the queue as usual, or is dropped and counted at a full queue.
+change reached the core may still be waiting in the assembly register, and
+it goes to the queue as usual, or is dropped and counted at a full queue.
 
 An update pass needs its window and the next one (section 2.5). The last
-window taken before a hold therefore stays in the broadcast unit until the
-first window after the hold arrives, and its update uses that window as
+window taken before a hold is therefore held in the broadcast unit until
+the first window after the hold arrives, and its update uses that window as
 x(n+1). The sequencer does not wait on ``HOLD`` itself.
 
 ``STATUS`` bit 5 (``HELD``) is the core's copy of ``HOLD``, sent with the
@@ -362,7 +369,8 @@ in the first cycle in which the stream is idle, the newer-weights flag is
 set, and no weight update or clear is in progress. A stream that becomes
 idle in mid-update therefore waits for the next boundary, and a kernel
 never mixes two updates. The snapshot clears the flag. The stream then sends
-18 beats of four weights, beat 0 first. A consumer that stalls receives the
+18 beats of four weights, beat 0 first. Beat 0 is presented in the cycle
+after the snapshot. A consumer that stalls receives the
 newest complete kernel as soon as it accepts the last beat of the previous
 one, and the engine never waits for the stream.
 
@@ -390,7 +398,9 @@ hold           at once in capture, as a break (section 3.2), and windows
                stop or resume there (section 3.4)
 init           once the pass in flight has drained (after its last write-back
                and its last u), or at once when no pass runs; it drops the
-               queued windows, the held window and the window in assembly,
+               queued windows, the window held in the broadcast unit, the
+               window waiting in the assembly register and the window being
+               assembled,
                restarts capture with the configuration that came with it,
                writes P = delta I and clears the weights and the
                newer-weights flag. P_VALID and the capture enable rise in
@@ -421,6 +431,9 @@ clk_core  740.7 ps            10 ns         22 ps              8 ps
 pclk      4.0 ns              10 ns         120 ps             8 ps
 ========  ==================  ============  =================  ================
 
+Either clock may run slower than its functional period, at any ratio and
+phase to the other.
+
 Clock gates stop each lane, the window registers, the weight registers and
 each bank's read and write clocks. A gate's enable is its functional
 enable, or its domain's synchronous reset, or any valid stage still in the
@@ -434,7 +447,7 @@ Each reset port (``rst_core_n``, ``presetn``) is active low and
 asynchronous at the port. A reset synchronizer in its own domain drives the
 synchronous reset of every register of that domain, so the clock must run
 while reset is asserted. Each reset must be asserted for at least 16 cycles
-of pclk (64 ns), which both domains detect.
+of each clock (64 ns at the rated clocks), which both domains detect.
 
 A core reset alone empties the queue, stops the engine, clears the weights
 and marks P invalid. The APB side stays accessible. After the reset the
