@@ -63,6 +63,11 @@ def random_cycles(rng, count, gaps=(), skews=(0, 0), kernel=None, noise=0.04):
     return cycles
 
 
+def silent_windows(count):
+    """Windows of zero decisions and targets, as the model takes them."""
+    return [(None, [0] * 36, [0, 0])] * count
+
+
 def cycles_for(windows, skews, decimation):
     """Cycles of a gap-free stream that holds exactly this many windows."""
     fill = model.fill_length(*skews)
@@ -249,6 +254,27 @@ class Case:
         fields.update(extra)
         return self.experiment(**fields), windows, engine
 
+    def grown(self, cycles, m, decimation, skews, growth, delta=DEFAULT_DELTA, **extra):
+        """Init, growth windows that the bench sends, then one stream and its sequence.
+
+        The growth windows hold zero decisions and targets, so they leave
+        the weights at zero and P grows by forgetting alone. The sequence
+        holds the kernels after them.
+        """
+        windows = model.capture(cycles, *skews, decimation)
+        engine, kernels = model.run(silent_windows(growth) + windows, delta, m)
+        if any(np.any(weights) for weights in kernels[:growth]):
+            raise AssertionError(f"{self.name}: a growth window moved the weights")
+        if not engine.symmetric():
+            raise AssertionError(f"{self.name}: P lost its symmetry")
+        first, count = self.segment(cycles)
+        sequence = self.sequence(kernels[growth:], engine.flags, len(kernels))
+        fields = dict(LAMBDA=m, DECIM=decimation, SKEW=skew_register(*skews), DELTA=delta,
+                      FIRST=first, CYCLES=count, SEQ=sequence, SEQS=1, WINDOWS=growth + len(windows),
+                      VALUE=growth, UPDATES=len(kernels), FLAGS=engine.flags)
+        fields.update(extra)
+        return self.experiment(**fields), windows, engine
+
     def write(self, folder):
         if len(self.stream) > STREAM_LIMIT or len(self.kernels) > KERNEL_LIMIT:
             raise ValueError(f"{self.name}: {len(self.stream)} cycles and {len(self.kernels)} kernels exceed the bench's arrays")
@@ -292,7 +318,7 @@ def workload():
 
 def init_prime():
     case = Case("init_prime", 102)
-    settings = [((0, 0), 64, 6, 0x00800000), ((3, 17), 128, 12, 0x00123457)]
+    settings = [((0, 0), 64, 6, 0x00380000), ((3, 17), 128, 12, 0x00123457)]
     for skews, decimation, m, delta in settings:
         cycles = random_cycles(case.rng, cycles_for(6, skews, decimation), skews=skews)
         _, windows, _ = case.simple(cycles, m, decimation, skews, delta=delta)
@@ -784,7 +810,7 @@ def core_reset():
 def apb_reset():
     case = Case("apb_reset", 404)
     skews = (11, 30)
-    delta = 0x00C00000
+    delta = 0x00300000
     cycles = random_cycles(case.rng, cycles_for(80, skews, 160), skews=skews)
     _, windows, _ = case.simple(cycles, 7, 160, skews, delta=delta, AFTER=3, OFFSET=10, VALUE=0x00100000, VALUE2=10)
 
@@ -801,7 +827,7 @@ def reset_edges():
     case = Case("reset_edges", 109)
     case.simple(random_cycles(case.rng, cycles_for(5, (0, 0), 64)), 9, 64, (0, 0))
     skews = (6, 13)
-    case.simple(random_cycles(case.rng, cycles_for(5, skews, 96), skews=skews), 11, 96, skews, delta=0x00500000)
+    case.simple(random_cycles(case.rng, cycles_for(5, skews, 96), skews=skews), 11, 96, skews, delta=0x00350000)
     return case
 
 
@@ -866,7 +892,7 @@ def config_before_init(case):
     the SKEW write has reached the core, so one outcome is fixed whichever
     of init and SKEW reaches the core first.
     """
-    skews, new_skews, new_delta = (2, 6), (11, 3), 0x00A00000
+    skews, new_skews, new_delta = (2, 6), (11, 3), 0x00200000
     case.simple(random_cycles(case.rng, cycles_for(10, skews, 64), skews=skews), 7, 64, skews,
                 AFTER=2, OFFSET=30, VALUE=new_delta, VALUE2=skew_register(*new_skews), MINIMUM=2)
     cycles = random_cycles(case.rng, cycles_for(6, new_skews, 64), skews=new_skews)
@@ -888,8 +914,8 @@ def config_after_init(case):
     for the earlier delta and one for the later.
     """
     skews = (2, 6)
-    for cycles_before, earlier, later in ((cycles_for(10, skews, 64), 0x00600000, 0x00180000),
-                                          (0, 0x00180000, 0x00900000)):
+    for cycles_before, earlier, later in ((cycles_for(10, skews, 64), 0x00300000, 0x00180000),
+                                          (0, 0x00180000, 0x00380000)):
         fields = dict(LAMBDA=7, DECIM=64, SKEW=skew_register(*skews), DELTA=earlier, VALUE=later)
         if cycles_before:
             case.simple(random_cycles(case.rng, cycles_before, skews=skews), 7, 64, skews, delta=earlier,
@@ -968,6 +994,20 @@ def init_and_clear(case):
 # ----------------------------------------------------------------------------
 # Rounding ties and saturation
 # ----------------------------------------------------------------------------
+def growth_windows(target, m=6):
+    """Windows without signal that take P from the largest delta to target or above."""
+    entry, count = DEFAULT_DELTA, 0
+    while entry < target:
+        entry = min(entry + int(model.rne(entry, m)), (1 << 31) - 1)
+        count += 1
+    return count
+
+
+# P reaches the top of its range after 403 windows without signal, and 2.0
+# after 135
+SATURATING_GROWTH = growth_windows((1 << 31) - 1)
+DOUBLING_GROWTH = growth_windows(2 << 24)
+
 TIE_MINIMUM = {"P": 500, "forget": 100, "u": 30, "g": 25, "e": 10, "w": 60}
 TIE_WEIGHT = {"P": 0.05, "forget": 0.01, "u": 2.0, "g": 4.0, "e": 6.0, "w": 3.0}
 
@@ -1069,7 +1109,7 @@ def rounding():
     rng = case.rng
     ties = dict.fromkeys(TIE_MINIMUM, 0)
 
-    def add(windows, m, delta, skews, exposing=(), spacing=1, **extra):
+    def add(windows, m, delta, skews, exposing=(), spacing=1, growth=0, **extra):
         cycles = []
         for index, window in enumerate(windows):
             cycles += window_cycles(rng, window, skews)
@@ -1077,7 +1117,10 @@ def rounding():
         captured = model.capture(cycles, *skews, 64)
         if [(w[1], w[2]) for w in captured] != [tuple(w) for w in windows]:
             raise AssertionError("tie windows did not survive capture")
-        index, _, engine = case.simple(cycles, m, 64, skews, delta=delta, **extra)
+        if growth:
+            index, _, engine = case.grown(cycles, m, 64, skews, growth, delta=delta, **extra)
+        else:
+            index, _, engine = case.simple(cycles, m, 64, skews, delta=delta, **extra)
         if exposing:
             _, kernels = model.run(captured, delta, m)
             expose(case, captured, delta, m, kernels, *exposing)
@@ -1099,29 +1142,35 @@ def rounding():
     first = ([int(v) for v in rng.choice([-31, -7, 5, 19, 31], 36)], [-128, 127])
     add(tie_windows(rng, first, 8, 0x00155800, 6), 8, 0x00155800, (9, 0))
 
-    # saturation, one class or group of classes at a time: P alone from the
-    # largest delta and no signal, u alone from delta = 2, then the others
-    # once small decisions have made the saturated P indefinite
+    # Saturation, one class or group of classes at a time. The largest delta
+    # keeps every class inside its format, so windows without signal grow P
+    # by forgetting alone first: P saturates after SATURATING_GROWTH of them
+    # at m = 6, and the windows that follow then meet the saturated P as a
+    # delta of all ones would give it. P saturates alone, u alone from P
+    # grown to 2, then the others once small decisions have made the
+    # saturated P indefinite.
     zeros, ones, negative = [0] * 36, [1] * 36, [-32] * 36
     expected = []
-    engine = add([(zeros, [0, 0])] * 4, 6, 0x7FFFFFFF, (0, 0))
+    engine = add([(zeros, [0, 0])] * 4, 6, DEFAULT_DELTA, (0, 0), growth=SATURATING_GROWTH)
     expected.append((engine.flags, 0x01))
-    engine = add([([31] * 18 + [-31] * 18, [0, 0])] * 4, 6, 0x02000000, (0, 0))
+    engine = add([([31] * 18 + [-31] * 18, [0, 0])] * 4, 6, DEFAULT_DELTA, (0, 0), growth=DOUBLING_GROWTH)
     expected.append((engine.flags, 0x02))
-    engine = add([(ones, [0, 0])] * 10 + [(negative, [0, 0])] * 3, 6, 0x7FFFFFFF, (0, 0))
+    engine = add([(ones, [0, 0])] * 10 + [(negative, [0, 0])] * 3, 6, DEFAULT_DELTA, (0, 0), growth=SATURATING_GROWTH)
     expected.append((engine.flags, 0x27))
-    engine = add([(ones, [127, -128])] * 4 + [(negative, [127, -128])] * 2, 6, 0x7FFFFFFF, (0, 0))
+    engine = add([(ones, [127, -128])] * 4 + [(negative, [127, -128])] * 2, 6, DEFAULT_DELTA, (0, 0),
+                 growth=SATURATING_GROWTH)
     expected.append((engine.flags, 0x0B))
-    engine = add([(ones, [127, -128])] * 10 + [(negative, [127, -128])] * 4, 6, 0x7FFFFFFF, (0, 0))
+    engine = add([(ones, [127, -128])] * 10 + [(negative, [127, -128])] * 4, 6, DEFAULT_DELTA, (0, 0),
+                 growth=SATURATING_GROWTH)
     expected.append((engine.flags, 0x3F))
 
     # half the taps up and half down drive the off-diagonal entries to both
     # ends of the range within 90 updates, so P - g u itself saturates
     halves = [([1] * 18 + [-1] * 18, [0, 0])] * 92
-    engine = add(halves, 6, 0x7FFFFFFF, (0, 0), spacing=50)
+    engine = add(halves, 6, DEFAULT_DELTA, (0, 0), spacing=50, growth=SATURATING_GROWTH)
     expected.append((engine.flags, 0x27))
-    probe = UpdateOverflow(0x7FFFFFFF)
-    model.run([(0, x, d) for x, d in halves], 0x7FFFFFFF, 6, probe)
+    probe = UpdateOverflow(DEFAULT_DELTA)
+    model.run(silent_windows(SATURATING_GROWTH) + [(0, x, d) for x, d in halves], DEFAULT_DELTA, 6, probe)
     if probe.overflows == 0:
         raise AssertionError("rounding: P - g u never saturates")
 
@@ -1135,13 +1184,14 @@ def rounding():
         x[tap] = 16
         trained.append((x, [127 * sign, -127 * sign]))
     opposed = [31 * (1 - 2 * (tap % 2)) if tap < 12 else 0 for tap in range(36)]
-    for windows, delta, bit in ((trained * 2 + [(opposed, [-128, 127])], 0x00800000, "e"),
-                                ([(ones, [0, 0])] * 10 + [(negative, [0, 0])] * 2, 0x7FFFFFFF, "alpha")):
-        engine = add(windows, 6, delta, (0, 0))
-        updates = model.Engine(delta)
-        updates.prime(windows[0][0])
-        for index in range(len(windows) - 1):
-            updates.update(*windows[index], windows[index + 1][0], 6)
+    for windows, growth, bit in ((trained * 2 + [(opposed, [-128, 127])], 0, "e"),
+                                 ([(ones, [0, 0])] * 10 + [(negative, [0, 0])] * 2, SATURATING_GROWTH, "alpha")):
+        engine = add(windows, 6, DEFAULT_DELTA, (0, 0), growth=growth)
+        updated = [(x, d) for _, x, d in silent_windows(growth)] + windows
+        updates = model.Engine(DEFAULT_DELTA)
+        updates.prime(updated[0][0])
+        for index in range(len(updated) - 1):
+            updates.update(*updated[index], updated[index + 1][0], 6)
         wanted = 1 << model.FLAG_BITS[bit]
         expected.append((engine.flags, updates.flags | wanted))
         if updates.flags & wanted:

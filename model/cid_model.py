@@ -11,6 +11,10 @@ READERS = 2
 BEATS = 18
 FLAG_BITS = {"P": 0, "u": 1, "g": 2, "e": 3, "w": 4, "alpha": 5}
 
+# The DELTA register refuses a larger delta, which lets u leave Q1.17 with
+# full-scale decisions.
+DELTA_MAX = 0x00400000
+
 
 # ----------------------------------------------------------------------------
 # Narrowing
@@ -72,8 +76,8 @@ class Engine:
     """P, both weight vectors, u and the sticky flags, from one init on."""
 
     def __init__(self, delta):
-        if not 0 < delta < 1 << 31:
-            raise ValueError("delta must be positive in Q8.24")
+        if not 0 < delta <= DELTA_MAX:
+            raise ValueError(f"delta {delta:#x} outside the register's range, 1 to {DELTA_MAX:#010x} in Q8.24")
         self.P = np.diag(np.full(TAPS, delta, dtype=np.int64))
         self.W = np.zeros((READERS, TAPS), dtype=np.int64)
         self.U = None

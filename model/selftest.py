@@ -76,24 +76,25 @@ for alpha in list(rng.integers(1 << 21, 37 << 22, 4000)) + [(1 << p) - 1 for p i
 # ----------------------------------------------------------------------------
 # One update worked by hand
 # ----------------------------------------------------------------------------
-# delta = 1.0, x = 0.5 on tap 0, d_0 = 0.5, m = 6:
-# u = 0.5 (65536), alpha = 1 - 2^-6 + 0.25 (5177344), R_m = 6795834 at p = 22,
-# g = 65536 R_m / 2^23 = 53092.45 (53092), e_0 = 0.5 (16384),
-# w = 53092 x 16384 / 2^16 = 13273, P' = 2^24 - 53092 x 64 = 13379328,
-# P = P' + P'/64 = 13588380, and an idle diagonal entry grows to 17039360.
-engine = model.Engine(1 << 24)
+# delta = 0.25, x = 0.5 on tap 0, d_0 = 0.5, m = 6:
+# u = 0.125 (16384), alpha = 1 - 2^-6 + 0.0625 (4390912), R_m = 8012999 at p = 22,
+# g = 16384 R_m / 2^23 = 15650.39 (15650), e_0 = 0.5 (16384),
+# w = 15650 x 16384 / 2^16 = 3912.5, a tie (3912), P' = 2^22 - 15650 x 16 = 3943904,
+# P = P' + P'/64 = 3943904 + 61623.5, a tie (4005528), and an idle diagonal
+# entry grows to 4259840.
+engine = model.Engine(1 << 22)
 x = [16] + [0] * 35
 engine.prime(x)
-check("prime u", engine.U[0], 65536)
+check("prime u", engine.U[0], 16384)
 weights = engine.update(x, [64, 0], x, 6)
-check("alpha", engine.alpha, 5177344)
-check("mantissa", (engine.mantissa, engine.position), (6795834, 22))
-check("gain", engine.G[0], 53092)
+check("alpha", engine.alpha, 4390912)
+check("mantissa", (engine.mantissa, engine.position), (8012999, 22))
+check("gain", engine.G[0], 15650)
 check("error", engine.E, [16384, 0])
-check("weight", weights[0, 0], 13273)
+check("weight", weights[0, 0], 3912)
 check("other weights", np.count_nonzero(weights), 1)
-check("P diagonal", engine.P[0, 0], 13588380)
-check("idle diagonal", engine.P[1, 1], 17039360)
+check("P diagonal", engine.P[0, 0], 4005528)
+check("idle diagonal", engine.P[1, 1], 4259840)
 
 # prime pass reads P0 without forgetting
 engine = model.Engine(0x00400000)
@@ -196,6 +197,9 @@ def rejected(action):
 
 check("m 13 rejected", rejected(lambda: model.Engine(1 << 22).update([0] * 36, [0, 0], [0] * 36, 13)), True)
 check("delta 0 rejected", rejected(lambda: model.Engine(0)), True)
+check("delta above 0.25 rejected", rejected(lambda: model.Engine(model.DELTA_MAX + 1)), True)
+check("delta 1.0 rejected", rejected(lambda: model.Engine(1 << 24)), True)
+check("delta 0.25 accepted", rejected(lambda: model.Engine(model.DELTA_MAX)), False)
 check("decimation 62 rejected", rejected(lambda: model.capture(cycles, 0, 0, 62)), True)
 check("changed decimation 66 rejected", rejected(lambda: model.capture(cycles, 0, 0, 64, decimations=[(5, 66)])), True)
 check("reversed hold rejected", rejected(lambda: model.capture(cycles, 0, 0, 64, holds=[(9, 8)])), True)

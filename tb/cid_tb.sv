@@ -56,7 +56,7 @@ module cid_tb;
   localparam int PLAN_WORDS    = 4096;
   localparam int STREAM_CYCLES = 65536;
   localparam int KERNEL_LINES  = 18432;
-  localparam int GOT_LIMIT     = 1024;
+  localparam int GOT_LIMIT     = 4096;
   localparam int BEATS         = 18;
 
   localparam int READY_HIGH   = 0;
@@ -226,12 +226,17 @@ module cid_tb;
   int play_index = -1;
   bit play_active = 1'b0;
   bit junk_valid = 1'b0;
+  bit zero_valid = 1'b0;
 
   always @(negedge clk_core) begin
     if (play_active && play_index + 1 < play_count) begin
       play_index <= play_index + 1;
       smp_valid  <= stream[play_first + play_index + 1][136];
       smp_data   <= stream[play_first + play_index + 1][135:0];
+    end else if (zero_valid) begin
+      play_active <= 1'b0;
+      smp_valid   <= 1'b1;
+      smp_data    <= '0;
     end else begin
       play_active <= 1'b0;
       smp_valid   <= junk_valid;
@@ -764,6 +769,59 @@ module cid_tb;
     check_counters(field(experiment, F_UPDATES), field(experiment, F_WINDOWS), windows_before, 0,
                    field(experiment, F_FLAGS), what);
     expect_sequence(from, field(experiment, F_SEQ), what);
+  endtask
+
+  // Windows of zero decisions and targets, each one fill of valid cycles
+  // ended by a break. The engine is kept within 16 windows of the stream,
+  // and the last update of the growth waits for the experiment's first
+  // window, whose x it needs.
+  task automatic grow(input int experiment, input int count, input string what);
+    int skew = field(experiment, F_SKEW);
+    int longest = (skew[5:0] > skew[13:8]) ? int'(skew[5:0]) : int'(skew[13:8]);
+    int fill = (12 + longest + 3) / 4;
+    int base = starts;
+    int waited;
+    for (int window = 0; window < count; window++) begin
+      waited = 0;
+      while (starts - base + 16 < window) begin
+        cycles(1);
+        if (++waited > 4 * bound_cycles()) fatal($sformatf("%s: no update started for growth window %0d", what, window));
+      end
+      @(posedge clk_core);
+      zero_valid = 1'b1;
+      repeat (fill) @(posedge clk_core);
+      zero_valid = 1'b0;
+      @(posedge clk_core);
+    end
+    waited = 0;
+    while (starts - base + 1 < count) begin
+      cycles(1);
+      if (++waited > 40 * bound_cycles()) fatal($sformatf("%s: %0d of %0d growth updates started", what, starts - base, count - 1));
+    end
+  endtask
+
+  // init, growth windows, then the experiment's stream; the growth leaves
+  // the weights at zero
+  task automatic grown(input int experiment, input string what);
+    logic [31:0] windows_before;
+    int from;
+    int growth = field(experiment, F_VALUE);
+    configure(experiment);
+    expect_configured(experiment);
+    init_engine(what);
+    read_reg(A_WINDOWS, windows_before);
+    from = got_count;
+    grow(experiment, growth, what);
+    play(experiment);
+    drain(from + field(experiment, F_UPDATES), 40000, what);
+    check_counters(field(experiment, F_UPDATES), field(experiment, F_WINDOWS), windows_before, 0,
+                   field(experiment, F_FLAGS), what);
+    for (int index = from; index < from + growth && index < got_count; index++)
+      if (got[index] !== '0) begin
+        error($sformatf("%s: kernel %0d of %0d growth windows is not zero", what, index - from + 1, growth));
+        break;
+      end
+    if (got_count >= from + growth) expect_sequence(from + growth, field(experiment, F_SEQ), what);
   endtask
 
   // exactly one candidate sequence equals everything received since from
@@ -1703,7 +1761,9 @@ module cid_tb;
     rejected(A_DELTA, 32'h8000_0000, 4'hF, "negative delta");
     rejected(A_DELTA, 32'hFFFF_FFFF, 4'hF, "negative delta");
     set_delta(32'h0000_0001);
-    set_delta(32'h7FFF_FFFF);
+    rejected(A_DELTA, 32'h7FFF_FFFF, 4'hF, "delta above 0.25");
+    rejected(A_DELTA, 32'h0040_0001, 4'hF, "delta above 0.25");
+    set_delta(32'h0040_0000);
     set_skew(32'hFFFF_FFFF);
     shadow_skew = 32'h0000_3F3F;
     expect_reg(A_SKEW, 32'h0000_3F3F, "reserved SKEW bits");
@@ -1735,15 +1795,17 @@ module cid_tb;
     read_reg(A_HOLD + 12'h2, value, 1'b1);
 
     // byte strobes, each merged word checked as a whole
-    set_delta(32'h0040_0000);
+    set_delta(32'h0030_0000);
     write_reg(A_DELTA, 32'h1234_5678, 4'b0001);
-    shadow_delta = 32'h0040_0078;
+    shadow_delta = 32'h0030_0078;
     expect_reg(A_DELTA, shadow_delta, "DELTA byte 0");
     write_reg(A_DELTA, 32'hAABB_CCDD, 4'b0010);
-    shadow_delta = 32'h0040_CC78;
+    shadow_delta = 32'h0030_CC78;
     expect_reg(A_DELTA, shadow_delta, "DELTA byte 1");
     rejected(A_DELTA, 32'h8000_0000, 4'b1000, "strobed byte makes delta negative");
+    rejected(A_DELTA, 32'h0040_0000, 4'b0100, "strobed byte takes delta above 0.25");
     set_delta(32'h0040_0000);
+    rejected(A_DELTA, 32'h0000_0001, 4'b0001, "strobed byte takes delta one LSB above 0.25");
     rejected(A_DELTA, 32'h0000_0000, 4'b0100, "strobed byte makes delta zero");
     write_reg(A_DELTA, 32'hFFFF_FFFF, 4'b0000);
     expect_reg(A_DELTA, shadow_delta, "no strobes");
@@ -1797,7 +1859,9 @@ module cid_tb;
   // --------------------------------------------------------------------------
   task automatic run_rounding();
     for (int experiment = 0; experiment < plan[0]; experiment++)
-      simple(experiment, $sformatf("rounding experiment %0d", experiment));
+      if (field(experiment, F_VALUE) > 0) grown(experiment, $sformatf("rounding experiment %0d after %0d growth windows",
+                                                                   experiment, field(experiment, F_VALUE)));
+      else simple(experiment, $sformatf("rounding experiment %0d", experiment));
   endtask
 
   // --------------------------------------------------------------------------
@@ -2057,6 +2121,9 @@ module cid_tb;
       drops_preset_on = 1'b1;
       if (test != "overflow") fatal({"a DROPS preset needs the overflow run, not ", test});
     end
+
+    // the growth windows of the rounding run take about 2,200 updates
+    if (test == "rounding") watchdog_ns = 1000000.0;
 
     // PEAK is watched in the runs without a clear or a reset
     peak_watch = !(test inside {"core_reset", "apb_reset", "reset_edges", "apb_errors"});
