@@ -34,14 +34,18 @@ def skew_register(skew0, skew1):
 # ----------------------------------------------------------------------------
 # Sample streams
 # ----------------------------------------------------------------------------
-def random_cycles(rng, count, gaps=(), skews=(0, 0), kernel=None, noise=0.04):
+def random_cycles(rng, count, gaps=(), skews=(0, 0), kernel=None, noise=0.04, levels=None):
     """A stream of count cycles with smp_valid low in the cycles of gaps.
 
     Each reader's sample is its kernel applied to the decisions that its
     skew aligns with it, plus noise, so the weights settle on real values.
+    Decisions are uniform over their range, or drawn from levels.
     """
     samples = 4 * count + 80
-    decisions = rng.integers(-32, 32, (3, samples))
+    if levels is None:
+        decisions = rng.integers(-32, 32, (3, samples))
+    else:
+        decisions = rng.choice(levels, (3, samples))
     if kernel is None:
         kernel = rng.normal(0.0, 0.08, (2, 36))
     targets = np.zeros((2, samples), dtype=np.int64)
@@ -184,6 +188,46 @@ class UpdateOverflow(model.Engine):
         result = super()._narrow_p(value)
         self.overflows += int(np.count_nonzero((result >= 1 << 31) | (result < -(1 << 31))))
         return result
+
+
+class UnboundedDelta(model.Engine):
+    """A DELTA register that takes any positive value."""
+
+    def __init__(self, delta):
+        super().__init__(model.DELTA_MAX)
+        self.P = np.diag(np.full(model.TAPS, delta, dtype=np.int64))
+
+
+class LargestU(model.Engine):
+    """Records the largest |u| before its saturation, in LSBs of Q1.17."""
+
+    largest = 0
+
+    def _u(self, x):
+        product = model.rne(self.P @ np.asarray(x, dtype=np.int64), 12)
+        self.largest = max(self.largest, int(np.max(np.abs(product))))
+        return super()._u(x)
+
+
+def least_squares(windows, m, delta):
+    """Exponentially weighted least squares over the windows that the updates use.
+
+    Update n uses windows 1 to n, so the last window, which only gives the
+    next x, is left out. delta I is the regularizer, forgotten with the
+    rest. Weights are real, reader by reader.
+    """
+    forget = 1.0 - 2.0 ** -m
+    used = windows[:-1]
+    count = len(used)
+    matrix = forget ** count * 2.0 ** 24 / delta * np.eye(model.TAPS)
+    right = np.zeros((model.READERS, model.TAPS))
+    for index, (_, x, d) in enumerate(used):
+        weight = forget ** (count - 1 - index)
+        decisions = np.asarray(x, dtype=np.float64) / 32.0
+        targets = np.asarray(d, dtype=np.float64) / 128.0
+        matrix += weight * np.outer(decisions, decisions)
+        right += weight * np.outer(targets, decisions)
+    return np.linalg.solve(matrix, right.T).T
 
 
 def capture_stopped(cycles, skews, decimation, hold):
@@ -339,7 +383,63 @@ def init_prime():
         raise AssertionError("init_prime: a window after the hold repeats one of the held stream")
     case.notes.append(f"experiment {len(case.experiments) - 2} is played while HOLD is 1 after init, "
                       f"experiment {len(case.experiments) - 1} after its release")
+
+    full_scale(case)
     return case
+
+
+# A read channel's confident decisions are -1 or 31/32. The readers see a
+# fixed response of 12 taps a track, with main taps up to 0.5, plus half an
+# LSB of noise. Reader 1 sits nearer the second adjacent track.
+FULL_SCALE_LEVELS = (-32, 31)
+FULL_SCALE_RESPONSE = np.array([
+    [0.0, 0.03, 0.10, 0.50, 0.12, 0.04, 0.01, 0.0, 0.0, 0.0, 0.0, 0.0]
+    + [0.0, 0.01, 0.03, 0.05, 0.02, 0.01, 0.0, 0.0, 0.0, 0.0, 0.0, 0.0]
+    + [0.0, 0.0, 0.01, 0.02, 0.01, 0.0, 0.0, 0.0, 0.0, 0.0, 0.0, 0.0],
+    [0.0, 0.02, 0.08, 0.45, 0.15, 0.05, 0.02, 0.01, 0.0, 0.0, 0.0, 0.0]
+    + [0.0, 0.0, 0.01, 0.02, 0.01, 0.0, 0.0, 0.0, 0.0, 0.0, 0.0, 0.0]
+    + [0.0, 0.01, 0.03, 0.05, 0.02, 0.01, 0.0, 0.0, 0.0, 0.0, 0.0, 0.0]])
+FULL_SCALE_WINDOWS = 160
+FULL_SCALE_DECIMATION = 552
+
+# The bench holds the final kernel to the least-squares fit within this many
+# LSBs of Q4.16 (2^-11) in every weight.
+LEAST_SQUARES_BOUND = 32
+
+
+def full_scale(case):
+    """Full-scale decisions at the largest delta, at m = 6 and m = 12.
+
+    Every kernel must be free of saturation, and the last one close to
+    exponentially weighted least squares over the same windows. The same
+    windows at delta 0.75, which the register took before its bound, must
+    drive u out of Q1.17, or they would not show that the bound matters.
+    """
+    skews = (0, 0)
+    for m in (6, 12):
+        cycles = random_cycles(case.rng, cycles_for(FULL_SCALE_WINDOWS, skews, FULL_SCALE_DECIMATION), skews=skews,
+                               kernel=FULL_SCALE_RESPONSE, noise=0.5 / 128, levels=FULL_SCALE_LEVELS)
+        windows = model.capture(cycles, *skews, FULL_SCALE_DECIMATION)
+        tracker = LargestU(model.DELTA_MAX)
+        engine, kernels = model.run(windows, model.DELTA_MAX, m, tracker)
+        if engine.flags:
+            raise AssertionError(f"init_prime: full-scale decisions at m = {m} set the flags {engine.flags:#04x}")
+        fit = least_squares(windows, m, model.DELTA_MAX)
+        distance = float(np.max(np.abs(kernels[-1] / 2.0 ** 16 - fit)))
+        if distance * 2 ** 16 > LEAST_SQUARES_BOUND:
+            raise AssertionError(f"init_prime: the final kernel at m = {m} lies {distance:.6f} from least squares")
+        wide, _ = model.run(windows, 0x00C00000, m, UnboundedDelta(0x00C00000))
+        if not wide.flags & 1 << model.FLAG_BITS["u"]:
+            raise AssertionError(f"init_prime: full-scale decisions at delta 0.75 and m = {m} leave u in range")
+        case.exposed.add(f"a delta of 0.75 at m = {m}")
+
+        index, _, _ = case.simple(cycles, m, FULL_SCALE_DECIMATION, skews, delta=model.DELTA_MAX,
+                                  VALUE=len(case.sequences) + 1, VALUE2=LEAST_SQUARES_BOUND)
+        case.sequence([np.round(fit * 2 ** 16).astype(np.int64)], updates=0)
+        case.notes.append(f"experiment {index}: full-scale decisions at delta {model.DELTA_MAX:#010x} and m = {m}, "
+                          f"{len(windows)} windows; the largest |u| is {tracker.largest / 2 ** 17:.4f}, and the "
+                          f"final kernel lies {distance:.6f} ({distance * 2 ** 16:.1f} LSB) from least squares "
+                          f"(sequence {len(case.sequences) - 1}), bound {LEAST_SQUARES_BOUND} LSB")
 
 
 def lambda_change():

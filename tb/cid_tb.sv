@@ -946,6 +946,48 @@ module cid_tb;
     cycles(300);
     if (starts != seq_count(field(0, F_SEQ)) + seq_count(field(1, F_SEQ))) error("a kernel appeared after an init without windows");
     hold_across_init(2);
+    delta_bound();
+    full_scale(4);
+    full_scale(5);
+  endtask
+
+  // DELTA takes values up to 0.25, the largest that keeps u inside Q1.17,
+  // and refuses every larger one
+  task automatic delta_bound();
+    set_delta(32'h003F_FFFF);
+    expect_reg(A_DELTA, 32'h003F_FFFF, "DELTA just below its bound");
+    set_delta(32'h0040_0000);
+    expect_reg(A_DELTA, 32'h0040_0000, "DELTA at its bound");
+    rejected(A_DELTA, 32'h0040_0001, 4'hF, "DELTA one LSB above its bound");
+    rejected(A_DELTA, 32'h00C0_0000, 4'hF, "DELTA of 0.75");
+    rejected(A_DELTA, 32'h0100_0000, 4'hF, "DELTA of 1.0");
+  endtask
+
+  // Full-scale decisions at the largest delta: kernels against the model,
+  // no sticky flag, and the final kernel within the plan's bound of least
+  // squares over the same windows (sequence VALUE, bound VALUE2 in LSBs)
+  task automatic full_scale(input int experiment);
+    int distance = 0;
+    int farthest = 0;
+    int fit_first = BEATS * seq_first(field(experiment, F_VALUE));
+    string what = $sformatf("full-scale decisions at delta %08h and m = %0d", field(experiment, F_DELTA), field(experiment, F_LAMBDA));
+    simple(experiment, what);
+    if (status[13:8] !== 6'b0) error($sformatf("%s: STATUS sticky flags %06b, none may be set", what, status[13:8]));
+    if (got_count == 0 || got_count > GOT_LIMIT) fatal($sformatf("%s: no final kernel held", what));
+    for (int weight = 0; weight < 72; weight++) begin
+      int seen = int'($signed(got[got_count - 1][20 * weight +: 20]));
+      int fit = int'($signed(kmem[fit_first + weight / 4][20 * (weight % 4) +: 20]));
+      int gap = (seen > fit) ? seen - fit : fit - seen;
+      if (gap > distance) begin
+        distance = gap;
+        farthest = weight;
+      end
+    end
+    note($sformatf("%s: the final kernel lies %0d LSB from least squares, at reader %0d tap %0d", what, distance,
+                   farthest / 36, farthest % 36));
+    if (distance > field(experiment, F_VALUE2))
+      error($sformatf("%s: the final kernel lies %0d LSB from least squares at reader %0d tap %0d, bound %0d", what, distance,
+                      farthest / 36, farthest % 36, field(experiment, F_VALUE2)));
   endtask
 
   // HOLD set with the queue empty, then init, samples while held, and the
