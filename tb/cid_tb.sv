@@ -129,6 +129,7 @@ module cid_tb;
   int    peak_misses = 0;
   int    lanes = 0;
   real   period_ns = 0.7407;
+  real   pclk_ns = 4.0;
   real   watchdog_ns = 200000.0;
 
   function automatic int field(int experiment, int index);
@@ -195,7 +196,7 @@ module cid_tb;
 
   initial begin
     #1.37;
-    forever #2.0 pclk = ~pclk;
+    forever #(pclk_ns / 2.0) pclk = ~pclk;
   end
 
   initial begin
@@ -1427,6 +1428,77 @@ module cid_tb;
     if (value != 0) error($sformatf("clear after overflow: WINDOWS %0d", value));
     read_reg(A_DROPS, value);
     if (value != 0) error($sformatf("clear after overflow: DROPS %0d", value));
+
+    clears_with_full_queue();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // CLEAR with the queue full
+  // --------------------------------------------------------------------------
+  // The status copy and a command both cross between the clocks by
+  // handshakes, so the clk_core cycle in which a copy is taken against the
+  // one in which a clear acts depends on the ratio of the periods. At the
+  // design's ratio no copy is taken in the cycle after a clear. The clears
+  // therefore run at two other legal pairs of periods, at each of which
+  // some copies are. A clear restarts PEAK from the level at that time, so
+  // every copy read after it must hold PEAK at its own LEVEL less one or
+  // above.
+  localparam int  CLEAR_PAIRS = 2;
+  localparam real CLEAR_CORE_NS [CLEAR_PAIRS] = '{0.742, 0.894};
+  localparam real CLEAR_PCLK_NS [CLEAR_PAIRS] = '{5.0, 6.742};
+  localparam int  CLEARS      = 150;
+  localparam int  CLEAR_READS = 13;
+
+  task automatic clears_with_full_queue();
+    logic [31:0] value;
+    int reads, broken, broken_clears, level, peak, fullest, first_broken;
+    string what = "CLEAR with the queue full";
+    if (shadow_decim != 32'd64) set_decim(32'd64);
+    init_engine(what);
+    junk_valid = 1'b1;
+    value = 0;
+    for (int polls = 0; polls < 400 && value == 0; polls++) read_reg(A_DROPS, value);
+    if (value == 0) fatal($sformatf("%s: no window dropped at decimation %0d", what, shadow_decim));
+
+    for (int pair = 0; pair < CLEAR_PAIRS; pair++) begin
+      // new periods between transfers
+      period_ns = CLEAR_CORE_NS[pair];
+      pclk_ns = CLEAR_PCLK_NS[pair];
+      repeat (4) @(posedge pclk);
+      reads = 0;
+      broken = 0;
+      broken_clears = 0;
+      for (int clear = 0; clear < CLEARS; clear++) begin
+        write_reg(A_CTRL, 32'h2);
+        fullest = 0;
+        first_broken = broken;
+        for (int index = 0; index < CLEAR_READS; index++) begin
+          read_status();
+          level = int'(status[22:16]);
+          peak = int'(status[30:24]);
+          if (level > fullest) fullest = level;
+          reads++;
+          if (peak + 1 < level) begin
+            if (broken == 0)
+              error($sformatf("%s: STATUS %08h after clear %0d at %0.3f ns and %0.3f ns shows PEAK %0d beside LEVEL %0d",
+                              what, status, clear + 1, period_ns, pclk_ns, peak, level));
+            broken++;
+          end
+        end
+        if (broken > first_broken) broken_clears++;
+        if (fullest < 63) error($sformatf("%s: the highest LEVEL read after clear %0d was %0d, the queue was not full", what, clear + 1, fullest));
+        wait_status(S_CMD_PEND, 1'b0, 400, what);
+
+        // a pause of up to six pclk cycles moves the next clear against the
+        // status handshake
+        repeat (int'(next_noise() % 7)) @(negedge pclk);
+      end
+      note($sformatf("%s: %0d clears at %0.3f ns and %0.3f ns, %0d STATUS reads, %0d with PEAK below LEVEL - 1 after %0d clears",
+                     what, CLEARS, period_ns, pclk_ns, reads, broken, broken_clears));
+      if (broken > 1) error($sformatf("%s: %0d of %0d STATUS reads at %0.3f ns and %0.3f ns showed PEAK below LEVEL - 1", what,
+                                      broken, reads, period_ns, pclk_ns));
+    end
+    junk_valid = 1'b0;
   endtask
 
   // --------------------------------------------------------------------------
