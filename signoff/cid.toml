@@ -92,6 +92,14 @@ patch = "tests/faults/peak_clear.patch"
 fails = "bench"
 
 [[fault]]
+patch = "tests/faults/peak_clear_zero.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/delta_unbounded.patch"
+fails = "bench"
+
+[[fault]]
 name    = "drops_never_held"
 patch   = "tests/faults/drops_never_held.patch"
 command = "make check-drops-preset"

@@ -73,3 +73,15 @@ reason = "status snapshot held stable from the request's rise to the acknowledge
 what   = "unread_input"
 names  = ["apb_pprot"]
 reason = "the APB protection attributes are not used; the interface specification leaves every access unprotected"
+
+
+# ----------------------------------------------------------------------------
+# Faults of the DELTA bound and of PEAK after CLEAR
+# ----------------------------------------------------------------------------
+[[fault]]
+patch = "tests/faults/peak_clear_zero.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/delta_unbounded.patch"
+fails = "bench"
