@@ -56,7 +56,7 @@ module cid_tb;
   localparam int PLAN_WORDS    = 4096;
   localparam int STREAM_CYCLES = 65536;
   localparam int KERNEL_LINES  = 18432;
-  localparam int GOT_LIMIT     = 1024;
+  localparam int GOT_LIMIT     = 4096;
   localparam int BEATS         = 18;
 
   localparam int READY_HIGH   = 0;
@@ -129,6 +129,7 @@ module cid_tb;
   int    peak_misses = 0;
   int    lanes = 0;
   real   period_ns = 0.7407;
+  real   pclk_ns = 4.0;
   real   watchdog_ns = 200000.0;
 
   function automatic int field(int experiment, int index);
@@ -195,7 +196,7 @@ module cid_tb;
 
   initial begin
     #1.37;
-    forever #2.0 pclk = ~pclk;
+    forever #(pclk_ns / 2.0) pclk = ~pclk;
   end
 
   initial begin
@@ -226,12 +227,17 @@ module cid_tb;
   int play_index = -1;
   bit play_active = 1'b0;
   bit junk_valid = 1'b0;
+  bit zero_valid = 1'b0;
 
   always @(negedge clk_core) begin
     if (play_active && play_index + 1 < play_count) begin
       play_index <= play_index + 1;
       smp_valid  <= stream[play_first + play_index + 1][136];
       smp_data   <= stream[play_first + play_index + 1][135:0];
+    end else if (zero_valid) begin
+      play_active <= 1'b0;
+      smp_valid   <= 1'b1;
+      smp_data    <= '0;
     end else begin
       play_active <= 1'b0;
       smp_valid   <= junk_valid;
@@ -766,6 +772,59 @@ module cid_tb;
     expect_sequence(from, field(experiment, F_SEQ), what);
   endtask
 
+  // Windows of zero decisions and targets, each one fill of valid cycles
+  // ended by a break. The engine is kept within 16 windows of the stream,
+  // and the last update of the growth waits for the experiment's first
+  // window, whose x it needs.
+  task automatic grow(input int experiment, input int count, input string what);
+    int skew = field(experiment, F_SKEW);
+    int longest = (skew[5:0] > skew[13:8]) ? int'(skew[5:0]) : int'(skew[13:8]);
+    int fill = (12 + longest + 3) / 4;
+    int base = starts;
+    int waited;
+    for (int window = 0; window < count; window++) begin
+      waited = 0;
+      while (starts - base + 16 < window) begin
+        cycles(1);
+        if (++waited > 4 * bound_cycles()) fatal($sformatf("%s: no update started for growth window %0d", what, window));
+      end
+      @(posedge clk_core);
+      zero_valid = 1'b1;
+      repeat (fill) @(posedge clk_core);
+      zero_valid = 1'b0;
+      @(posedge clk_core);
+    end
+    waited = 0;
+    while (starts - base + 1 < count) begin
+      cycles(1);
+      if (++waited > 40 * bound_cycles()) fatal($sformatf("%s: %0d of %0d growth updates started", what, starts - base, count - 1));
+    end
+  endtask
+
+  // init, growth windows, then the experiment's stream; the growth leaves
+  // the weights at zero
+  task automatic grown(input int experiment, input string what);
+    logic [31:0] windows_before;
+    int from;
+    int growth = field(experiment, F_VALUE);
+    configure(experiment);
+    expect_configured(experiment);
+    init_engine(what);
+    read_reg(A_WINDOWS, windows_before);
+    from = got_count;
+    grow(experiment, growth, what);
+    play(experiment);
+    drain(from + field(experiment, F_UPDATES), 40000, what);
+    check_counters(field(experiment, F_UPDATES), field(experiment, F_WINDOWS), windows_before, 0,
+                   field(experiment, F_FLAGS), what);
+    for (int index = from; index < from + growth && index < got_count; index++)
+      if (got[index] !== '0) begin
+        error($sformatf("%s: kernel %0d of %0d growth windows is not zero", what, index - from + 1, growth));
+        break;
+      end
+    if (got_count >= from + growth) expect_sequence(from + growth, field(experiment, F_SEQ), what);
+  endtask
+
   // exactly one candidate sequence equals everything received since from
   task automatic expect_one_candidate(input int from, input int experiment, output int chosen, input string what);
     int hits = 0;
@@ -888,6 +947,48 @@ module cid_tb;
     cycles(300);
     if (starts != seq_count(field(0, F_SEQ)) + seq_count(field(1, F_SEQ))) error("a kernel appeared after an init without windows");
     hold_across_init(2);
+    delta_bound();
+    full_scale(4);
+    full_scale(5);
+  endtask
+
+  // DELTA takes values up to 0.25, the largest that keeps u inside Q1.17,
+  // and refuses every larger one
+  task automatic delta_bound();
+    set_delta(32'h003F_FFFF);
+    expect_reg(A_DELTA, 32'h003F_FFFF, "DELTA just below its bound");
+    set_delta(32'h0040_0000);
+    expect_reg(A_DELTA, 32'h0040_0000, "DELTA at its bound");
+    rejected(A_DELTA, 32'h0040_0001, 4'hF, "DELTA one LSB above its bound");
+    rejected(A_DELTA, 32'h00C0_0000, 4'hF, "DELTA of 0.75");
+    rejected(A_DELTA, 32'h0100_0000, 4'hF, "DELTA of 1.0");
+  endtask
+
+  // Full-scale decisions at the largest delta: kernels against the model,
+  // no sticky flag, and the final kernel within the plan's bound of least
+  // squares over the same windows (sequence VALUE, bound VALUE2 in LSBs)
+  task automatic full_scale(input int experiment);
+    int distance = 0;
+    int farthest = 0;
+    int fit_first = BEATS * seq_first(field(experiment, F_VALUE));
+    string what = $sformatf("full-scale decisions at delta %08h and m = %0d", field(experiment, F_DELTA), field(experiment, F_LAMBDA));
+    simple(experiment, what);
+    if (status[13:8] !== 6'b0) error($sformatf("%s: STATUS sticky flags %06b, none may be set", what, status[13:8]));
+    if (got_count == 0 || got_count > GOT_LIMIT) fatal($sformatf("%s: no final kernel held", what));
+    for (int weight = 0; weight < 72; weight++) begin
+      int seen = int'($signed(got[got_count - 1][20 * weight +: 20]));
+      int fit = int'($signed(kmem[fit_first + weight / 4][20 * (weight % 4) +: 20]));
+      int gap = (seen > fit) ? seen - fit : fit - seen;
+      if (gap > distance) begin
+        distance = gap;
+        farthest = weight;
+      end
+    end
+    note($sformatf("%s: the final kernel lies %0d LSB from least squares, at reader %0d tap %0d", what, distance,
+                   farthest / 36, farthest % 36));
+    if (distance > field(experiment, F_VALUE2))
+      error($sformatf("%s: the final kernel lies %0d LSB from least squares at reader %0d tap %0d, bound %0d", what, distance,
+                      farthest / 36, farthest % 36, field(experiment, F_VALUE2)));
   endtask
 
   // HOLD set with the queue empty, then init, samples while held, and the
@@ -1327,6 +1428,77 @@ module cid_tb;
     if (value != 0) error($sformatf("clear after overflow: WINDOWS %0d", value));
     read_reg(A_DROPS, value);
     if (value != 0) error($sformatf("clear after overflow: DROPS %0d", value));
+
+    clears_with_full_queue();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // CLEAR with the queue full
+  // --------------------------------------------------------------------------
+  // The status copy and a command both cross between the clocks by
+  // handshakes, so the clk_core cycle in which a copy is taken against the
+  // one in which a clear acts depends on the ratio of the periods. At the
+  // design's ratio no copy is taken in the cycle after a clear. The clears
+  // therefore run at two other legal pairs of periods, at each of which
+  // some copies are. A clear restarts PEAK from the level at that time, so
+  // every copy read after it must hold PEAK at its own LEVEL less one or
+  // above.
+  localparam int  CLEAR_PAIRS = 2;
+  localparam real CLEAR_CORE_NS [CLEAR_PAIRS] = '{0.742, 0.894};
+  localparam real CLEAR_PCLK_NS [CLEAR_PAIRS] = '{5.0, 6.742};
+  localparam int  CLEARS      = 150;
+  localparam int  CLEAR_READS = 13;
+
+  task automatic clears_with_full_queue();
+    logic [31:0] value;
+    int reads, broken, broken_clears, level, peak, fullest, first_broken;
+    string what = "CLEAR with the queue full";
+    if (shadow_decim != 32'd64) set_decim(32'd64);
+    init_engine(what);
+    junk_valid = 1'b1;
+    value = 0;
+    for (int polls = 0; polls < 400 && value == 0; polls++) read_reg(A_DROPS, value);
+    if (value == 0) fatal($sformatf("%s: no window dropped at decimation %0d", what, shadow_decim));
+
+    for (int pair = 0; pair < CLEAR_PAIRS; pair++) begin
+      // new periods between transfers
+      period_ns = CLEAR_CORE_NS[pair];
+      pclk_ns = CLEAR_PCLK_NS[pair];
+      repeat (4) @(posedge pclk);
+      reads = 0;
+      broken = 0;
+      broken_clears = 0;
+      for (int clear = 0; clear < CLEARS; clear++) begin
+        write_reg(A_CTRL, 32'h2);
+        fullest = 0;
+        first_broken = broken;
+        for (int index = 0; index < CLEAR_READS; index++) begin
+          read_status();
+          level = int'(status[22:16]);
+          peak = int'(status[30:24]);
+          if (level > fullest) fullest = level;
+          reads++;
+          if (peak + 1 < level) begin
+            if (broken == 0)
+              error($sformatf("%s: STATUS %08h after clear %0d at %0.3f ns and %0.3f ns shows PEAK %0d beside LEVEL %0d",
+                              what, status, clear + 1, period_ns, pclk_ns, peak, level));
+            broken++;
+          end
+        end
+        if (broken > first_broken) broken_clears++;
+        if (fullest < 63) error($sformatf("%s: the highest LEVEL read after clear %0d was %0d, the queue was not full", what, clear + 1, fullest));
+        wait_status(S_CMD_PEND, 1'b0, 400, what);
+
+        // a pause of up to six pclk cycles moves the next clear against the
+        // status handshake
+        repeat (int'(next_noise() % 7)) @(negedge pclk);
+      end
+      note($sformatf("%s: %0d clears at %0.3f ns and %0.3f ns, %0d STATUS reads, %0d with PEAK below LEVEL - 1 after %0d clears",
+                     what, CLEARS, period_ns, pclk_ns, reads, broken, broken_clears));
+      if (broken > 1) error($sformatf("%s: %0d of %0d STATUS reads at %0.3f ns and %0.3f ns showed PEAK below LEVEL - 1", what,
+                                      broken, reads, period_ns, pclk_ns));
+    end
+    junk_valid = 1'b0;
   endtask
 
   // --------------------------------------------------------------------------
@@ -1703,7 +1875,9 @@ module cid_tb;
     rejected(A_DELTA, 32'h8000_0000, 4'hF, "negative delta");
     rejected(A_DELTA, 32'hFFFF_FFFF, 4'hF, "negative delta");
     set_delta(32'h0000_0001);
-    set_delta(32'h7FFF_FFFF);
+    rejected(A_DELTA, 32'h7FFF_FFFF, 4'hF, "delta above 0.25");
+    rejected(A_DELTA, 32'h0040_0001, 4'hF, "delta above 0.25");
+    set_delta(32'h0040_0000);
     set_skew(32'hFFFF_FFFF);
     shadow_skew = 32'h0000_3F3F;
     expect_reg(A_SKEW, 32'h0000_3F3F, "reserved SKEW bits");
@@ -1735,15 +1909,17 @@ module cid_tb;
     read_reg(A_HOLD + 12'h2, value, 1'b1);
 
     // byte strobes, each merged word checked as a whole
-    set_delta(32'h0040_0000);
+    set_delta(32'h0030_0000);
     write_reg(A_DELTA, 32'h1234_5678, 4'b0001);
-    shadow_delta = 32'h0040_0078;
+    shadow_delta = 32'h0030_0078;
     expect_reg(A_DELTA, shadow_delta, "DELTA byte 0");
     write_reg(A_DELTA, 32'hAABB_CCDD, 4'b0010);
-    shadow_delta = 32'h0040_CC78;
+    shadow_delta = 32'h0030_CC78;
     expect_reg(A_DELTA, shadow_delta, "DELTA byte 1");
     rejected(A_DELTA, 32'h8000_0000, 4'b1000, "strobed byte makes delta negative");
+    rejected(A_DELTA, 32'h0040_0000, 4'b0100, "strobed byte takes delta above 0.25");
     set_delta(32'h0040_0000);
+    rejected(A_DELTA, 32'h0000_0001, 4'b0001, "strobed byte takes delta one LSB above 0.25");
     rejected(A_DELTA, 32'h0000_0000, 4'b0100, "strobed byte makes delta zero");
     write_reg(A_DELTA, 32'hFFFF_FFFF, 4'b0000);
     expect_reg(A_DELTA, shadow_delta, "no strobes");
@@ -1797,7 +1973,9 @@ module cid_tb;
   // --------------------------------------------------------------------------
   task automatic run_rounding();
     for (int experiment = 0; experiment < plan[0]; experiment++)
-      simple(experiment, $sformatf("rounding experiment %0d", experiment));
+      if (field(experiment, F_VALUE) > 0) grown(experiment, $sformatf("rounding experiment %0d after %0d growth windows",
+                                                                   experiment, field(experiment, F_VALUE)));
+      else simple(experiment, $sformatf("rounding experiment %0d", experiment));
   endtask
 
   // --------------------------------------------------------------------------
@@ -2057,6 +2235,9 @@ module cid_tb;
       drops_preset_on = 1'b1;
       if (test != "overflow") fatal({"a DROPS preset needs the overflow run, not ", test});
     end
+
+    // the growth windows of the rounding run take about 2,200 updates
+    if (test == "rounding") watchdog_ns = 1000000.0;
 
     // PEAK is watched in the runs without a clear or a reset
     peak_watch = !(test inside {"core_reset", "apb_reset", "reset_edges", "apb_errors"});
