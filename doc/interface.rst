@@ -98,7 +98,8 @@ Offset  Name        Access  Reset         Fields
 0x008   LAMBDA      RW      8             3:0 m, 6 to 12
 0x00C   DECIM       RW      1024          15:0 samples, 64 to 65,532, a multiple of 4
 0x010   SKEW        RW      0             5:0 skew of reader 0, 13:8 skew of reader 1
-0x014   DELTA       RW      0x0040_0000   31:0 delta in Q8.24, positive (0.25 at reset)
+0x014   DELTA       RW      0x0040_0000   31:0 delta in Q8.24, above 0 and at most 0.25
+                                          (0.25 at reset)
 0x018   STATUS      RO      see below     state and sticky flags
 0x01C   UPDATES     RO      0             updates completed since init or clear
 0x020   WINDOWS     RO      0             windows written to the queue since clear
@@ -170,7 +171,7 @@ write to a read-only register                  ID, STATUS, counters
 m outside 6 to 12                              LAMBDA
 value below 64, above 65,532, not a            DECIM
 multiple of 4, or any of bits 31:16 set
-zero or negative value                         DELTA
+zero, negative, or above 0x0040_0000 (0.25)    DELTA
 a command while CORE_READY is low or CMD_PEND  CTRL
 is high
 =============================================  ====================================
@@ -285,4 +286,8 @@ Release  Change
 1.3      none
 1.4      ``STATUS`` bits 30:24 ``PEAK``, ``DROPS`` stops at 0xFFFF_FFFF instead
          of wrapping, ``ID`` version 0x03 (section 4)
+1.5      ``DELTA`` above 0.25 answers ``PSLVERR`` (section 4.1); ``PEAK``
+         restarts from the level at CLEAR in every status copy; ``scan_en``
+         carries its budget in shift mode (section 1); ``ID`` version stays
+         0x03
 =======  ==========================================================================

@@ -103,7 +103,7 @@ Quantity                    Bits    Format    Range and note
 decision x                  6       Q1.5      -1 to 31/32
 target d                    8       Q1.7      -1 to 127/128
 P entry                     32      Q8.24     -128 to 128 - 2^-24
-delta (P init)              32      Q8.24     positive
+delta (P init)              32      Q8.24     above 0, at most 0.25
 u                           18      Q1.17     -1 to 1 - 2^-17
 g                           18      Q1.17     -1 to 1 - 2^-17
 alpha                       28      UQ6.22    unsigned after the clamp,
@@ -113,13 +113,26 @@ error e                     18      Q3.15     -4 to 4 - 2^-15
 weight w                    20      Q4.16     -8 to 8 - 2^-16
 ==========================  ======  ========  ==================================
 
-The formats follow from the data. P starts at delta I with delta at most 1,
-and in steady state holds about 2^-m R^-1, where R is the correlation of
-the decisions, so its entries lie far inside the Q8.24 range. With the
-decisions below 1 in magnitude, u = P x lies below delta at the start and
-below 2^-m times a small factor later, so Q1.17 keeps 11 bits of u at m = 6.
-The clamp keeps alpha at 0.5 or more, so the magnitude of g is at most
-twice that of u. The products
+The formats follow from the data. P starts at delta I and in steady state
+holds about 2^-m R^-1, where R is the correlation of the decisions, so its
+entries lie far inside the Q8.24 range, and u = P x lies below 2^-m times a
+small factor, so Q1.17 keeps 11 bits of u at m = 6. The start sets the
+bound on delta. u(1) = delta x(1), and after the first update P = (1 + 2^-m)(delta I -
+delta^2 x(1) x(1)^T / alpha(1)), so that
+
+    u(2)_i = (1 + 2^-m) delta (x(2)_i - delta x(1)_i (x(1) . x(2)) / alpha(1)).
+
+With full-scale decisions on all 36 taps the second term can come close to
+-x(2)_i, so u(2) reaches nearly twice delta, and the windows that follow before P
+settles reach up to 3.1 delta at m = 6 and 2.0 delta at m = 12 in the
+model's self-test (40 random full-scale streams of 150 windows at each m).
+Delta is therefore at most 0.25, its reset value, which keeps u below 0.8
+there, and the DELTA register refuses a larger value
+(interface specification, section 4.1). A stream whose decisions leave some
+direction unexcited lets P grow in it by 1 + 2^-m a window whatever delta
+is, and the u flag reports the saturation that follows. While P keeps its
+definiteness alpha is at least lambda, so the magnitude of g is below that
+of u, and the clamp keeps alpha at 0.5 or more in any case. The products
 of section 2.3 are exact, and each result is rounded once.
 
 2.3 Arithmetic
@@ -491,7 +504,10 @@ reset, or while the previous command is still in flight, completes with
 ---------
 
 The block has two modes: ``func`` and ``shift``. In ``shift``, ``scan_en``
-is high and both clocks run at 100 MHz from their own ports. Every register
+is high while the chains shift and both clocks run at 100 MHz from their
+own ports. ``scan_en`` is timed there as an input of both clocks, 5.0 ns at
+10 ns, to the SE pin of every scan register and the test enable of every
+clock gate. Every register
 is a scan register. Every control register, and every register that reaches
 an output, has a synchronous reset. The reset synchronizers, the sample port
 registers (the input budget leaves no room for a gate ahead of them) and
@@ -1117,4 +1133,7 @@ Release  Change
 1.4      ``DROPS`` stops at all ones, ``STATUS`` bits 30:24 ``PEAK`` and ``ID``
          version 0x03 (interface specification, section 4), made in metal
          alone on the release 1.3 layout with its spare cells (section 11.5)
+1.5      delta at most 0.25 (section 2.2), ``PEAK`` loaded with the level at
+         a clear, and ``scan_en`` timed in shift mode (section 6.4). Laid out
+         anew from synthesis in the frozen outline
 =======  ==========================================================================

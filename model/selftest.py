@@ -185,6 +185,37 @@ check("long run flags", engine.flags, 0)
 check("long run ties seen", min(engine.counter.ties[name] for name in ("P", "forget")) > 0, True)
 
 # ----------------------------------------------------------------------------
+# Delta bound
+# ----------------------------------------------------------------------------
+# Random full-scale decisions (-1 or 31/32 on every tap) from P = 0.25 I, the
+# largest delta that the register accepts, must keep u and g inside Q1.17 at
+# every m. The same streams from 0.35 I must saturate u at m = 6, so the
+# bound is needed.
+def largest_u(P0, m, seed, windows=150):
+    stream = np.random.default_rng(seed)
+    engine = model.Engine(model.DELTA_MAX)
+    engine.P = np.diag(np.full(model.TAPS, P0, dtype=np.int64))
+    xs = stream.choice([-32, 31], size=(windows + 1, model.TAPS))
+    engine.prime(xs[0])
+    largest = int(np.max(np.abs(engine.U)))
+    for index in range(windows):
+        engine.update(xs[index], [0, 0], xs[index + 1], m)
+        largest = max(largest, int(np.max(np.abs(engine.U))))
+    return largest, engine.flags
+
+
+ratios = {}
+for m in range(6, 13):
+    runs = [largest_u(model.DELTA_MAX, m, seed) for seed in range(40)]
+    check(f"delta bound flags at m {m}", [flags for _, flags in runs], [0] * len(runs))
+    largest = max(value for value, _ in runs)
+    check(f"delta bound u below 0.8 at m {m}", largest < 0.8 * (1 << 17), True)
+    ratios[m] = largest / model.DELTA_MAX * (1 << 7)
+runs = [largest_u(0x00599999, 6, seed) for seed in range(40)]
+check("delta 0.35 saturates u at m 6", any(flags & (1 << model.FLAG_BITS["u"]) for _, flags in runs), True)
+print("delta bound: largest u / delta " + ", ".join(f"{ratios[m]:.2f} at m {m}" for m in sorted(ratios)))
+
+# ----------------------------------------------------------------------------
 # Inputs that must be rejected
 # ----------------------------------------------------------------------------
 def rejected(action):
