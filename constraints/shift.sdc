@@ -67,24 +67,22 @@ set_input_delay {*}$core_reference -min 0    [get_ports scan_en]
 set_input_delay {*}$apb_reference  -max 5000 -add_delay [get_ports scan_en]
 set_input_delay {*}$apb_reference  -min 0    -add_delay [get_ports scan_en]
 
-# Each clock's own delay holds the budget at its registers. The delay of the
-# other clock, seen at the same registers, is only bounded to one shift
-# period and has no hold check.
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks pclk]
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk_core]
+# Each clock's own delay holds the budget at its registers. The other
+# clock's delay counts from a mean arrival that does not clock them, so it
+# is timed for setup at the shift period and has no hold check.
 set_false_path -hold -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk_core]
 
 # --------------------------------------------------------------------------
 # Functional ports
 # --------------------------------------------------------------------------
-# The functional ports are held still while the chains shift and capture,
-# and their budgets belong to functional mode. Each path is only bounded to
-# one shift period and has no hold check.
+# The functional ports carry no data while the chains shift, and their
+# budgets belong to functional mode. Each path is only bounded to one core
+# period and has no hold check.
 set functional_inputs  [get_ports {smp_valid smp_data[*] krn_ready apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] apb_pstrb[*] apb_pprot[*]}]
 set functional_outputs [get_ports {krn_valid krn_data[*] krn_beat[*] apb_prdata[*] apb_pready apb_pslverr}]
-set_max_delay 10000 -ignore_clock_latency -from $functional_inputs
-set_max_delay 10000 -ignore_clock_latency -to $functional_outputs
+set_max_delay 740 -ignore_clock_latency -from $functional_inputs
+set_max_delay 740 -ignore_clock_latency -to $functional_outputs
 set_false_path -hold -from $functional_inputs
 set_false_path -hold -to $functional_outputs
 
@@ -92,11 +90,13 @@ set_false_path -hold -to $functional_outputs
 # Crossings and asynchronous inputs
 # --------------------------------------------------------------------------
 # No chain mixes the two clocks, and the functional crossings end in two-flop
-# synchronizers, so each path is bounded to one core period and has no hold check.
-set_max_delay 740 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks pclk]
-set_max_delay 740 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_core]
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_core]
+# synchronizers, so each path between the two clocks' registers is bounded
+# to one core period and has no hold check. The bounds name registers, not
+# clocks, so that they leave out scan_en's paths above.
+set_max_delay 740 -ignore_clock_latency -from [all_registers -clock clk_core] -to [all_registers -clock pclk]
+set_max_delay 740 -ignore_clock_latency -from [all_registers -clock pclk] -to [all_registers -clock clk_core]
+set_false_path -hold -from [all_registers -clock clk_core] -to [all_registers -clock pclk]
+set_false_path -hold -from [all_registers -clock pclk] -to [all_registers -clock clk_core]
 
 # The reset ports are asynchronous and enter through their reset synchronizers,
 # so they get the same bound and no hold check.
