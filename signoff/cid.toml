@@ -45,6 +45,13 @@ reason = "scan chains are stitched after the first global placement"
 # Crossings
 # ----------------------------------------------------------------------------
 [[crossing]]
+scheme = "static"
+from   = ["smp_valid", "smp_data", "krn_ready", "apb_psel", "apb_penable", "apb_pwrite", "apb_paddr",
+          "apb_pwdata", "apb_pstrb"]
+modes  = ["shift"]
+reason = "shift mode bounds the functional ports alone, since their budgets belong to functional mode; the tester holds them still while the chains shift and capture"
+
+[[crossing]]
 scheme = "reset"
 from   = ["rst_core_n", "presetn"]
 reason = "asynchronous reset ports, each into its own domain's reset synchronizer"
