@@ -36,6 +36,9 @@ def judge_xprop(log):
     figures = "%d samples, %d unknown, init finished at %d ns" % (samples, unknown, finished)
     if samples == 0:
         return False, figures + ", nothing sampled"
+    refused = re.findall(r"^xprop: write of \S+ to \S+ ended with PSLVERR.*$", log, re.M)
+    if refused:
+        return False, figures + ", a configuration write refused (%s)" % refused[0]
     return unknown == 0, figures
 
 

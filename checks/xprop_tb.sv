@@ -166,7 +166,7 @@ module cid_xprop_tb;
         apb_write(LAMBDA, 32'd6);
         apb_write(DECIM, 32'd64);
         apb_write(SKEW, 32'h0000_0305);
-        apb_write(DELTA, 32'h0100_0000);
+        apb_write(DELTA, 32'h0020_0000);
 
         // Core ready and configuration delivered, then init
         do apb_read(STATUS, status); while (!(status[2] === 1'b1 && status[4] === 1'b0));
