@@ -1,20 +1,20 @@
 name,figure,value
 cid,bench_lanes,6
 cid,bench_update_cycles,128
-cid,cell_area_um2,11840.8
+cid,cell_area_um2,11897.1
 cid,core_area_um2,23769.4
 cid,die_area_um2,25159.5
-cid,excepted_endpoints,1566
-cid,exceptions,22
-cid,hold_slack_ns,0.00561
+cid,excepted_endpoints,15201
+cid,exceptions,23
+cid,hold_slack_ns,0.000936
 cid,max_delays_ns,0.74
 cid,period_ns,0.7407
-cid,power_mw,99.7528
-cid,setup_slack_ns,0.00547
-cid,synth_cells,64317
-cid,timed_endpoints,56774
+cid,power_mw,100.273
+cid,setup_slack_ns,0.029581
+cid,synth_cells,64321
+cid,timed_endpoints,70408
 cid,update_cycles_over_bound,-22
-cid,wire_length_um,398403
+cid,wire_length_um,384852
 cid3,bench_lanes,3
 cid3,bench_update_cycles,236
 cid3,cell_area_um2,9116.22
