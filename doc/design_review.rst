@@ -582,8 +582,9 @@ flipped banks, the slice columns against the banks' pins, the widths and
 heights, the outline derivation and the run record's figures, and ran no
 flow stage or sign-off. It found the faults below. The fix of F3 and F5
 was laid out as run 50 and taken back, because it pushed the spare cells
-over their bound; the layout stays run 49's, and the faults are recorded
-for the next layout change.
+over their bound. The derivative's new layout (run 54) comes
+from the same floorplan scripts, so the faults stand there too and are
+recorded for a later layout change.
 
 .. list-table::
    :header-rows: 1

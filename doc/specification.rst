@@ -746,7 +746,7 @@ The ECO scripts stay in the flow (``FLOW_MODE=eco``) for a change on a
 released layout, with ``BASE_COMMIT`` naming the release whose layout is
 the start. They place new cells, which changes the base layers. A change
 in metal alone takes its cells from the spare groups instead
-(``FLOW_MODE=metal``, section 11.5), as release 1.4 does.
+(``FLOW_MODE=metal``, section 11.5), as release 1.4 did.
 
 11 Spare Cells
 ==============
@@ -1068,8 +1068,8 @@ macros' pins. The rule and the figures of the layout are listed below.
 =======================================  ================================  ===============
 Item                                     Rule                              Layout
 =======================================  ================================  ===============
-spare groups                             15 cells each                     74 groups
-spare cells, share of placed cells       1% to 2%                          1,110, 1.89%
+spare groups                             15 cells each                     78 groups
+spare cells, share of placed cells       1% to 2%                          1,170, 1.99%
 farthest site from a group               at most 15 um                     14.90 um
 =======================================  ================================  ===============
 
@@ -1084,7 +1084,7 @@ register. The chain lengths are listed below.
 =============================  =================================  ===============
 Chains                         Rule                               Layout
 =============================  =================================  ===============
-0 to 14, clk_core              lengths within 5% of one another   717 to 747
+0 to 14, clk_core              lengths within 5% of one another   719 to 741
 15, pclk                       every pclk register                302
 =============================  =================================  ===============
 
@@ -1095,8 +1095,9 @@ The requirements expect three lanes to take about a third off the area.
 The lanes' own logic is about half of the cell area, and the twelve banks
 and the queue stay, so the die shrinks by much less. The plan estimated a
 die some 17% smaller than that of ``cid``. The measured figures are
-listed below, for ``cid`` from release 1.3's layout, which release 1.4
-keeps, and for ``cid3`` from its first layout (runs table, run 45). The
+listed below, for ``cid`` from release 1.3's layout, whose outline
+releases 1.4 and 1.5 keep, and for ``cid3`` from its first layout (runs
+table, run 45). The
 die is 16.5% smaller, the standard-cell area 23.7%, and neither reaches a
 third.
 
