@@ -17,17 +17,17 @@ cid,update_cycles_over_bound,-22
 cid,wire_length_um,384852
 cid3,bench_lanes,3
 cid3,bench_update_cycles,236
-cid3,cell_area_um2,9116.22
+cid3,cell_area_um2,9091.45
 cid3,core_area_um2,19737.6
 cid3,die_area_um2,21006.2
-cid3,excepted_endpoints,1566
-cid3,exceptions,22
-cid3,hold_slack_ns,0.002492
+cid3,excepted_endpoints,12837
+cid3,exceptions,23
+cid3,hold_slack_ns,0.005548
 cid3,max_delays_ns,0.74
 cid3,period_ns,0.7407
-cid3,power_mw,75.2086
-cid3,setup_slack_ns,0.011786
-cid3,synth_cells,48020
-cid3,timed_endpoints,47438
+cid3,power_mw,75.2246
+cid3,setup_slack_ns,0.0277
+cid3,synth_cells,47911
+cid3,timed_endpoints,58708
 cid3,update_cycles_over_bound,-22
-cid3,wire_length_um,307138
+cid3,wire_length_um,301628
