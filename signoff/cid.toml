@@ -85,11 +85,12 @@ reason = "the APB protection attributes are not used; the interface specificatio
 
 
 # ----------------------------------------------------------------------------
-# Faults of release 1.4's functions
+# Faults of PEAK, the DROPS stop and the DELTA bound
 # ----------------------------------------------------------------------------
-# The mutant draw holds no mutant of PEAK or of the DROPS stop, so each is
-# planted here. The DROPS stop needs 2^32 drops, which only the preset run
-# of check-drops-preset reaches.
+# The mutant draw holds no mutant of PEAK, of the DROPS stop or of the DELTA
+# bound, so each is planted here. The high bits of DROPS need 2^25 drops and
+# more, which only the preset run of check-drops-preset reaches; the last
+# fault is the draw's surviving mutant of bit 25.
 [[fault]]
 patch = "tests/faults/peak_compare.patch"
 fails = "bench"
@@ -115,5 +116,11 @@ says    = "FAIL drops_preset"
 [[fault]]
 name    = "drops_hold_kept"
 patch   = "tests/faults/drops_hold_kept.patch"
+command = "make check-drops-preset"
+says    = "FAIL drops_preset"
+
+[[fault]]
+name    = "drops_bit25_low"
+patch   = "tests/faults/drops_bit25_low.patch"
 command = "make check-drops-preset"
 says    = "FAIL drops_preset"
