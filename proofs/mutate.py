@@ -41,6 +41,11 @@ MUTATIONS = {
         r"(?<=x_valid_q <= )delay_valid_q\[1\](?= && delay_kind_q\[1\] != KIND_INIT;)",
         "1'b1",
         "delay_valid_q[1] stuck at 1 in x_valid_q"),
+    "lane_saturate": Mutation(
+        "rtl/cid_lane.sv", "cid_lane",
+        r"(?<=update_overflow\[entry\] \? )\{rounded\[33\], \{31\{~rounded\[33\]\}\}\}",
+        "{rounded[33], {21{~rounded[33]}}, 1'b0, {9{~rounded[33]}}}",
+        "bit 9 of the P update's saturated value stuck at 0, in both entries"),
 }
 
 

@@ -13,7 +13,7 @@ proof_space := $(subst x, ,x)
 # Release 1.1, whose lane 0 still has store_q[0]
 PROOF_RELEASE := e69c769
 
-PROOFS := cdc_reset sequencer_start lane_store lane_release broadcast_valid
+PROOFS := cdc_reset sequencer_start lane_store lane_release broadcast_valid lane_saturate product_sign
 
 .PHONY: proofs proof-runs
 
@@ -44,6 +44,13 @@ PROOF_FILES_broadcast_valid := proofs/clock_gate_cell.sv rtl/cid_clock_gate.sv r
                                rtl/cid_sequencer.sv rtl/cid_broadcast.sv
 PROOF_COPY_broadcast_valid  := --mutation broadcast_valid --rename cid_broadcast_mutant
 
+PROOF_FILES_lane_saturate := proofs/clock_gate_cell.sv rtl/cid_clock_gate.sv proofs/register_file_cut.sv rtl/cid_bank.sv \
+                             rtl/cid_booth.sv rtl/cid_compress.sv rtl/cid_lane.sv proofs/lane_datapath.svh
+PROOF_COPY_lane_saturate  := --mutation lane_saturate --rename cid_lane_mutant
+
+# No copy: the mutant sets a bit to the value that it always has.
+PROOF_FILES_product_sign := $(PROOF_FILES_lane_saturate)
+
 # --------------------------------------------------------------------------
 # Work folder
 # --------------------------------------------------------------------------
@@ -55,7 +62,8 @@ $(PROOF_BUILD)/%/src/files.f: FORCE
 	   $(if $(PROOF_COMMIT_$*),git show $(PROOF_COMMIT_$*):$$file,cat $$file) \
 	     > $(PROOF_BUILD)/$*/src/$$(basename $$file) || exit 1; \
 	 done
-	@$(PROOF_PYTHON) proofs/mutate.py $(PROOF_COPY_$*) --out-dir $(PROOF_BUILD)/$*/src > $(PROOF_BUILD)/$*/copy.txt
+	@$(if $(PROOF_COPY_$*),$(PROOF_PYTHON) proofs/mutate.py $(PROOF_COPY_$*) --out-dir $(PROOF_BUILD)/$*/src,echo "no copy") \
+	   > $(PROOF_BUILD)/$*/copy.txt
 	@cat $(PROOF_BUILD)/$*/copy.txt
 	@{ echo "-I ."; \
 	   for file in $(notdir $(filter-out %.svh,$(PROOF_FILES_$*))); do echo $$file; done; \
