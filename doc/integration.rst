@@ -8,14 +8,10 @@ cid: Integration Notes
 ``cid`` is delivered as one hardened block for the read-channel top. It is
 placed flat on ASAP7, with twelve 64 x 64 register files and one 64 x 256
 RAM inside, and has no power domain or level of hierarchy of its own. The
-outline is 200.826 x 125.280 um. The views come from release 1.4's layout:
-release 1.3's layout (flow run 29, sign-off run 30), rebuilt byte for byte
-from its commit and changed in metal alone by flow run 41, which wires 184
-of its spare cells and moves, adds or resizes no cell (section 7). Sign-off
-run 43 rebuilt it from a clean checkout and passed every check but the
-crossing check, whose list lacked the spare flops of seven status bits;
-the list was mended and that check then passed (release notes 1.4,
-section 4).
+outline is 200.826 x 125.280 um. The views come from release 1.5's layout,
+laid out from synthesis in the frozen outline by flow run 53 and rebuilt
+byte for byte from a clean checkout by sign-off run 56 (release notes
+1.5).
 
 The ports are listed below with their clocks, sides, pin layers and
 budgets. Budgets count from the mean clock arrival at the block's
@@ -49,9 +45,9 @@ gives the protocols.
 =======
 
 ``make views`` writes the hand-off views into ``build/flow/views/`` from
-the final layout. It took 62 and 68 s on four threads in two runs, of
-which the two constraint files took 33 to 37 s and the three timing
-models 27 to 30 s. The views are listed below with the way each is made.
+the final layout. In flow run 53 the two constraint files took 55 and 74
+s and the three timing models 3 to 4 s each. The views are listed below
+with the way each is made.
 
 =====================  ==========================================================================
 File                   Content and origin
@@ -73,14 +69,14 @@ File                   Content and origin
 
 ``make check-views`` holds the views to the netlist, the layout and flat
 timing (Project Checks, section 1). Its results on the views of release
-1.4, from the build of sign-off run 43, are quoted in the sections below.
+1.5, from the build of flow run 53, which sign-off run 56 rebuilt byte for
+byte, are quoted in the sections below.
 
-Release 1.4 changes the masks of M2 to M7 and V1 to V6 alone: every layer
-below M1, V0 and M1 itself come out as in release 1.3's GDS
-(``check-masks``). The abstract ``cid.lef`` is byte for byte release
-1.3's, since the outline, the pins and the blocked layers are unchanged.
-The timing models, the constraint files, the netlist, the parasitics and
-the scan description are written again (sections 2.2, 2.3 and 5).
+Release 1.5 is a new layout, so every mask and every view is written
+again. The abstract keeps release 1.4's outline and each pin's side and
+layer, but the pin placer put 307 of the 349 signal pins at other places
+along their edges, 7.2 um from release 1.4's on average and at most
+66.2 um (``apb_pprot[1:0]``), so the top must take the new ``cid.lef``.
 
 2.1 Layout and Abstract
 -----------------------
@@ -105,38 +101,41 @@ layer.
 ``func.sdc`` and ``shift.sdc`` are the sign-off constraints, written out
 as plain SDC by ``make views``. The sign-off files take their port budgets
 from a helper of the sign-off command. The views script reads them on the
-routed database with the three corners loaded, and writes every command
-with its variables resolved and each budget referenced to one register's
-clock pin. That register is the one nearest the mean clock arrival at
-every corner among the registers that no clock gate drives, because in
-shift mode ``scan_en`` holds the gates open and a static timer passes no
-edge through them. The reference registers are listed below with their
+routed database, takes each corner's mean from the helper in an OpenSTA
+session of that corner alone, and writes every command with its variables
+resolved and each budget referenced to one register's clock pin. That
+register is the one nearest the mean clock arrival at every corner among
+the registers that no clock gate drives, because OpenSTA passes no edge
+through a clock gate whose enable a top holds at 1 by case analysis. The
+reference registers are listed below with their
 arrival against the mean at SS, TT and FF, as the views session measured
 them on the flow's own extraction.
 
 ========  =========================================  ====================
 Clock     Reference pin                              Arrival off the mean
 ========  =========================================  ====================
-clk_core  ``u_queue.rd_data_q[87]$_SDFF_PP0_/CLK``   0.0, -0.1, 0.0 ps
-pclk      ``u_cdc.held_word_q[50]$_DFFE_PP_/CLK``    0.0, 0.0, +0.1 ps
+clk_core  ``u_capture.reader_q[87]$_DFF_P_/CLK``      +0.1, -1.0, -2.0 ps
+pclk      ``u_cdc.copy_q[55]$_SDFFE_PP0P_/CLK``      0.0, 0.0, -0.1 ps
 ========  =========================================  ====================
 
 Both files read in a fresh session of the open static timer on ``cid.v``
 and ``cid.spef`` with no message and without the helper, and give the
 sign-off files' worst setup and hold slack, over every path and over the
-port paths, within 0.25 ps at SS (``check-views-sdc``, tolerance 3 ps). A
+port paths, within 0.16 ps at SS (``check-views-sdc``, tolerance 3 ps). A
 run of the same check at TT and FF on release 1.0's views gave 1.6 ps at
 most, and it was not repeated on later releases. The difference comes
-from the mean that the helper takes in that timer, which leaves out the
-gated registers in shift mode.
+from the reference register's distance from the mean.
 
 2.3 Timing Models
 -----------------
 
 Each model is written in a session that loads only its own corner, from
 ``func.sdc`` without ``set_driving_cell``, so that no other corner's
-delays and no port driver count into its arcs. The models hold the
-functional mode. Their setup and hold arcs include the block's derates
+delays and no port driver count into its arcs, and without the case
+analysis on ``scan_en``. The models hold the functional mode and the
+setup and hold arcs of ``scan_en`` to both clocks, which shift mode
+needs: a top that holds ``scan_en`` low in functional mode leaves them out
+there. Their setup and hold arcs include the block's derates
 (5% on cells and nets, 10% on the macros), and their clock-to-output arcs
 do not. The top must therefore apply its cell-delay derate
 (``set_timing_derate -cell_delay``, 0.95 early and 1.05 late as in the
@@ -147,7 +146,7 @@ wire crosses the block, has 29 fF).
 
 The resets and the scan inputs have setup arcs only, because the block's
 SDC bounds them with ``set_max_delay`` and takes them off the hold check.
-``scan_en`` has no arc in functional mode, and ``apb_pprot`` none at all.
+``apb_pprot`` has no arc at all.
 
 Each model holds every port of the netlist, both clocks and both resets.
 Its values at the ports were compared with flat timing of the routed
@@ -159,12 +158,12 @@ listed below.
 ======  ======  ====================  =====================================
 Corner  Values  Most optimistic       Most pessimistic
 ======  ======  ====================  =====================================
-SS      652     0.12 ps (late,        15.83 ps (hold, ``apb_paddr[3]``)
-                ``scan_out[7]``)
-TT      652     0.20 ps (late,        11.56 ps (hold, ``apb_paddr[3]``)
-                ``apb_prdata[27]``)
-FF      652     0.11 ps (late,        9.24 ps (hold, ``apb_paddr[3]``)
-                ``scan_out[8]``)
+SS      656     0.29 ps (setup,       14.82 ps (setup, ``apb_paddr[4]``)
+                ``scan_en``)
+TT      656     0.18 ps (late,        10.69 ps (setup, ``apb_paddr[2]``)
+                ``apb_prdata[16]``)
+FF      656     0.12 ps (hold,        8.72 ps (setup, ``apb_paddr[2]``)
+                ``scan_en``)
 ======  ======  ====================  =====================================
 
 The limits are 1 ps optimistic and 20 ps pessimistic. The pessimism lies
@@ -173,22 +172,22 @@ whose delays through some complex gates on those paths are longer than
 those of OpenSTA, which sign-off runs. No port's path inside the block reaches a macro, so
 no port arc rests on the macros' typical-only views. The models'
 ``minimum_period`` is the period less the worst internal setup slack,
-uncertainty included (738.3 ps at SS in release 1.4's model, 718.6 ps in
-release 1.3's).
+uncertainty included (719.8 ps for ``clk_core`` and 809.7 ps for
+``pclk`` at SS).
 
-The models of release 1.4 have the same pins and arcs as release 1.3's.
-The patch reads the APB decode and the ready flag, and the arcs that
-changed most are listed below at SS; every one stays within its budget.
+The arcs of ``scan_en`` are listed below, with the range of their table
+values. A hold arc counts from the clock edge at the port, so ``scan_en``
+must stay until 238.9 ps after the ``clk_core`` edge at SS, which the
+shift budget's minimum, counted from the mean arrival of 268.9 ps, keeps.
 
-==================================  ==========  ==========
-Arc (SS, largest table value)       1.3         1.4
-==================================  ==========  ==========
-``apb_psel`` setup to ``pclk``      445.4 ps    547.1 ps
-``apb_penable`` setup to ``pclk``   442.2 ps    548.9 ps
-``apb_pready`` from ``pclk``        617.8 ps    704.5 ps
-``pclk`` minimum period             835.6 ps    1,018.1 ps
-``clk_core`` minimum period         718.6 ps    738.3 ps
-==================================  ==========  ==========
+==========================  ====================  ====================
+Arc                         SS                    FF
+==========================  ====================  ====================
+setup to ``clk_core``       934.3 to 1,036.7 ps   490.9 to 560.9 ps
+hold to ``clk_core``        141.8 to 238.9 ps     79.5 to 140.9 ps
+setup to ``pclk``           966.2 to 1,089.1 ps   540.8 to 606.3 ps
+hold to ``pclk``            -570.3 to -476.4 ps   -319.9 to -259.5 ps
+==========================  ====================  ====================
 
 3 Clocks and Resets
 ===================
@@ -217,20 +216,18 @@ since that would remove those bounds.
 
 The insertion delay is the mean clock arrival at the block's registers,
 from the clock port, with the macros, clock gates and dividers left out
-as sinks. Sign-off run 43 measured it as below, the same in both modes.
+as sinks. Sign-off run 56 measured it as below, the same in both modes.
 
 ========  ========  ========  ========
 Clock     SS        TT        FF
 ========  ========  ========  ========
-clk_core  279.5 ps  207.2 ps  165.8 ps
-pclk      97.1 ps   70.8 ps   55.7 ps
+clk_core  268.8 ps  198.5 ps  157.9 ps
+pclk      111.5 ps  81.7 ps   64.4 ps
 ========  ========  ========  ========
 
-The views session of ``make views`` measured 278.6, 206.2 and 164.7 ps
-for ``clk_core`` and 97.6, 71.1 and 55.9 ps for ``pclk`` on the flow's
-own extraction. Run 43 read a clock skew of 18.7 ps on ``clk_core``
-(release 1.3: 15.7 ps); release 1.4's 22 new registers are sinks on
-existing leaves.
+The views session of ``make views`` measured 268.9, 198.3 and 157.5 ps
+for ``clk_core`` and 111.4, 81.5 and 64.2 ps for ``pclk`` on the flow's
+own extraction. Run 56 read a clock skew of 20.8 ps on ``clk_core``.
 
 The port budgets count from this arrival. Data may reach ``smp_*`` up to
 482 ps after the clock edge at the block's registers, which is 482 ps
@@ -239,9 +236,8 @@ plus the insertion delay after the edge at the ``clk_core`` pin, and
 clock should therefore reach its own registers on these interfaces about
 one insertion delay later than the block's clock pin, or the difference
 comes out of the top's own share of the cycle. The models carry the
-delay as clock tree arcs, 268.1 ps (earliest) to 298.6 ps (latest) at SS
-with 40 ps of slew at the pin in release 1.3's model; release 1.4's
-tables are at most 8 ps longer.
+delay as clock tree arcs, 257.4 ps (earliest) to 289.8 ps (latest) for a
+rising edge at SS with 40 ps of slew at the pin.
 
 3.3 Hold inside the Block
 -------------------------
@@ -249,7 +245,9 @@ tables are at most 8 ps longer.
 Hold repair pads every fast-corner endpoint to 7 ps on its global-route
 estimates, a margin that covers the largest loss seen between those
 estimates and the extracted layout (specification, section 9.2). Sign-off
-run 43 read +5.6 ps on the worst path. The margin covers the
+run 56 read +0.9 ps on the worst path at FF: the worst endpoint lost 6.6
+ps of its margin between the global-route estimates and the extraction
+(``check-hold-agreement``). The margin covers the
 block's own analysis only. A top that times the block flat, with its own
 wires around and over it, can read hold inside the block a few
 picoseconds worse and should keep an allowance of its own, or time the
@@ -283,7 +281,9 @@ The block has 16 chains, each entered at ``scan_in[k]`` and left at
 ``scan_out[k]``. Chains 0 to 14 hold the clk_core registers and chain 15
 the pclk registers. Shift runs at 100 MHz on both clocks with ``scan_en``
 high, and the clock gates take ``scan_en`` as their test enable, so every
-gated register shifts.
+gated register shifts. ``shift.sdc`` times ``scan_en`` as an input of
+both clocks, 5.0 ns at 10 ns from each clock's mean arrival, to the SE pin
+of every scan register and clock gate (``check-scan-enable``).
 
 ``cid_scan.def`` gives each chain in DEF form: ``START PIN scan_in[k]``,
 the registers in order from ``scan_in`` (``ORDERED``, each with ``SI`` in
@@ -296,30 +296,27 @@ chains are listed below.
 =====  ========  =========  =======================
 Chain  Clock     Registers  Pattern at ``scan_out``
 =====  ========  =========  =======================
-0      clk_core  877        inverted
-1      clk_core  886        as shifted in
-2      clk_core  891        inverted
-3      clk_core  884        as shifted in
-4      clk_core  877        inverted
-5      clk_core  903        inverted
-6      clk_core  877        inverted
-7      clk_core  904        as shifted in
-8      clk_core  875        inverted
-9      clk_core  882        as shifted in
-10     clk_core  901        inverted
-11     clk_core  882        as shifted in
-12     clk_core  886        as shifted in
-13     clk_core  881        inverted
-14     clk_core  888        as shifted in
+0      clk_core  889        inverted
+1      clk_core  881        inverted
+2      clk_core  882        as shifted in
+3      clk_core  897        inverted
+4      clk_core  879        inverted
+5      clk_core  898        as shifted in
+6      clk_core  873        inverted
+7      clk_core  887        inverted
+8      clk_core  889        inverted
+9      clk_core  887        inverted
+10     clk_core  896        as shifted in
+11     clk_core  881        inverted
+12     clk_core  884        as shifted in
+13     clk_core  892        as shifted in
+14     clk_core  879        inverted
 15     pclk      302        as shifted in
 =====  ========  =========  =======================
 
 Within each chain the registers follow the clock tree leaf by leaf
 (specification, section 9.1), so the order differs from layout to layout
-and ``cid_scan.def`` is the reference for the pattern generator. Release
-1.4 puts its 22 new registers (spare flops) into chains 5, 6, 7, 9, 13 and
-15, each behind a register of its own clock leaf, which turns the
-pattern of chains 5, 6, 7 and 15 against release 1.3's.
+and ``cid_scan.def`` is the reference for the pattern generator.
 
 The DEF and the table agree with the chains traced in ``cid.v``
 (``check-views-scan``), and the project's shift simulation passes a
@@ -334,8 +331,8 @@ VDD and VSS are the block's M9 straps: 1.6 um wide at a pitch of 10.8 um,
 running north to south over the whole core (18 for VDD, 19 for VSS). The
 top must connect to them on M9 or from the Pad layer above.
 
-Sign-off run 43 read a static IR drop of 0.31% (2.1 mV) of 0.63 V at
-99.8 mW, the power of the testbench's workload at the typical corner
+Sign-off run 56 read a static IR drop of 0.31% (2.1 mV) of 0.63 V at
+100.3 mW, the power of the testbench's workload at the typical corner
 with the specified 1.5 mW for each bank and 2.0 mW for the queue. The
 limit is 3% per rail. The drop was read with every M9 pin shape held at
 the supply. In a hierarchy the drops of the levels add, so where the chip
@@ -360,16 +357,16 @@ check, and at TT and FF once by hand on release 1.0's views.
 7 Spare Cells
 =============
 
-The layout holds 92 groups of spare cells for a fix in metal alone
-(specification, section 11): 1,380 cells, 1.8% of the placed standard
-cells. Every group holds two SDFHx1, two INVx2, a BUFx4, NAND2x1,
+The layout holds 90 groups of spare cells for a fix in metal alone
+(specification, section 11): 1,350 cells, 1.76% of the placed standard
+cells, none of them used. Every group holds two SDFHx1, two INVx2, a BUFx4, NAND2x1,
 NOR2x1, OR2x2, XOR2x1, AO21x1, OA21x2, AO22x1, AO32x1 and a TIEHIx1, all
 LVT, and its own TIELOx1, which ties every input of the group low. The
 outputs are open. Every standard-cell site lies within 15 um (Manhattan) of a group,
 and the control units (registers, crossings, sequencer, capture and scalar
-unit) have 2.5 groups for every 1,000 of their cells against 1.0 for the
+unit) have 2.45 groups for every 1,000 of their cells against 1.01 for the
 rest of the block. No group lies in a lane's bit-slice columns or within
-5 um of a macro's pins. Together the spares leak 1.8 uW at TT and 17.7 uW
+5 um of a macro's pins. Together the spares leak 1.8 uW at TT and 17.3 uW
 at SS, from the kit's Liberty (``check-spares``).
 
 ``doc/spare_cells.tsv`` lists every spare cell with its group, function,
@@ -387,36 +384,10 @@ from a leaf of the tree or joins it to a chain changes the scan
 description, and ``cid_scan.def`` and ``scan_chains.tsv`` must then be
 written again.
 
-Release 1.4 uses 184 spares in 29 of the 92 groups, and lists each with
-the signal that it serves in ``doc/spare_cells.tsv`` and in the record of
-used spares (specification, section 11.4). Its 22 spare flops are clock
-sinks on their neighbours' leaves and stand in the scan chains. The
-spares used and those left for a further fix are listed below.
-
-=========  ======  ====  ====
-Master     Placed  Used  Left
-=========  ======  ====  ====
-SDFHx1     184     22    162
-INVx2      184     16    168
-BUFx4      92      24    68
-NAND2x1    92      9     83
-NOR2x1     92      17    75
-OR2x2      92      19    73
-XOR2x1     92      0     92
-AO21x1     92      21    71
-OA21x2     92      13    79
-AO22x1     92      21    71
-AO32x1     92      22    70
-TIEHIx1    92      0     92
-=========  ======  ====  ====
-
-The used spares sit around the queue's counters, the status crossing and
-the APB registers. There the nearest free spare can be farther than the
-15 um of section 11.2: the farthest site from a free spare is 15.82 um
-away (``check-spares``). A further metal-only fix follows the same flow
-(``FLOW_MODE=metal`` with ``BASE_COMMIT`` at release 1.4's commit), which
-leaves the spares that its start layout records as used out of the choice
-(specification, section 11.5).
+A metal-only fix on this layout follows the flow of release 1.4
+(``FLOW_MODE=metal`` with ``BASE_COMMIT`` at release 1.5's commit), which
+records the spares that it uses in ``doc/spare_cells.tsv`` and in the
+record of used spares (specification, sections 11.4 and 11.5).
 
 8 Three-Lane Derivative
 =======================
@@ -427,28 +398,23 @@ sides, pin layers, budgets, clocks, resets, modes and scan are those of
 sections 1, 3 and 4, and its views are those of section 2 with the cell
 and library names ``cid3``, ``cid3_SS``, ``cid3_TT`` and ``cid3_FF``, so
 that both blocks can stand in one library. ``make cid3`` writes them into
-``build/cid3/flow/views/`` from the layout of sign-off run 49. The
-figures that differ from ``cid``'s are listed below.
+``build/cid3/flow/views/`` from the layout of flow run 54, which sign-off
+run 57 rebuilt. The figures that differ from ``cid``'s are listed below.
 
 ==========================  ===============================  ===============================
 Item                        cid                              cid3
 ==========================  ===============================  ===============================
 outline                     200.826 x 125.280 um             183.492 x 114.480 um
-clk_core insertion, SS      section 3.2                      277.7 ps mean at the registers
-clk_core chains             875 to 904 registers             717 to 747 registers
+clk_core insertion, SS      268.9 ps (section 3.2)           269.7 ps mean at the registers
+clk_core chains             873 to 898 registers             719 to 741 registers
 pclk chain                  302 registers                    302 registers
-power, workload at TT       99.8 mW                          75.2 mW
-static IR drop              0.31%                            0.34%
-spare cells                 1,380 in 92 groups               1,110 in 74 groups, none used
+power, workload at TT       100.3 mW                         75.2 mW
+static IR drop              0.31%                            0.32%
+spare cells                 1,350 in 90 groups               1,170 in 78 groups
 ==========================  ===============================  ===============================
 
-The reference registers of ``cid3``'s constraint files are taken against
-the mean clock arrival that the sign-off helper gives in each mode, which
-leaves out the gated registers in shift mode (274.0 ps at SS against
-277.0 ps in functional mode). ``func.sdc`` is referenced to
-``u_cid.u_scalar.alpha_q[7]`` and ``shift.sdc`` to
-``u_cid.u_queue.rd_data_q[77]`` on clk_core, both to
-``u_cid.u_cdc.copy_q[31]`` on pclk. ``cid``'s files keep release 1.4's
-choice, taken against the functional mean in both modes, which lies 0.3 ps
-from the shift-mode mean at SS (section 2.2). The spare cells of ``cid3``
-are listed in ``doc/cid3_spare_cells.tsv``.
+The reference registers of ``cid3``'s constraint files are
+``u_cid.u_weights.error_q[15]`` on clk_core (+0.8, -1.0 and -2.1 ps from
+the mean at SS, TT and FF) and ``u_cid.u_cdc.copy_q[18]`` on pclk, in both
+modes. The spare cells of ``cid3`` are listed in
+``doc/cid3_spare_cells.tsv``.
