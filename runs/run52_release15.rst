@@ -1,5 +1,5 @@
 ============================================================
-Runs 52 to 58: Release 1.5 of cid and the New Layout of cid3
+Runs 52 to 59: Release 1.5 of cid and the New Layout of cid3
 ============================================================
 
 Release 1.5 mends three faults in both blocks: a delta that the DELTA
@@ -11,7 +11,7 @@ above 0.25 and loads PEAK with the level on a clear, and shift mode times
 on release 1.3's layout, as release 1.4 was made, and missed setup. Runs
 53 and 54 lay both blocks out from synthesis in their frozen outlines,
 run 55 settled the shift-mode constraints at sign-off timing, and runs 56
-to 58 are the whole sign-offs. Every layout used eight threads
+to 59 are the whole sign-offs. Every layout used eight threads
 (``FLOW_THREADS=8``, the default).
 
 1 Metal-only Attempt (Run 52)
@@ -22,8 +22,9 @@ stopped in the patch derivation with a Python error. After twelve refused
 rounds of shared places the script asks for corrections without them, but
 a local set named like the argument that turns them off kept them on. The
 set was renamed (commit 0acb338), and the derivation then gave a patch of
-253 cells on spares (release 1.4: 184): 37 inverters, 35 NOR2, 29 OA21,
-11 OR2, 9 NAND2, 2 XOR2 and the 22 spare flops of release 1.4's registers.
+253 cells on spares (release 1.4: 184), among them 37 inverters, 35
+NOR2, 29 OA21, 11 OR2, 9 NAND2, 2 XOR2 and the 22 spare flops of release
+1.4's registers.
 Wired and routed, it missed setup by 201.9 ps at SS::
 
    Startpoint: u_core_reset_sync.sync_q$_DFF_P_
@@ -196,26 +197,52 @@ sign-off together took 48 minutes. Its summary::
 
 Its slack is run 56's at every corner and mode (setup +29.6, +114.6 and
 +142.2 ps at SS, TT and FF; hold +18.0, +10.6 and +0.9 ps; shift setup
-+239.6 ps at SS), and the record check found all 18 figures within
-their bounds of run 56's. The seventh fault, ``drops_bit25_low``,
++239.6 ps at SS), and the record check passed 18 of 18 items, every
+figure within its bound of run 56's. Its worst setup path at SS is
+``u_scalar.x_q[19]`` to ``u_scalar.carry_q[18]`` (+29.6 ps); it read a
+clock latency of 268.8 ps and a skew of 20.8 ps on ``clk_core``, 673,755
+vias, and the DRC deck ran on 55 of the die's 273 windows, as in every
+sign-off (``--seed`` draws others). The seventh fault, ``drops_bit25_low``,
 ended as the others of ``DROPS``: ``the command exited with 2 and
 printed 'FAIL drops_preset'``.
+
+Run 59 is ``make signoff-release-cid3`` on a clean clone of commit
+57164f1 with an empty home folder, at four jobs: the derivative's
+release bars, which no earlier run had applied. After run 57's commit
+only documents, records, the proofs and ``cid``'s sign-off configuration
+changed, and its recorded figures equal run 57's. It ended::
+
+   PASS  crossings    9 of 9 items passed, 593 s
+   PASS  slack        36 of 36 items passed, 652 s
+   PASS  constrained  19 of 19 items passed, 1530 s
+   PASS  bench        16 of 16 items passed, 1642 s
+   PASS  gatesim      24 of 24 items passed, 1941 s
+   PASS  mutants      2 of 2 items passed, 2034 s
+   PASS  faults       2 of 2 items passed, 222 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS cid3: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Its setup slack is +27.7, +96.3 and +129.4 ps at SS, TT and FF, hold
++22.7, +11.0 and +5.5 ps, and shift setup +275.9 ps at SS; clock latency
+269.6 ps and skew 14.1 ps on ``clk_core``, 511,352 vias. ``cid3`` has no
+release number, so the run signs off the layout but names no release.
 
 5 Project Checks
 ================
 
-``make checks`` on the layout of run 53 and ``make checks-cid3`` in run
-57's clone passed every check: 16 for ``cid`` (``check-masks`` serves a
-metal-only change and is left out) and 16 for ``cid3``. The new
-``check-scan-enable`` failed on release 1.4's shift constraints (none of
-the 13,633 enable pins timed) and passes on the new ones;
-``check-views-liberty`` failed on a model without ``scan_en``'s arcs and
-on model constraints that hold it, and ``check-xprop`` on its old
-configuration, whose DELTA of 1.0 the register now refuses. The figures
-that changed most are listed below.
+``make checks`` in run 58's clone (commit 49fa424, on the release
+layout) and ``make checks-cid3`` in run 59's clone (commit 57164f1)
+passed every check, with the timing models at all three corners: 16 for
+``cid`` (``check-masks`` serves a metal-only change and is left out) and
+16 for ``cid3``. The new ``check-scan-enable`` failed on release 1.4's
+shift constraints (none of the 13,633 enable pins timed) and passes on
+the new ones. ``check-views-liberty`` failed on a model without
+``scan_en``'s arcs and on model constraints that hold it. The mended
+``check-xprop`` fails on its old configuration, whose DELTA of 1.0 the
+register now refuses. The figures that changed most are listed below.
 
 ========================  ==================================  ==================================
-Check                     cid (run 53)                        cid3 (run 54)
+Check                     cid (run 58's clone)                cid3 (run 59's clone)
 ========================  ==================================  ==================================
 ``check-scan-enable``     13,633 pins, 37 clock gates; hold   11,269 pins, 34 clock gates; hold
                           +21.3 ps (FF), setup +3,608.6 ps    +32.2 ps (FF), setup +3,744.9 ps
@@ -233,8 +260,8 @@ Check                     cid (run 53)                        cid3 (run 54)
 ``.ci/run`` on a clean clone of commit 49fa424 (the release commit) with
 an empty home folder passed in 1,399 s (``cid`` 1,375 s, ``cid3`` 1,253
 s; the function checks 864 and 743 s), beside run 58. CI of commit
-380d961 passed in 1,538 s beside run 57. An
-earlier CI of commit 7efe6e4 passed in 1,821 s beside run 56; at that
+380d961 passed in 1,538 s beside run 57. An earlier CI of commit
+7efe6e4 passed in 1,821 s beside run 56; at that
 commit ``check-xprop`` still wrote a DELTA of 1.0, which the register
 refused without failing the check (mended in commit ee76a34).
 
@@ -246,6 +273,6 @@ refused without failing the check (mended in commit ee76a34).
   bench, and two are proved equivalent.
 - The pin placement of release 1.4 was not kept; 307 pins moved.
 - The derivative's floorplan faults F1 to F5 (design review, section 8)
-  were left as they are, and its release bars were not run.
+  were left as they are.
 - No metal-only path was found for the three mends; the spare mapper was
   not taught to break the chain of four spare gates of run 52.

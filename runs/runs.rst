@@ -8,7 +8,7 @@ cid: Runs
 Every run below is of the full-size design (six lanes, twelve banks and the
 queue), from the RTL through the stage named, except run 11, which
 simulates the RTL at three, four and twelve lanes and makes no layout, and
-runs 45 to 50, 54 and 57, which are of the three-lane derivative ``cid3``.
+runs 45 to 50, 54, 57 and 59, which are of the three-lane derivative ``cid3``.
 Setup and hold are the worst slack at the slow and fast corners, from the
 layout tool's own timing unless the sign-off command is named. Overflow
 counts global-route edges over their adjusted capacity. DRC counts the
@@ -112,8 +112,8 @@ Run   Change                             Reached         WNS (ps)   TNS (ps)   H
 51    cid: whole sign-off from a clean   sign-off        +5.5       0          +5.6     0         0 (deck)     11,841
       checkout, commit cf53eeb, after
       the derivative's changes
-52    cid: the three mends in metal      finish          -201.9     see        +7.0     0         0            11,841
-      alone on release 1.3's layout                                 record
+52    cid: the three mends in metal      finish          -201.9     unknown    unknown  0         0            11,841
+      alone on release 1.3's layout
 53    cid: the three mends laid out      finish, views   +21.0      0          +2.3     82        0            11,897
       from synthesis (release 1.5)
 54    cid3: the three mends laid out     finish, views   +19.6      0          +1.9     74        0            9,091
@@ -127,6 +127,8 @@ Run   Change                             Reached         WNS (ps)   TNS (ps)   H
       checkout, commit 380d961
 58    cid: release bars, commit 49fa424  sign-off        +29.6      0          +0.9     82        0 (deck)     11,897
       (release 1.5)
+59    cid3: release bars, commit         sign-off        +27.7      0          +5.5     74        0 (deck)     9,091
+      57164f1
 ====  =================================  ==============  =========  =========  =======  ========  ===========  ==================
 
 The layout tool's logs of runs 1 to 8 were not kept, so those rows carry
@@ -153,7 +155,7 @@ their adjusted capacity, none over its full capacity, their setup and
 hold from run 47 on are the sign-off command's, and their cell area
 is the layout tool's design area less the macros (run 49: the sign-off's
 cell area). Run 51, the whole sign-off of ``cid`` after those changes, is
-recorded there too. Runs 52 to 58, release 1.5 with its metal-only
+recorded there too. Runs 52 to 59, release 1.5 with its metal-only
 attempt, the new layouts of both blocks and their sign-offs, share one
 record (``runs/run52_release15.rst``); their cell area is the sign-off's,
 and their setup and hold from run 55 on are the sign-off command's (run
