@@ -45,8 +45,8 @@ gives the protocols.
 =======
 
 ``make views`` writes the hand-off views into ``build/flow/views/`` from
-the final layout. In flow run 53 the two constraint files took 55 and 74
-s and the three timing models 3 to 4 s each. The views are listed below
+the final layout. In the flow of sign-off run 58 the two constraint files
+took 37 and 38 s and the three timing models 2 to 3 s each. The views are listed below
 with the way each is made.
 
 =====================  ==========================================================================
@@ -100,8 +100,9 @@ layer.
 
 ``func.sdc`` and ``shift.sdc`` are the sign-off constraints, written out
 as plain SDC by ``make views``. The sign-off files take their port budgets
-from a helper of the sign-off command. The views script reads them on the
-routed database, takes each corner's mean from the helper in an OpenSTA
+from an SDC procedure of the sign-off command (``at_mean_arrival``). The
+views script reads them on the routed database, takes each corner's mean
+from that procedure in an OpenSTA
 session of that corner alone, and writes every command with its variables
 resolved and each budget referenced to one register's clock pin. That
 register is the one nearest the mean clock arrival at every corner among
@@ -114,12 +115,12 @@ them on the flow's own extraction.
 ========  =========================================  ====================
 Clock     Reference pin                              Arrival off the mean
 ========  =========================================  ====================
-clk_core  ``u_capture.reader_q[87]$_DFF_P_/CLK``      +0.1, -1.0, -2.0 ps
+clk_core  ``u_capture.reader_q[87]$_DFF_P_/CLK``     +0.1, -1.0, -2.0 ps
 pclk      ``u_cdc.copy_q[55]$_SDFFE_PP0P_/CLK``      0.0, 0.0, -0.1 ps
 ========  =========================================  ====================
 
 Both files read in a fresh session of the open static timer on ``cid.v``
-and ``cid.spef`` with no message and without the helper, and give the
+and ``cid.spef`` with no message and without that procedure, and give the
 sign-off files' worst setup and hold slack, over every path and over the
 port paths, within 0.16 ps at SS (``check-views-sdc``, tolerance 3 ps). A
 run of the same check at TT and FF on release 1.0's views gave 1.6 ps at
@@ -144,7 +145,7 @@ no clock uncertainty. An output pin's capacitance is the internal wire of
 its net, which the timer adds to the top's load (``scan_out[15]``, whose
 wire crosses the block, has 29 fF).
 
-The resets and the scan inputs have setup arcs only, because the block's
+The resets and ``scan_in`` have setup arcs only, because the block's
 SDC bounds them with ``set_max_delay`` and takes them off the hold check.
 ``apb_pprot`` has no arc at all.
 
@@ -405,7 +406,7 @@ run 57 rebuilt. The figures that differ from ``cid``'s are listed below.
 Item                        cid                              cid3
 ==========================  ===============================  ===============================
 outline                     200.826 x 125.280 um             183.492 x 114.480 um
-clk_core insertion, SS      268.9 ps (section 3.2)           269.7 ps mean at the registers
+clk_core insertion, SS      268.8 ps (section 3.2)           269.6 ps (sign-off run 59)
 clk_core chains             873 to 898 registers             719 to 741 registers
 pclk chain                  302 registers                    302 registers
 power, workload at TT       100.3 mW                         75.2 mW

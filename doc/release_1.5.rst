@@ -12,8 +12,9 @@ every scan register and clock gate, and the timing models carry its arcs.
 The ``ID`` version stays 0x03. The change was tried in metal alone on
 release 1.3's layout and missed setup by 202 ps, so release 1.5 is laid
 out anew from synthesis in the frozen outline, and every mask and view
-is new. The limits and the outline do not change. The derivative ``cid3``
-takes the same mends on a new layout of its own.
+is new. The limits and the outline of ``cid`` do not change. The
+three-lane derivative ``cid3``, added after release 1.4, takes the same
+mends on a new layout of its own.
 
 1 Changes
 =========
@@ -41,6 +42,9 @@ model, testbench and faults     ``model/``, ``tests/cases``, ``tb/cid_tb.sv``,
                                 ``apb_errors``, CLEAR at a full queue in ``overflow``
 project checks                  ``check-scan-enable`` (new), ``check-views-liberty``
                                 (``scan_en``'s arcs), ``check-xprop`` (refused writes)
+mutant proofs                   ``proofs/`` (``lane_saturate`` and ``product_sign``, new)
+three-lane derivative ``cid3``  ``rtl/cid3.sv``, ``designs/cid3.json``, ``signoff/cid3.toml``,
+(added after release 1.4)       ``signoff/cid3.limits.toml``; specification, section 12
 ==============================  ================================================================
 
 Release 1.4's metal-only flow (``flow/eco_diff.py``, ``flow/spare_map.py``,
@@ -99,21 +103,24 @@ constrained, DRC, LVS, gate simulation, mutants and the six planted
 faults among them) and failed the crossing check on the functional
 inputs, which shift mode now reaches through the scan flops' D pins and
 bounds without an input delay. Commit da50f82 lists them as static in
-shift mode, and the crossing check alone then passed. The project's
-checks pass on the same layout. The derivative's whole sign-off, run 57 on commit
-380d961, ended SIGNOFF PASS with 29 checks passed. The run record is
-``runs/run52_release15.rst``.
+shift mode, and the crossing check alone then passed. The derivative's
+whole sign-off, run 57 on commit 380d961, ended SIGNOFF PASS with 29
+checks passed. The run record is ``runs/run52_release15.rst``.
 
 Run 58, ``make signoff-release`` on a clean clone of the release commit
 49fa424 with an empty home folder, ended SIGNOFF PASS under the release
-bars with 30 checks passed, the seven planted faults among them (the
-surviving mutant of ``DROPS`` bit 25 is the seventh); frozen, antenna,
-rebuilt and levels had nothing to judge. Its layout is run 56's (setup
-+29.6 ps at SS, hold +0.9 ps at FF), and its 18 recorded figures match
-run 56's. CI passed on a clean clone of 49fa424 in 1,399 s beside it.
-``make proofs`` closes seven proofs on this RTL: the three control
-survivors and two datapath survivors, equivalent mutants that no test
-can catch.
+bars with 30 checks passed, the fault check with its seven planted
+faults among them (the surviving mutant of ``DROPS`` bit 25 is the
+seventh); frozen, antenna, rebuilt and levels had nothing to judge. Its
+slack is run 56's (setup +29.6 ps at SS, hold +0.9 ps at FF), and the
+record check passed 18 of 18 items, every figure within its bound of run
+56's. The project's checks (``make checks``) passed 16 of 16 in run 58's
+clone on the release layout, and CI passed on a clean clone of 49fa424
+in 1,399 s. ``make proofs`` closes seven proofs on this RTL: the three
+control survivors, under the reset assumptions of the proofs' notes
+(section 2), and two datapath survivors, from a start of zeros for
+every input sequence with resets at any time. The derivative's release bars, run 59, ended
+SIGNOFF PASS with 30 checks passed on its run 57 figures.
 
 4 Open Items and Weak Points
 ============================
@@ -145,7 +152,8 @@ The weak points of release 1.5 are listed below.
   planted fault outside the sign-off bench. The other two, a saturation
   bit of a lane's P update and the top bit of a lane's product tree,
   and the three control survivors are proved equivalent by ``make
-  proofs``, not caught by a test.
+  proofs`` (the control proofs under the reset assumptions of their
+  notes), not caught by a test.
 - In shift mode the functional inputs are listed as static crossings on
   the reason alone, which the crossing check prints as not verified, and
   the delay of ``scan_en`` against the other clock is timed for setup at

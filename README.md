@@ -29,14 +29,15 @@ clear could read `PEAK` 0 beside `LEVEL` 64, so a clear now loads the
 level; and no mode timed `scan_en` against its 5.0 ns budget, which shift
 mode now does at every SE and TE pin. A metal-only change on the released
 layout missed setup by 202 ps, so release 1.5 is laid out anew from
-synthesis in release 1.3's frozen outline (`runs/run52_release15.rst`).
+synthesis in the outline frozen since release 1.0 (`runs/run52_release15.rst`).
 Its whole sign-off run 56, on commit 70318cf from a clean checkout,
 passed 28 checks and failed one, crossings, on the functional
 inputs that shift mode now reaches through the scan flops' D pins;
 commit da50f82 lists them, and the crossing check alone then passed. The
 release sign-off run 58 (`make signoff-release`, the whole sign-off under
 the release bars) on a clean clone of the release commit ended
-**SIGNOFF PASS** with 30 checks passed, seven planted faults among them;
+**SIGNOFF PASS** with 30 checks passed, the fault check with its seven
+planted faults among them;
 frozen, antenna, rebuilt and levels had nothing to judge, and every
 recorded figure lay within its bound of run 56's. Release 1.4, the first metal spin of
 release 1.3, is commit 17514f9, release 1.3 commit 0632fe8, release 1.2
@@ -104,9 +105,10 @@ and three in control logic. `DROPS` bit 25 stuck at 0 needs 2^25 drops,
 and the preset run of `check-drops-preset` catches it as a planted
 fault; a saturation bit of a lane's P update and the top bit of a lane's
 product tree are proved equivalent by `make proofs`, which also answers
-the three control survivors (`proofs/README.rst`). Every project check (`checks/README.rst`) passes
-on the layout of flow run 53, which run 56 rebuilt byte for byte. The
-release run 58 is recorded in `runs/run52_release15.rst`, section 4.
+the three control survivors (`proofs/README.rst`). Every project check
+(`checks/README.rst`) passes on the release layout (`make checks` in run
+58's clone). The release run 58 is recorded in
+`runs/run52_release15.rst`, section 4.
 
 Two bounds hold the size. The locked limits set a ceiling of 164,000
 cells, twice the specification's estimate of about 82,000 instances,
@@ -150,12 +152,13 @@ its frozen outline (flow run 54). Its whole sign-off run 57
 (`make signoff-cid3 SIGNOFF_FLAGS=--record` on a clean clone of commit
 380d961, `runs/run52_release15.rst`) ended **SIGNOFF PASS** with 29
 checks passed; frozen, antenna, rebuilt, levels and record had nothing to
-judge. Its figures stand in `runs/signoff.csv` under `cid3`. It has no
-release yet. Its outline (183.492 x 114.480 um, 21,006.2 um2) is frozen
-in the flow's settings but is not yet among the locked limits as a goal
-on the die area, and the release bars (`make signoff-release-cid3`) were
-not run. Every project check passes on its layout (`make checks-cid3`,
-in the same clone after run 57).
+judge. Its figures stand in `runs/signoff.csv` under `cid3`. Run 59,
+the release bars (`make signoff-release-cid3` on a clean clone of commit
+57164f1), ended **SIGNOFF PASS** with 30 checks passed and the same
+figures. It has no release number yet. Its outline (183.492 x 114.480
+um, 21,006.2 um2) is frozen in the flow's settings but is not yet among
+the locked limits as a goal on the die area. Every project check passes
+on its layout (`make checks-cid3`, in run 59's clone).
 
 The table gives each target against the measured figure of run 57 unless
 the row names another source. The targets are `cid`'s, but for the update
@@ -204,7 +207,7 @@ those four tools; the rest of the project is tool-neutral.
 | `make signoff` | everything from a clean checkout, the whole sign-off run and the project's own checks |
 | `make signoff-release` | the whole sign-off under the release bars, on the same build; an open item fails it |
 | `make checks` | the project's own checks (`checks/README.rst`) |
-| `make proofs` | the proofs behind the control-logic mutant survivors, each with a false property that must be rejected (`proofs/README.rst`) |
+| `make proofs` | the proofs behind the mutant survivors of control logic and of the lane datapath, each with a false property that must be rejected (`proofs/README.rst`) |
 | `make cid3` | `cid3` from RTL to GDS and its hand-off views (`build/cid3/flow/final/`, `build/cid3/flow/views/`), cell name `cid3` |
 | `make TARGET-cid3` | any target above for `cid3` (`make BLOCK=cid3 TARGET`): `signoff-cid3`, `signoff-release-cid3`, `checks-cid3`, `picture-cid3`, `spare-list-cid3` (`doc/cid3_spare_cells.tsv`) |
 | `make lanes` | every testbench run on the RTL at 3, 4 and 12 lanes, with vectors paced for each count, and the update interval against its bound; outside CI |
