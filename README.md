@@ -29,20 +29,19 @@ clear could read `PEAK` 0 beside `LEVEL` 64, so a clear now loads the
 level; and no mode timed `scan_en` against its 5.0 ns budget, which shift
 mode now does at every SE and TE pin. A metal-only change on the released
 layout missed setup by 202 ps, so release 1.5 is laid out anew from
-synthesis in the outline frozen since release 1.0 (`runs/run52_release15.rst`).
-Its whole sign-off run 56, on commit 70318cf from a clean checkout,
-passed 28 checks and failed one, crossings, on the functional
-inputs that shift mode now reaches through the scan flops' D pins;
-commit da50f82 lists them, and the crossing check alone then passed. The
-release sign-off run 58 (`make signoff-release`, the whole sign-off under
-the release bars) on a clean clone of the release commit ended
+synthesis in the outline frozen since release 1.0
+(`runs/run52_release15.rst`). Its whole sign-off run 56, on commit 70318cf
+from a clean checkout, passed 28 checks and failed one, crossings, on the
+functional inputs that shift mode now reaches through the scan flops' D
+pins; commit da50f82 lists them, and the crossing check alone then passed.
+The release sign-off run 58 (`make signoff-release`, the whole sign-off
+under the release bars) on a clean clone of the release commit ended
 **SIGNOFF PASS** with 30 checks passed, the fault check with its seven
-planted faults among them;
-frozen, antenna, rebuilt and levels had nothing to judge, and every
-recorded figure lay within its bound of run 56's. Release 1.4, the first metal spin of
-release 1.3, is commit 17514f9, release 1.3 commit 0632fe8, release 1.2
-commit 20caee0, release 1.1 commit e69c769 and release 1.0 commit
-a478b0a.
+planted faults among them; frozen, antenna, rebuilt and levels had nothing
+to judge, and every recorded figure lay within its bound of run 56's.
+Release 1.4, the first metal spin of release 1.3, is commit 17514f9,
+release 1.3 commit 0632fe8, release 1.2 commit 20caee0, release 1.1 commit
+e69c769 and release 1.0 commit a478b0a.
 
 ## Targets and results of cid
 
